@@ -1,0 +1,16 @@
+// Integrated clock gate wrapper.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,  // scan_en
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
