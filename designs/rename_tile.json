@@ -38,7 +38,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=intonly"
+      "+test=intonly",
+      "+test=directed",
+      "+test=flush +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=exhaust +seed=3",
+      "+test=retire +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_axi +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=axi +seed=8"
     ]
   },
   "spec": "doc/interface.rst",
