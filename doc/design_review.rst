@@ -1,0 +1,138 @@
+Rename unit design review
+=========================
+
+The table below keeps the findings of the design review of the plan (1 to 11)
+and of a second review of the plan (a and b). Each row gives the failing case,
+its severity, the fix now in the plan, the interface or the constraints (or the
+reason for none), and the test or run that covers it. Bench runs are named by
+their ``+test`` argument. The status column says whether the covering run has
+been run, and is updated as runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - 1
+     - A commit to r5 and ``flush_committed`` arrive in one cycle. The restore
+       copies the committed map before the commit lands, so r5 maps to the tag
+       that the commit frees, and that tag is later handed out twice. A release
+       in the same cycle can underflow the live count.
+     - serious
+     - Commits and a release presented with a flush are older and take effect
+       first. The committed restore takes the committed map's next-state
+       value. No commit follows ``flush_committed`` until the back end has
+       restarted.
+     - ``flush`` and ``retire`` runs against the model
+     - not yet run
+   * - 2
+     - With the limit at 20 and releases held, the two groups accepted before
+       stage A allocates are not counted, so a 21st checkpoint overwrites the
+       oldest live row and a later flush restores the wrong map.
+     - serious
+     - ``dec_ready`` counts the group in the D register and the group that may
+       be accepted now at their worst case.
+     - ``exhaust`` run, with an assertion that the live count never passes the
+       limit, also with the limit register below ``NUM_CHECKPOINTS``
+     - not yet run
+   * - 3
+     - A gated tile result register keeps the last tag of a tile that the next
+       group does not use, and the OR-merge corrupts another tile's result. A
+       gated input register can likewise rewrite an entry after a restore.
+     - serious
+     - Stage valid bits are not gated. The result register is clocked once more
+       after its last valid group and loads zeros.
+     - ``directed`` run (groups on disjoint tiles, integer-only after vector
+       traffic), and gate-level simulation
+     - not yet run
+   * - 4
+     - The queue head leaves in the flush cycle with ``dispatch_squashed`` low,
+       because the unit sees the flush a cycle later. It executes, or its tags
+       leak until the free list runs dry.
+     - serious
+     - The back end holds ``dispatch_ready`` low while it drives
+       ``flush_valid``. ``dispatch_squashed`` may rise while a group waits.
+     - ``flush`` run, with an assertion in the testbench's back end
+     - not yet run
+   * - 5
+     - Nothing writes a gated map entry during a synchronous reset, so it keeps
+       a random tag that the free list also hands out. Gated stage flops leave
+       ``dispatch_valid`` unknown.
+     - serious
+     - Every clock-gate enable is ORed with its domain's synchronized reset.
+       Valid bits and pointers are not gated.
+     - Four-state reset simulation, and gate-level runs from random start states
+     - not yet run
+   * - 6
+     - A 45 um spine carries about 1,100 bus bits against about 1,160 usable
+       tracks on M4 and M6, 95% before any cell or repeater.
+     - serious
+     - The spine is about 55 um (about 1,400 tracks, 80% used) and the top about
+       460 x 170 um.
+     - Global route of the top with no overflow, congestion map in runs/
+     - not yet run
+   * - 7
+     - The registered ready needs 30 tags of a class at a cycle start. A ready
+       queue of 20 never raises ``dec_ready``, and one of 30 refilled into the
+       space free at the cycle start halves the group rate.
+     - moderate
+     - 40 tags per class, holding at least 30 at every cycle start.
+     - ``workload`` run printing ``group_rate_pct`` of 100
+     - not yet run
+   * - 8
+     - The zero-idiom enable changes between a group's A and M cycles. A slot
+       takes a real tag in A but is marked a zero idiom in M, so the tag is never
+       written and its readers wait. An AXI reset alone does the same.
+     - moderate
+     - The enables are sampled once, in stage A, and the marks travel with the
+       group.
+     - ``reset_axi`` and ``directed`` runs, checking each mark against its tag
+     - not yet run
+   * - 9
+     - A core reset asserts between two ``axi_clk`` edges, and a stall counter
+       read is accepted one ``axi_clk`` edge after the core entered reset.
+     - moderate
+     - An ``axi_clk`` copy of the synchronized core reset holds the AXI ready
+       outputs low.
+     - ``reset_core`` run, on each phase of ``clk`` against ``axi_clk``, with an
+       access in the first cycle after the reset
+     - not yet run
+   * - 10
+     - About 5,600 flops and at least 16,000 other cells give the top 22,000 to
+       28,000 cells, against an estimate of 16,000.
+     - moderate
+     - The plan states 24,000 to 28,000 for the top. The locked limits are
+       unchanged, and the first synthesis decides.
+     - Cell counts of the first synthesis of each level, in runs/
+     - not yet run
+   * - 11
+     - Reported: the clock insertion delay from the south centre to the west
+       column leaves no time for ``dec_ready`` within its 720 ps output budget.
+     - rejected
+     - Port delays count from the mean clock arrival at the port registers, and
+       sign-off holds those registers within 30 ps of the mean, so the
+       insertion delay cancels.
+     - Sign-off clocks and slack checks on the decode ports
+     - not yet run
+   * - a
+     - A wrong-path group waits on the decode port with ``dec_ready`` low during
+       a flush, is accepted after it and is renamed as right-path.
+     - serious
+     - Specification: from the cycle after ``flush_valid`` the decoder presents
+       only right-path groups and withdraws a waiting wrong-path group.
+     - ``flush`` run, a flush during each stall cause
+     - not yet run
+   * - b
+     - The synchronous crossings between ``clk`` and ``axi_clk`` assume aligned
+       pins, with only 8 ps of hold uncertainty to cover any skew between them.
+     - serious
+     - A maximum pin skew of 10 ps in the integration notes, added to the
+       inter-clock setup and hold uncertainty in both directions in the top's
+       functional constraints.
+     - Sign-off timing of the top
+     - not yet run
