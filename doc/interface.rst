@@ -162,10 +162,12 @@ Let cycle F be a cycle with ``flush_valid`` high.
 * With ``flush_committed`` low and ``flush_checkpoint`` naming a live
   checkpoint, the speculative map is restored from that checkpoint, which stays
   live, and every younger checkpoint is freed. The next checkpoint taken gets
-  the ID after it.
+  the ID after it. The back end names only checkpoints of groups that have
+  been dispatched.
 * With ``flush_committed`` high, or with a checkpoint that is not live
   (including an ID of ``NUM_CHECKPOINTS`` or more), the speculative map is
-  restored from the committed map and every checkpoint is freed.
+  restored from the committed map and every checkpoint is freed. The next
+  checkpoint taken gets the ID after the last one taken before the flush.
 * Commits and a checkpoint release presented in F are older than the flush and
   take effect first. A committed restore therefore includes the commits of F,
   and a release in F can make the named checkpoint not live.
@@ -199,7 +201,8 @@ Address     Register            Access  Reset         Fields
 0x14        STATUS              RO      0x00001400    [4:0] live checkpoints, [12:8] NUM_CHECKPOINTS
 ==========  ==================  ======  ============  ====================================
 
-* A write of 0 to CHECKPOINT_LIMIT stores 1, and a write above 20 stores 20.
+* CHECKPOINT_LIMIT takes ``s_axi_wdata[7:0]``. A write of 0 stores 1, and a
+  write above 20 stores 20. Unused bits of every register read as 0.
 * A stall counter counts the cycles of ``clk`` in which ``dec_valid`` is high and
   ``dec_ready`` low for its cause. A cycle with several causes counts in each.
   The counters wrap at 2\ :sup:`32` and are cleared by the core reset only.
