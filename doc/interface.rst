@@ -48,13 +48,16 @@ renamed, takes a checkpoint if ``dec_checkpoint`` is set, and is dispatched.
 ``dec_ready`` is high only when the unit can take the worst-case group on top of
 every group it already holds: ten tags of one class, one checkpoint and one
 dispatch queue entry, counted for the group in the D register and for the group
-that may be accepted in the current cycle. In particular it is low whenever a
-class has fewer than 30 tags in its ready queue at the start of the previous
-cycle, when the live checkpoint count plus two is above the limit, or when the
-dispatch queue could not take every group between the D register and the queue
-plus the two newest. With a steady supply of free tags, checkpoint releases and
-``dispatch_ready``, ``dec_ready`` stays high and one group is accepted every
-cycle.
+that may be accepted in the current cycle. Because it comes from a flop, it is
+decided in the previous cycle. In particular it is low whenever, in that cycle,
+a class had fewer than 30 tags in its ready queue at the start of the cycle, the
+live checkpoint count at the end of the cycle plus two was above the limit, or
+the dispatch queue at the end of the cycle could not take every group then
+between the D register and the queue plus the two newest. A group that leaves
+the queue in that cycle counts as gone, so the five entries of the queue
+(``QUEUE_DEPTH``) carry one group per cycle while ``dispatch_ready`` stays high.
+With a steady supply of free tags, checkpoint releases and ``dispatch_ready``,
+``dec_ready`` stays high and one group is accepted every cycle.
 
 Dispatch port (east edge)
 -------------------------
@@ -110,12 +113,13 @@ Checkpoints
 -----------
 
 A group with ``dec_checkpoint`` set takes the next checkpoint ID in circular
-order over ``0`` to ``NUM_CHECKPOINTS-1`` (20). The checkpoint holds the
+order over ``0`` to ``NUM_CHECKPOINTS-1`` (``NUM_CHECKPOINTS`` is 22). The checkpoint holds the
 speculative map after the group's last valid slot. ``retire_checkpoint`` releases
 the oldest live checkpoint and is ignored when none is live. The live count never
-exceeds the ``CHECKPOINT_LIMIT`` register. Lowering the limit below the live count
-leaves the live checkpoints intact and only stops new ones until enough are
-released.
+exceeds the ``CHECKPOINT_LIMIT`` register, except that a group accepted before a
+lowered limit applies to ``dec_ready`` still takes its checkpoint. Lowering the
+limit below the live count leaves the live checkpoints intact and only stops new
+ones until enough are released.
 
 Retire port (south edge)
 ------------------------
@@ -184,9 +188,10 @@ AXI4-Lite port (north edge)
 ---------------------------
 
 The slave runs on ``axi_clk``. Address bits ``[1:0]`` are ignored. A write is
-accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and
-``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle. The response
-follows one cycle later and is held until ``s_axi_bready``. A read address is
+accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
+``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, in the cycle
+after both valids are high with no write response pending. The response follows
+one cycle later and is held until ``s_axi_bready``. A read address is
 accepted when no read response is pending, and the data follows one cycle later.
 Only byte lane 0 is written, and only when ``s_axi_wstrb[0]`` is set.
 
@@ -194,24 +199,26 @@ Only byte lane 0 is written, and only when ``s_axi_wstrb[0]`` is set.
 Address     Register            Access  Reset         Fields
 ==========  ==================  ======  ============  ====================================
 0x00        CONTROL             RW      0x00000003    [0] zero-idiom enable, [1] move-idiom enable
-0x04        CHECKPOINT_LIMIT    RW      20            [4:0] live checkpoint limit
+0x04        CHECKPOINT_LIMIT    RW      22            [4:0] live checkpoint limit
 0x08        STALL_TAGS          RO      0             cycles stalled for tags
 0x0C        STALL_CHECKPOINTS   RO      0             cycles stalled for a checkpoint
 0x10        STALL_DISPATCH      RO      0             cycles stalled for the dispatch queue
-0x14        STATUS              RO      0x00001400    [4:0] live checkpoints, [12:8] NUM_CHECKPOINTS
+0x14        STATUS              RO      0x00001600    [4:0] live checkpoints, [12:8] NUM_CHECKPOINTS
 ==========  ==================  ======  ============  ====================================
 
 * CHECKPOINT_LIMIT takes ``s_axi_wdata[7:0]``. A write of 0 stores 1, and a
-  write above 20 stores 20. Unused bits of every register read as 0.
+  write above 22 stores 22. Unused bits of every register read as 0.
 * A stall counter counts the cycles of ``clk`` in which ``dec_valid`` is high and
   ``dec_ready`` low for its cause. A cycle with several causes counts in each.
-  The counters wrap at 2\ :sup:`32` and are cleared by the core reset only.
+  A stalled cycle is counted by the end of the next ``clk`` cycle. The counters
+  wrap at 2\ :sup:`32` and are cleared by the core reset only.
 * Writes to a read-only register are ignored with an OKAY response. An access to
   any other address returns SLVERR, and a read there returns 0.
 * A read and a write of one register accepted in the same cycle return the value
   before the write.
-* A new CONTROL or CHECKPOINT_LIMIT value applies to groups that reach stage A
-  from the second ``clk`` cycle after the write is accepted.
+* A new CONTROL value applies to groups that reach stage A from the second
+  ``clk`` cycle after the write is accepted. A new CHECKPOINT_LIMIT value applies
+  to ``dec_ready`` from the third.
 
 Resets
 ------
@@ -240,8 +247,9 @@ axi_rst_n    4 cycles of ``axi_clk``   CONTROL, CHECKPOINT_LIMIT and the AXI han
   and drops any pending response. The core keeps running and uses the reset
   values from the next group that reaches stage A.
 * A core reset alone keeps CONTROL and CHECKPOINT_LIMIT.
-* The AXI port accepts a transfer in the first ``axi_clk`` cycle after both
-  resets have ended on the AXI side.
+* ``s_axi_arready`` is high in the first ``axi_clk`` cycle after both resets
+  have ended on the AXI side, and a write whose valids were already high is
+  accepted in that cycle.
 
 Scan
 ----

@@ -242,7 +242,7 @@ class CheckpointTest(unittest.TestCase):
         settle(model)
         errors = model.check_dispatch(model.peek_dispatch())
         self.assertEqual(len(errors), 1)
-        self.assertIn("20 live", errors[0])
+        self.assertIn(f"{NUM_CHECKPOINTS} live", errors[0])
 
     def test_lowering_the_limit_keeps_live_checkpoints(self):
         model = RenameModel()
@@ -250,7 +250,7 @@ class CheckpointTest(unittest.TestCase):
             rename(model, Group.of(checkpoint=True))
         write_limit(model, 4)
         self.assertEqual(model.live_checkpoints(), [0, 1, 2, 3, 4, 5])
-        self.assertEqual(model.axi_read(ADDR_STATUS), (0x1406, OKAY))
+        self.assertEqual(model.axi_read(ADDR_STATUS), ((NUM_CHECKPOINTS << 8) | 6, OKAY))
         accept(model, Group.of(checkpoint=True))
         settle(model)
         self.assertIn("limit at 4", model.check_dispatch(model.peek_dispatch())[0])
@@ -395,7 +395,7 @@ class FlushTest(unittest.TestCase):
         self.assertEqual(model.speculative[x(5)], Entry(0, 2))
         self.assertEqual(model.committed[x(5)], Entry(0, 2))
         self.assertEqual(model.live_checkpoints(), [])
-        self.assertEqual(model.axi_read(ADDR_STATUS), (0x1400, OKAY))
+        self.assertEqual(model.axi_read(ADDR_STATUS), (NUM_CHECKPOINTS << 8, OKAY))
         self.assertEqual(model.free[INTEGER].freed_at[1], flush_cycle)
 
         out = rename(model, Group.of(instruction(dst=x(6), sources=[x(5)])))
@@ -563,13 +563,13 @@ class AxiTest(unittest.TestCase):
     def test_reset_values(self):
         model = RenameModel()
         self.assertEqual(model.axi_read(ADDR_CONTROL), (0x3, OKAY))
-        self.assertEqual(model.axi_read(ADDR_CHECKPOINT_LIMIT), (20, OKAY))
+        self.assertEqual(model.axi_read(ADDR_CHECKPOINT_LIMIT), (NUM_CHECKPOINTS, OKAY))
         self.assertEqual(model.axi_read(ADDR_STALL_TAGS), (0, OKAY))
-        self.assertEqual(model.axi_read(ADDR_STATUS), (0x1400, OKAY))
+        self.assertEqual(model.axi_read(ADDR_STATUS), (NUM_CHECKPOINTS << 8, OKAY))
 
     def test_limit_is_clamped(self):
         model = RenameModel()
-        for written, stored in ((0, 1), (1, 1), (13, 13), (20, 20), (21, 20), (0xFF, 20)):
+        for written, stored in ((0, 1), (1, 1), (13, 13), (NUM_CHECKPOINTS, NUM_CHECKPOINTS), (NUM_CHECKPOINTS + 1, NUM_CHECKPOINTS), (0xFF, NUM_CHECKPOINTS)):
             self.assertEqual(model.axi_write(ADDR_CHECKPOINT_LIMIT, written), OKAY)
             self.assertEqual(model.axi_read(ADDR_CHECKPOINT_LIMIT), (stored, OKAY))
 
@@ -584,7 +584,7 @@ class AxiTest(unittest.TestCase):
         model = RenameModel()
         for address in (ADDR_STALL_TAGS, ADDR_STALL_DISPATCH, ADDR_STATUS):
             self.assertEqual(model.axi_write(address, 0xFFFFFFFF), OKAY)
-        self.assertEqual(model.axi_read(ADDR_STATUS), (0x1400, OKAY))
+        self.assertEqual(model.axi_read(ADDR_STATUS), (NUM_CHECKPOINTS << 8, OKAY))
         self.assertEqual(model.axi_read(ADDR_STALL_DISPATCH), (0, OKAY))
 
     def test_unmapped_address_is_slverr(self):
@@ -604,7 +604,7 @@ class AxiTest(unittest.TestCase):
         write_limit(model, 2)
         model.reset_axi()
         self.assertEqual(model.axi_read(ADDR_CONTROL), (0x3, OKAY))
-        self.assertEqual(model.axi_read(ADDR_CHECKPOINT_LIMIT), (20, OKAY))
+        self.assertEqual(model.axi_read(ADDR_CHECKPOINT_LIMIT), (NUM_CHECKPOINTS, OKAY))
         out = rename(model, Group.of(instruction(dst=x(1), zero=True)))
         self.assertEqual(out.zero_idiom[0], 1)
 

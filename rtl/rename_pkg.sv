@@ -15,7 +15,7 @@ package rename_pkg;
   localparam int REGS_PER_TILE = 8;
 
   // CHECKPOINTS
-  localparam int NUM_CHECKPOINTS = 20;
+  localparam int NUM_CHECKPOINTS = 22;
   localparam int CKPT_W = 5;
 
   // FREE LISTS
