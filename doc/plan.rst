@@ -1,0 +1,542 @@
+Rename unit design plan
+=======================
+
+The rename unit maps one decoded group of up to ten instructions per cycle onto
+physical tags for a server-class out-of-order core. Each instruction brings up
+to three sources and one destination, from 32 integer and 32 vector
+architectural registers. For every source the unit returns the physical tag and
+known-zero bit that the register maps to, and for every destination a new tag
+and the old tag that it replaces. Zero idioms take the zero tag and pop
+nothing, and move idioms are marked. Branch checkpoints of the map allow a
+mispredicted branch to be undone in one step.
+
+The unit is built in ASAP7 for 900 MHz (a period of 1.111 ns) as two levels:
+
+* ``rename_tile``, the map-table tile, hardened once and placed eight times.
+  Each tile holds the speculative map, the committed map and the checkpoints of
+  eight architectural registers, all in flops.
+* ``rename_unit``, the top. It holds the free lists, the checkpoint pointers,
+  the merge of the tile results, the dispatch queue and the AXI4-Lite
+  registers.
+
+There are no macros besides the tiles. What is seen at the ports and registers
+is specified in "Rename unit interface". Sizes are set in the package
+``rename_pkg``, and ``NUM_CHECKPOINTS`` is never overridden at an instance.
+
+Pipeline
+--------
+
+A group passes five stages. Stage names are used below for the cycle in which
+the work is done, and the registers between stages are named after where they
+sit.
+
+=====  =====  ==================  =================================================
+Stage  Cycle  Placed in           Work
+=====  =====  ==================  =================================================
+D      0      top, west column    The group on the decode pins is loaded straight
+                                  into the D register. ``dec_ready`` is a flop.
+A      1      top, spine (west)   Class decode, tag need per slot, per-class prefix
+                                  counts, tag selection from the ready queues and
+                                  checkpoint allocation. The group and its new
+                                  destination entries are broadcast to the input
+                                  registers of all eight tiles.
+R      2      tiles               40 map reads, override from earlier destinations
+                                  of the group, youngest-writer select,
+                                  speculative map write and checkpoint capture.
+                                  The results go to the tile result registers.
+M      3      top, spine          OR-merge of the eight tile results from west to
+                                  east, with the idiom marks and destination tags
+                                  carried from A, written into the dispatch queue.
+Q      4      top, east column    The head of the dispatch queue drives the
+                                  dispatch pins.
+=====  =====  ==================  =================================================
+
+A group on the decode pins in cycle 0 is therefore on the dispatch pins in cycle
+4 when the queue is empty and ``dispatch_ready`` is high. The requirement allows
+five cycles, so one stage is spare. We keep it in reserve for timing closure and
+do not plan to use it.
+
+The decode budget of 720 ps (see "Rename unit integration notes", Port budgets)
+leaves about 320 ps from a decode pin to a flop, so stage D does no work besides
+loading the register and gating its valid bit. Stages D to M never stall.
+Backpressure acts only at the decode port, through ``dec_ready``.
+
+Map-update loop
+~~~~~~~~~~~~~~~
+
+The sources of a group must see the destinations of the group before it with no
+bubble. Group N writes the speculative map at the end of its R cycle, and group
+N+1 reads it in its own R cycle, the next one, so no bypass is needed. The new
+destination entries reach the tiles already registered, and the override of
+sources by earlier destinations depends only on the registered group. The loop
+inside a tile is therefore one map entry, the final select of the read and write
+paths, and back into the entry, all in one cycle.
+
+Map-table tile
+--------------
+
+Tile ``t`` owns class ``t/4`` and indexes ``8*(t%4)`` to ``8*(t%4)+7``, so tiles 0
+to 3 hold the integer registers and tiles 4 to 7 the vector registers. A tile
+learns its number from the three-bit ``tile_id`` input, which the top ties off,
+so all eight copies are one layout.
+
+A tile contains:
+
+* The speculative map, 8 entries of 10 bits (``{known_zero, tag}``), 80 flops.
+* The committed map, another 80 flops, written from the top's retire register.
+* ``NUM_CHECKPOINTS`` checkpoint rows of 80 bits (1,760 flops at 22).
+* 40 read ports, one for each of the 30 sources and ten old destination tags,
+  each an 8-to-1 select of 10 bits.
+* The override, which gives a source the entry of the youngest earlier slot of
+  the same group that writes its register, and otherwise the speculative map.
+* The youngest-writer select, which leaves the highest writing slot's entry in
+  each speculative entry.
+* Capture, which loads the addressed checkpoint row with the map's next-state
+  value in the group's R cycle.
+* Restore, which loads the speculative map from a checkpoint row or from the
+  committed map's next-state value.
+
+A tile drives zeros on its result pins for registers that it does not own and
+for slots without a valid group, so the top can OR the eight results. The
+result register is clocked once more after the last valid group so that it
+loads zeros. A restore takes priority over a group in R, for the map and for the
+checkpoint rows.
+
+Free lists
+----------
+
+Each class has a free vector of 512 bits in 16 banks of 32 (``FREE_BANKS``,
+``BANK_W``). Tag 0 is the zero tag and is never free. Each bank offers its lowest
+free tag every cycle. The offers refill a ready queue of 40 tags per class
+(``READY_DEPTH``), kept as ten columns of four. The slot with prefix position k
+among the slots of its class that need a tag takes the head of column k, so a
+group takes at most one tag from each column and every head is a fixed register.
+Each column is refilled by one offer a cycle. The offers are ranked from a bank
+that rotates with every refill, so the banks drain evenly and ten of them keep a
+free tag while the class is far from empty.
+
+Retirement frees up to ten tags a cycle, commits and squashes alike, by setting
+their bits in the free vector. Every bit therefore compares against ten freed
+tags, which makes the set logic one of the larger parts of the top (about 5,100
+cells for both classes, estimate). A tag is
+never in the free vector and the ready queue at once, so for each class the
+free, queued, mapped and in-flight tags always add up to 511.
+
+The depth of the ready queue follows from ``dec_ready``, which is loaded a cycle
+ahead (see Decode ready and the dispatch queue). At the start of a cycle it must
+leave one tag in every column for each of three groups that have not yet taken
+theirs: the group held in the D register, the group that may be accepted now,
+and the one after it, which the flop admits. Each column therefore needs three
+tags at every cycle start, 30 for the class. At one group a cycle with ten tags
+of one class, every column loses a tag in each cycle and must get one back in the
+same cycle. A column asks for a refill when its count at the start of the cycle
+is below its depth, because that count is a register, so a column that holds
+three needs one free entry. That makes four per column and 40 per class.
+
+A freed tag reaches the free vector from the retire register one cycle after it
+is presented, a bank offers it the cycle after that, and stage A can take it in
+the third cycle.
+
+Checkpoints
+-----------
+
+A group with ``dec_checkpoint`` set takes the next checkpoint ID in circular
+order in stage A, and the tiles capture the map after its last valid slot in its
+R cycle. Checkpoints are released in order by ``retire_checkpoint``, and the
+``CHECKPOINT_LIMIT`` register caps the live count at or below
+``NUM_CHECKPOINTS``. The checkpoint pointers and the live count are in the top.
+
+``NUM_CHECKPOINTS`` is the parameter that moves the size most. It sets the
+number of branches in flight, not the throughput, and 12 to 22 is accepted.
+Each checkpoint adds one 80-bit row and one input of the restore select to
+every tile. The first synthesis of the tile gave 12,823 cells with 20
+checkpoints and 13,085 with 22, or 131 cells a checkpoint. Both are well below
+the estimate of 20,000 cells, so ``NUM_CHECKPOINTS`` is 22, the top of the
+accepted range. The tile then stays close to its planned outline (see
+Floorplan).
+
+Decode ready and the dispatch queue
+-----------------------------------
+
+``dec_ready`` for cycle c+1 is loaded at the end of cycle c, because
+``dec_valid`` arrives 720 ps into the cycle and cannot be used. The group on the
+decode pins in cycle c is therefore counted as accepted, and the flop must leave
+room for three groups that have not yet taken their resources: the group held in
+the D register, the group that may be accepted in c, and the group that the flop
+admits in c+1. The two groups that are not yet known are counted at their worst
+case, which is ten tags of one class, one checkpoint and one dispatch queue
+entry. ``dec_ready`` is high in c+1 only when all of these hold in cycle c:
+
+* Every column of both ready queues holds at least three tags at the start of
+  c, one for each of the three groups (30 for a class).
+* The live checkpoint count at the end of c, after the cycle's release and the
+  allocation of the group in the D register, plus two, is at most the limit.
+* The queue occupancy at the end of c, after the write from stage M and the
+  transfer on the dispatch port, plus the groups in the D register and the tile
+  input registers, plus two, is at most ``QUEUE_DEPTH``.
+
+The group in the D register is counted at ten tags of a class, because its exact
+need per class is stage A's own work and would lengthen the ready flop's input
+path. Its checkpoint need is a registered bit and is used as it is.
+
+The checkpoint term needs a limit of at least 2. With a limit of 1 it can never
+be met, and the decode port stops.
+
+At one group a cycle with ``dispatch_ready`` high, the queue holds one group at
+the end of each cycle (the group just written from stage M, after the group at
+the head has left). The D register and the tile input registers hold one group
+each, and the two newest make five in all:
+
+  1 + 2 + 2 = 5 = ``QUEUE_DEPTH``
+
+Counting the transfer on the dispatch port saves one queue entry of 527 flops.
+It puts ``dispatch_ready``, which arrives on the east edge 450 ps into the cycle,
+on the input of the ready flop, which sits on the west edge beside the decode
+pins about 420 um away. That path has 1,111 - 450 - 30 - 40 = 591 ps for the
+wire and a small compare (see Port budgets of the tile for the figures used).
+
+The stall counters count the cycles in which ``dec_valid`` is high and
+``dec_ready`` is low, by cause, in the core domain. A stalled cycle is
+registered first and counted in the next cycle.
+
+Flush
+-----
+
+The cycle rules of a flush are in "Rename unit interface", Flush port. The
+structure behind them is as follows.
+
+* ``flush_valid`` on the pin in the flush cycle F blocks the acceptance of the
+  group on the decode port and cancels stage A, so the group in the D register
+  takes no tag and no checkpoint and is not sent to the tiles.
+* The flush is registered at the south side of the spine, beside the retire
+  register, at the end of F. In F+1 the registered flush drives the tiles'
+  ``restore_*`` inputs, and the tiles apply the restore at the end of F+1, which
+  is before the first group accepted after F reaches R.
+* Commits presented in F are in the same retire register, so the committed
+  restore takes the committed map's next-state value in the tile and includes
+  them. A release in F is applied to the live count before the named checkpoint
+  is checked.
+* The groups in stages R and M during F, and the groups in the dispatch queue,
+  hold tags. In F+1 the registered flush marks every group in the queue and the
+  group written into it in that cycle as squashed. They leave through the
+  dispatch port with ``dispatch_squashed`` set, so the back end returns their
+  tags through the retire port.
+
+Clocks and resets
+-----------------
+
+=============  ==============  =====  =======================================
+Clock          Pins            Mode   Period and relation
+=============  ==============  =====  =======================================
+``clk``        ``clk``         func   1.111 ns
+``axi_clk``    ``axi_clk``     func   2.222 ns, ``clk`` divided by two outside
+                                      the block, rising edges aligned at the pins
+``scan_clk``   ``clk``,        shift  10 ns, asynchronous to both functional
+               ``axi_clk``            clocks
+=============  ==============  =====  =======================================
+
+The crossings between ``clk`` and ``axi_clk`` are synchronous and timed, with no
+synchronizer. They are the register writes from the AXI side (``CONTROL`` and
+``CHECKPOINT_LIMIT``), the stall counters and ``STATUS`` read by the AXI side,
+and the ``axi_clk`` copy of the synchronized core reset. Each has one ``clk``
+period for setup. The two clock pins may differ by up to 10 ps at the block,
+which is added to the setup and hold uncertainty of the paths between the two
+clocks (see "Rename unit integration notes", Clocks).
+
+The ``clk`` pin sits at the centre of the south edge and the ``axi_clk`` pin at
+the centre of the north edge. The root of the ``clk`` tree is at the middle of
+the spine, so the eight tiles, whose clock pins face the spine, are reached
+symmetrically. The ``axi_clk`` logic is small and sits near the north end of the
+middle channel.
+
+``rst_n`` and ``axi_rst_n`` are each synchronized by a two-flop ``reset_sync``
+in their own domain and then applied synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The tiles receive the synchronized core reset. The
+AXI side keeps its own copy of the synchronized core reset, registered on
+``axi_clk``. It holds the AXI ready outputs low, so the AXI port and the logic
+behind it enter and leave a core reset on the same ``axi_clk`` edge.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the ``clock_gate`` wrapper around ``ICGx2_ASAP7_75t_L``. Its
+enable is ORed with its domain's synchronized reset, so that a synchronous reset
+reaches every gated flop, and its test enable is ``scan_en``. No enable depends
+on a decode pin in the same cycle. Stage valid bits, queue pointers and
+checkpoint pointers are not gated.
+
+=========================  ===================================================
+Gated flops                Enable
+=========================  ===================================================
+Tile input register        ``grp_load`` and the group names a register of the
+                           tile
+Tile checkpoint ID         ``grp_load`` and ``grp_checkpoint``
+Tile result register       A valid group in R, and the cycle after it
+Speculative map entry      Written by the group in R, or a restore
+Committed map entry        A commit to the entry
+Checkpoint row             Capture into the row
+Free-vector bank           A refill takes its offer, or a free lands in it
+Ready queue column         A pop from the column or a refill
+D register                 ``dec_ready`` (a flop), since ``dec_valid`` is late
+Top R and M registers      The valid bit of the group entering the stage
+Dispatch queue entry       A write into the entry
+Retire register slot       Its ``retire_valid``
+AXI read data              An accepted read
+Stall counter              A stalled cycle of its cause, registered first
+=========================  ===================================================
+
+In the integer-only stream the vector tiles see no reads or writes, so only
+their checkpoint rows and checkpoint ID register are clocked, once per
+checkpoint.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. ``scan_en`` is low in ``func``. In
+``shift`` the scan clock drives both clock pins and ``scan_en`` is high, so every
+scan mux selects its scan input and every clock gate is open.
+
+Full scan uses ASAP7 ``SDFH`` flops, swapped in and stitched by location after
+synthesis. There are 22 chains (``SCAN_CHAINS``): two in each tile and six in
+the top, five on ``clk`` and one on ``axi_clk``. No chain crosses from the
+``clk`` tree to the ``axi_clk`` tree, and no chain ends on a synchronizer's first
+stage. From the flop counts below, a tile chain is about 1,290 flops, a top
+``clk`` chain about 1,090 and the ``axi_clk`` chain about 50 (estimates), so one
+load takes about 13 us at 100 MHz.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile was planned from its cell estimate:
+
+* 2,580 scan flops at 0.365 um\ :sup:`2` (``SDFHx1``) is about 940 um\ :sup:`2`.
+* 17,420 other cells at about 0.085 um\ :sup:`2` on average (estimate, from the
+  ASAP7 L library, where an ``INVx1`` is 0.044 and an ``AO22x1`` 0.131) is about
+  1,480 um\ :sup:`2`.
+* 2,420 um\ :sup:`2` of cells at 52% starting utilization needs about
+  4,650 um\ :sup:`2`. A 2:1 rectangle of that area is about 96 x 48 um.
+
+The first synthesis of the tile, with 20 checkpoints, has fewer and larger
+cells: 12,823 cells (2,418 flops) of 2,029 um\ :sup:`2`, and 2,206 um\ :sup:`2`
+once the scan flops are swapped in. The floorplan step sizes the die from the
+cell area at 52%, with four rows of margin on every side, and gave 95.6 x 47.8 um
+for it. With 22 checkpoints about 70 um\ :sup:`2` more is expected, which gives
+about 97 x 48 um (estimate).
+
+Utilization is kept low for the read-port wiring. Every pin is on the long south
+edge, on M5 and M3. The tile has about 965 pins (388 ``grp_*``, 7 ``restore_*``,
+170 ``commit_*``, 390 ``res_*`` and ten for clock, reset, ``tile_id`` and scan),
+or ten per um of edge, against about 28 M3 and 21 M5 tracks per um.
+
+Inside the tile the map entries and the 40 read selects sit along the pin edge,
+with the override and write-select logic beside them. The checkpoint rows take
+the half away from the pins, since capture and restore are their only paths.
+The tile routes on M1 to M6 and brings VDD and VSS out on M6.
+
+Top
+~~~
+
+The top is about 460 x 170 um:
+
+* The north row holds tiles 0 to 3 from west to east, unmirrored (R0), with
+  their pins facing south. The south row holds tiles 4 to 7, mirrored about the x
+  axis (MX), with their pins facing north. Both rows face the spine.
+* Channels between tiles in a row are 10 um and hold no cells. The requirement
+  allows at most 12 um.
+* Width: four tiles and three channels take 4 x 97 + 3 x 10 = 418 um. The rows
+  are centred, and the remaining 42 um form the west column (about 21 um) for
+  stage D beside the decode pins and the east column (about 21 um) for the
+  dispatch queue beside the dispatch pins. The queue is about 2,640 flops and
+  1,150 um\ :sup:`2` of cells (estimate), or about a third of its column.
+* Height: two tile rows and the spine take 48 + 55 + 48 = 151 um. Strips of
+  about 10 um at the north and south edges bring the AXI and retire buses to the
+  middle channels.
+
+The top's own cells, about 4,500 um\ :sup:`2` (estimate), fill only about 11% of
+the area outside the tiles. The top's size is set by the tiles and by the
+spine's horizontal wiring, not by its cells.
+
+Spine
+~~~~~
+
+The spine holds stage A, the free lists and the checkpoint pointers in its west
+half, the merge along its length, and the retire and flush registers near its
+middle, where the retire bus arrives through the middle channel of the south
+row. Its horizontal buses run on M4 and M6. The busiest cut is at about
+x = 180 um, west of the retire register, where all of these pass:
+
+=============================================  ======
+Bus                                            Bits
+=============================================  ======
+Broadcast of the group and its new entries     388
+Merge chain (``res_*``)                        390
+Committed-map writes (``commit_*``)            170
+Retire frees to the free lists                 110
+Flush, idiom marks, slot valid bits, config    about 40
+Total                                          about 1,100
+=============================================  ======
+
+The track supply in 55 um is derived as follows:
+
+* M4 at a 48 nm pitch gives 20.8 tracks per um and M6 at 64 nm gives 15.6, so
+  55 um holds about 2,000 tracks.
+* The global router's derating of 25% on every routing layer leaves about 1,500.
+* Power straps and their via stacks take about 100 more (estimate).
+
+The buses then use about 1,100 of 1,400 usable tracks, or 80%. At 45 um they
+would use 95% before any cell or repeater was placed, which the design review
+of the plan found too tight. The global route of the top decides.
+
+The middle channel of the south row carries the retire and flush inputs and the
+core clock and reset, about 280 nets, up to the spine. M3, M5 and M7 give about
+64 vertical tracks per um, or about 45 after derating and straps, so a 10 um
+channel has about 450 tracks and is about 60% used.
+
+Pin edges
+~~~~~~~~~
+
+======  =========================================================
+Edge    Pins
+======  =========================================================
+West    Decode port (313) and scan (45)
+East    Dispatch port (529)
+South   Retire (271) and flush (7) near the middle channel, ``clk``
+        and ``rst_n`` at the centre
+North   AXI4-Lite (98) near the middle channel, ``axi_clk`` and
+        ``axi_rst_n`` at the centre
+======  =========================================================
+
+Pins on the west and east edges are on horizontal layers and those on the north
+and south edges on vertical layers. The clock and reset pins are on M5.
+
+Layers
+------
+
+Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only, over the whole block.
+
+Power grid
+----------
+
+Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating, and
+feed M9. Over 460 x 170 um that is about 9 x 3 bump sites. The top grid runs M9,
+M8 and M7 down to the tiles' M6 straps and to the spine's own rails.
+
+The static drop limit is 3% per rail at 1.25 times full-load power. The drop is
+proportional to the current, so at the full-load workload that sign-off
+simulates the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and we
+share the 2.4% out as:
+
+* 1.6% for the top, from the bumps to the tile pins and to the spine's cells.
+* 0.8% inside a tile, from its M6 pins to its cells.
+
+The tiles draw the highest current density in the block, since their 40-port
+entries toggle at full load, but the distance from a tile's straps to its cells
+is short. Sign-off judges each level against its own share.
+
+Power and threshold voltages
+----------------------------
+
+Full load is the sustained workload: ten-wide mixed integer and vector groups
+with a checkpoint every cycle. Measured from testbench activity on the routed
+top, against full load:
+
+* Idle power (clock running, no valid groups) must be at most 15%.
+* A ten-wide integer-only stream with the same checkpoint rate must be at most
+  70%.
+
+Idle power is mostly the clock tree up to the gates and the ungated flops.
+In idle every gated register is stopped except the D register, whose gate
+follows ``dec_ready``. In the integer-only stream the
+vector tiles are stopped except for checkpoint capture. The ratios are measured
+by the project's own script from the workload, idle and intonly runs, and have
+not been measured yet.
+
+LVT is the main threshold voltage. SLVT cells are used only where timing needs
+them and must stay at or below 35% of all cells.
+
+Port budgets of the tile
+------------------------
+
+The tile's port budgets are derived from the top's pipeline. We use these
+figures for the slow corner:
+
+* The period T is 1,111 ps, and the setup uncertainty is 30 ps.
+* An ``SDFHx1`` has a clock-to-output of about 80 ps and a setup of about 40 ps
+  at SS, 0.63 V and 100 C (estimates from the ASAP7 LVT library at moderate slew
+  and load).
+
+The uncertainty is charged once, to the tile's side, where its own constraints
+apply it. A budget is an input or output delay at the tile pin, counted from the
+mean clock arrival at the tile's registers.
+
+=================  ======  ===========  ===========================================
+Ports              Dir     Budget       Derivation
+=================  ======  ===========  ===========================================
+``grp_*``          in      667 ps       0.60 T for the top's stage A and the
+                                        broadcast across the spine, which leaves
+                                        667 - 80 = 587 ps after the D register.
+                                        The tile has 1,111 - 667 - 30 - 40 =
+                                        374 ps to its input register and gates.
+``restore_*``,     in      333 ps       0.30 T from the top's flush and retire
+``commit_*``                            registers across the spine, 253 ps after
+                                        their clock-to-output. The tile has 1,111 -
+                                        333 - 30 - 40 = 708 ps for the commit
+                                        select, the committed restore and the
+                                        checkpoint select into the map.
+``res_*``          out     667 ps       The top has 667 - 40 = 627 ps for the
+                                        merge across the spine and the queue
+                                        write. The tile has 1,111 - 667 - 30 =
+                                        414 ps, of which 80 ps is the result
+                                        register's clock-to-output.
+=================  ======  ===========  ===========================================
+
+The restore and commit inputs get the short budget because the work behind them
+is in the tile, where the committed restore must pass through the commit select
+before it reaches the map. The tile's ``rst_n`` (from the top's synchronizer) and
+``tile_id`` take 333 ps as well, and its scan ports half the period. The flat timing of the two levels together is checked
+by the project's own script.
+
+Sizes
+-----
+
+==========================  ====================  ============  =========================
+Level                       Cells                 Flops         Main contents
+==========================  ====================  ============  =========================
+``rename_tile``             20,000 planned,       about 2,580   Maps, checkpoint rows,
+                            13,085 at the first                 40 read ports, override,
+                            synthesis                           write select, restore
+``rename_unit`` (own)       24,000 to 28,000      about 5,500   Free lists, ready
+                            (estimate)                          queues, stage A, merge,
+                                                                dispatch queue, retire,
+                                                                AXI
+Whole block                 about 129,000 to      about 26,100
+                            133,000 (estimate)
+==========================  ====================  ============  =========================
+
+The flop counts are derived from the package, with ``NUM_CHECKPOINTS`` at 22:
+
+* Tile: speculative and committed maps 160, checkpoint rows 1,760, input
+  register about 270 (ownership bits and three-bit indexes of the 40 reads, ten
+  destination entries and the checkpoint ID), result register 390.
+* Top: free vectors 1,024, ready queues with their counts and bank pointers
+  about 790, D register and ready about 320, the R and M copies of the dispatch
+  fields that the tiles do not return about 270, dispatch queue 5 x 527 = 2,635,
+  retire and flush registers about 280, checkpoint state and stall counters
+  about 120, AXI registers about 50.
+
+The top's cell count is above the requirements' estimate of 16,000, mostly
+because of the dispatch queue that the registered ``dec_ready`` needs and the
+free-vector set logic, which takes ten frees a cycle. The tiles came out well
+below their estimate, so the whole block is below the requirements' figure of
+about 176,000 cells. Sign-off's size check allows each level 1.5 times the cell
+count set in its limits.
+
+Each level's first synthesis decides these figures, and runs/ keeps its record.
+The tile's gave the figures above. The top's has not been run yet, so its
+figures are estimates. A later change of ``NUM_CHECKPOINTS`` is made only in the package, and
+the checkpoint limit's clamp and reset value and the ``STATUS`` field in "Rename
+unit interface" follow it.
