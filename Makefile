@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD := timeout 2h openroad -no_init -threads 4 -exit
+STAMP := $(PYTHON) scripts/stamp.py
+
+# STAGE STAMPS
+# $(call stamp,STAMP,INPUT FILES,SETTINGS) makes a rule that rewrites the
+# stamp whenever the inputs' content or the settings change. A stage's result
+# depends on its stamp, not on the inputs' dates.
+define stamp
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ $(2) -- $(3)
+endef
+
+# $(call run_openroad,SCRIPT,LOG,ENVIRONMENT) keeps the whole log and shows
+# the flow's own messages, or the log's end when the run fails.
+define run_openroad
+mkdir -p $(dir $(2))
+$(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
+grep -E '^\[INFO FLW|^\[ERROR' $(2) || true
+endef
+
+# LEVELS
+# The top places the tile's views, so its rules may depend on the tile's.
+include flow/rename_tile/tile.mk
+-include flow/rename_unit/unit.mk
+
+.PHONY: all FORCE
+all: rename_tile $(if $(wildcard flow/rename_unit/unit.mk),rename_unit)
+FORCE:

@@ -1,0 +1,8 @@
+# CLOCK
+# The top applies its own uncertainty, derates and port drivers to the tile's
+# arcs, so the views carry none of them. A driving cell here would be counted
+# into every arc of the model.
+create_clock -name clk -period 1111 [get_ports clk]
+
+# LOADS
+set_load 3 [all_outputs]

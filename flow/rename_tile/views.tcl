@@ -1,0 +1,25 @@
+source flow/common/open.tcl
+
+read_db $::env(DATABASE)
+set output $::env(OUTPUT)
+file mkdir [file dirname $output]
+
+# ABSTRACT
+# The tile routes on M1 to M6, so the abstract blocks those layers whole and
+# leaves only M7 over the tile to the top.
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $output
+  utl::info FLW 6 "Wrote $output."
+  exit
+}
+
+# TIMING MODEL
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output.
+set corner [dict get {slow WC fast BC typical TC} $::env(VIEW)]
+read_libraries $corner
+read_sdc flow/rename_tile/views.sdc
+set_wire_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name rename_tile_$::env(VIEW) -cell_name rename_tile $output
+utl::info FLW 6 "Wrote $output at $corner."
