@@ -13,3 +13,37 @@ sdc = ["flow/rename_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/rename_tile/shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets in the plan, section on tile port budgets.
+[[timing.port]]
+name = ["grp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["restore_*", "commit_*", "rst_n", "tile_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
