@@ -34,3 +34,29 @@ include flow/rename_tile/tile.mk
 .PHONY: all FORCE
 all: rename_tile $(if $(wildcard flow/rename_unit/unit.mk),rename_unit)
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# The function checks, the tile through placement and the top through its
+# early checks run side by side, each with its own output folder.
+CI := build/ci
+.PHONY: ci ci-model ci-function-unit ci-function-tile ci-tile ci-unit ci-targets
+ci:
+	$(MAKE) -j3 --output-sync=target ci-model ci-function-unit ci-function-tile ci-tile ci-unit
+	$(MAKE) ci-targets
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+ci-function-unit:
+	signoff run signoff/rename_unit.toml --only lock,design,bench,mutants --out $(CI)/rename_unit
+
+ci-function-tile:
+	signoff run signoff/rename_tile.toml --only lock,design,bench,mutants --out $(CI)/rename_tile
+
+ci-tile: rename_tile-place
+	signoff run signoff/rename_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI)/rename_tile.early
+
+ci-targets: rename_tile-place
+	openroad -python -exit scripts/check_targets.py --level rename_tile --odb $(TILE_RESULTS)/3_place.odb --config flow/rename_tile/config.mk
+	tests/targets/run_negative.sh

@@ -65,6 +65,11 @@ repair_timing -setup -setup_margin 100
 detailed_placement
 optimize_mirroring
 check_placement
+
+# SUPPLIES
+# Port and repair buffers come after the grid's global_connect.
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
