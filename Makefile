@@ -30,6 +30,7 @@ endef
 # The top places the tile's views, so its rules may depend on the tile's.
 include flow/rename_tile/tile.mk
 -include flow/rename_unit/unit.mk
+include flow/common/checks.mk
 
 .PHONY: all FORCE
 all: rename_tile $(if $(wildcard flow/rename_unit/unit.mk),rename_unit)
@@ -60,3 +61,4 @@ ci-tile: rename_tile-place
 ci-targets: rename_tile-place
 	openroad -python -exit scripts/check_targets.py --level rename_tile --odb $(TILE_RESULTS)/3_place.odb --config flow/rename_tile/config.mk
 	tests/targets/run_negative.sh
+	$(MAKE) rename_tile-scan-shift rename_tile-xprop rename_unit-xprop checks-tests
