@@ -335,7 +335,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic group_t workload_group(int class_mode);
-
     group_t g;
     g = '0;
     /* verilator unroll_disable */
@@ -363,7 +362,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic group_t consume_group(int count_int, int count_vec);
-
     group_t g;
     g = '0;
     /* verilator unroll_disable */
@@ -421,6 +419,7 @@ module rename_unit_tb;
   int         limit_history [HISTORY];
   int         live_history [HISTORY];
   int         held_history [HISTORY];
+  int         release_history [HISTORY];
   logic [1:0] control_before_reset = 2'b11;
   int         limit_before_reset = NUM_CHECKPOINTS;
   int         axi_uncertain_until = -100;
@@ -509,8 +508,8 @@ module rename_unit_tb;
   bit            write_active = 1'b0;
   bit            read_active = 1'b0;
   int            write_split_left = 0;
-  int            write_hold_left = 0;
-  int            read_hold_left = 0;
+  int            axi_dropped = 0;
+  int            axi_first_accepts = 0;
   bit            write_seen = 1'b0;
   bit            read_seen = 1'b0;
   logic [1:0]    write_held_resp;
@@ -540,14 +539,12 @@ module rename_unit_tb;
   endfunction
 
   function automatic void start_epoch(int base);
-
     epoch = epoch + 1;
     epoch_next = 0;
     epoch_base[epoch] = base;
   endfunction
 
   function automatic void core_model_reset();
-
     reset_maps();
     expect_q.delete();
     live_q.delete();
@@ -567,14 +564,12 @@ module rename_unit_tb;
   endfunction
 
   function automatic int live_position(int id);
-
     for (int p = 0; p < live_q.size(); p++)
       if (checkpoint_id_of(live_q[p]) == id) return p;
     return -1;
   endfunction
 
   function automatic bit live_all_known();
-
     foreach (live_q[p])
       if (checkpoint_id_of(live_q[p]) < 0) return 1'b0;
     return 1'b1;
@@ -585,7 +580,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic int limit_window_max(int from_edge, int to_edge);
-
     int value = 1;
     for (int e = from_edge; e <= to_edge; e++)
       if (limit_history[history_index(e)] > value) value = limit_history[history_index(e)];
@@ -631,7 +625,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic void check_group(pending_t p, int at_edge);
-
     group_t g;
     logic [ENTRY_W-1:0] map_work [REGS];
     int zero_seen;
@@ -800,7 +793,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic void dispatch_head(int at_edge);
-
     pending_t p;
     if (expect_q.size() == 0) begin
       fail("dispatch transfer with no group outstanding");
@@ -830,7 +822,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic void check_payload_stable();
-
     logic [$bits(held_payload)-1:0] payload;
     payload = {dispatch_slot_valid, dispatch_src_tag, dispatch_src_zero, dispatch_dst_valid, dispatch_dst_tag,
                dispatch_old_tag, dispatch_zero_idiom, dispatch_move_idiom, dispatch_checkpoint,
@@ -870,7 +861,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic void apply_flush(int at_edge);
-
     int position;
     int target_sequence;
     bit live;
@@ -990,6 +980,7 @@ module rename_unit_tb;
     if (live_q.size() > max_live) max_live = live_q.size();
     live_history[history_index(at_edge)] = live_q.size();
     held_history[history_index(at_edge)] = expect_q.size();
+    release_history[history_index(at_edge)] = (retire_checkpoint && !core_in_reset(at_edge)) ? 1 : 0;
   endfunction
 
   // DECODER DRIVE
@@ -1012,7 +1003,6 @@ module rename_unit_tb;
   endfunction
 
   task automatic decoder_drive(int at_edge);
-
     bit accepted;
     accepted = dec_present && dec_ready && !flush_valid && !core_in_reset(at_edge);
     if (accepted) dec_present = 1'b0;
@@ -1050,7 +1040,6 @@ module rename_unit_tb;
 
   function automatic void put_slot(int slot, bit squash, logic [REG_W-1:0] register, logic [ENTRY_W-1:0] entry,
                                    logic [TAG_W-1:0] free_tag);
-
     next_retire_valid[slot] = 1'b1;
     next_retire_squash[slot] = squash;
     next_retire_reg[slot*REG_W +: REG_W] = register;
@@ -1060,7 +1049,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic int choose_flush_target();
-
     int candidates [$];
     foreach (rob_q[q])
       if (rob_q[q].marker && rob_q[q].checkpoint && live_position(int'(rob_q[q].checkpoint_id)) >= 0)
@@ -1070,7 +1058,6 @@ module rename_unit_tb;
   endfunction
 
   task automatic back_end_drive(int at_edge);
-
     bit flush;
     bit release_now;
     bit ready;
@@ -1218,7 +1205,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic logic [31:0] axi_model_read(logic [7:0] address, output logic [1:0] check);
-
     check = 2'd1;
     case (address[7:2])
       6'h00: return {30'b0, control_model};
@@ -1236,7 +1222,6 @@ module rename_unit_tb;
   endfunction
 
   function automatic void axi_model_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
-
     if (!strobe[0]) return;
     case (address[7:2])
       6'h00: control_model = data[1:0];
@@ -1247,20 +1232,17 @@ module rename_unit_tb;
   endfunction
 
   function automatic void axi_master_reset();
-
     // pending responses are dropped, requests not yet accepted stay on the port
     foreach (write_expect_q[q]) axi_done[write_expect_q[q].id] = 1'b1;
     foreach (read_expect_q[q]) axi_done[read_expect_q[q].id] = 1'b1;
+    axi_dropped = axi_dropped + write_expect_q.size() + read_expect_q.size();
     write_expect_q.delete();
     read_expect_q.delete();
     write_seen = 1'b0;
     read_seen = 1'b0;
-    write_hold_left = 0;
-    read_hold_left = 0;
   endfunction
 
   task automatic axi_cycle(int at_edge);
-
     bit blocked;
     bit write_accept;
     bit read_accept;
@@ -1293,6 +1275,7 @@ module rename_unit_tb;
       fail("AXI write address and data accepted apart");
     if (read_accept && s_axi_rvalid && !s_axi_rready)
       fail("AXI read address accepted while a read response is pending");
+    if (prev_axi_blocked && !blocked && (write_accept || read_accept)) axi_first_accepts++;
     prev_axi_blocked = blocked;
     write_could_rise = s_axi_awvalid && s_axi_wvalid && !write_accept && !s_axi_bvalid;
 
@@ -1338,12 +1321,14 @@ module rename_unit_tb;
         if (s_axi_rresp !== r.resp) fail($sformatf("read %0d: rresp %0d, expected %0d", r.id, s_axi_rresp, r.resp));
         if (r.check == 2'd1 && s_axi_rdata !== r.data)
           fail($sformatf("read %0d: data 0x%08h, expected 0x%08h", r.id, s_axi_rdata, r.data));
-        if (r.check == 2'd2) begin
+        // STATUS may show a release one cycle late, so the window allows for it
+        if (r.check == 2'd2 && !read_seen) begin
           int lowest = live_q.size();
           int highest = live_q.size();
           for (int e = r.accept_edge - 8; e < at_edge; e++) begin
             if (live_history[history_index(e)] < lowest) lowest = live_history[history_index(e)];
-            if (live_history[history_index(e)] > highest) highest = live_history[history_index(e)];
+            if (live_history[history_index(e)] + release_history[history_index(e)] > highest)
+              highest = live_history[history_index(e)] + release_history[history_index(e)];
           end
           if ((s_axi_rdata & ~32'h1F) !== r.data || s_axi_rdata[4:0] < lowest || s_axi_rdata[4:0] > highest)
             fail($sformatf("STATUS 0x%08h, expected 0x%08h with %0d to %0d live", s_axi_rdata, r.data, lowest,
@@ -1470,7 +1455,6 @@ module rename_unit_tb;
   endtask
 
   task automatic wait_dec_ready(int timeout);
-
     int start = edge_count;
     while (!dec_ready) begin
       if (edge_count - start > timeout) begin
@@ -1482,7 +1466,6 @@ module rename_unit_tb;
   endtask
 
   task automatic wait_accepted(int count, int timeout);
-
     int target = accepted_groups + count;
     int start = edge_count;
     while (accepted_groups < target) begin
@@ -1496,7 +1479,6 @@ module rename_unit_tb;
   endtask
 
   task automatic run_directed(int timeout);
-
     int start = edge_count;
     dec_source = SOURCE_DIRECTED;
     while (directed_q.size() > 0 || dec_present || expect_q.size() > 0) begin
@@ -1533,19 +1515,16 @@ module rename_unit_tb;
   endtask
 
   task automatic push_probes();
-
     /* verilator unroll_disable */
     for (int part = 0; part < 3; part++) directed_q.push_back(probe_group(part));
   endtask
 
   task automatic probe_map();
-
     push_probes();
     run_directed(200);
   endtask
 
   task automatic flush_now(int kind);
-
     int done = flush_done;
     flush_request = kind;
     while (flush_done == done) step(1);
@@ -1571,7 +1550,6 @@ module rename_unit_tb;
   endfunction
 
   task automatic axi_wait(int id);
-
     int start = edge_count;
     while (!axi_done[id]) begin
       if (edge_count - start > 400) begin
@@ -1583,12 +1561,10 @@ module rename_unit_tb;
   endtask
 
   task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int hold = 0);
-
     axi_wait(axi_push(1'b1, address, data, strobe, hold, 0));
   endtask
 
   task automatic axi_read(logic [7:0] address, output logic [31:0] data, input int hold = 0);
-
     int id = axi_push(1'b0, address, '0, '0, hold, 0);
     axi_wait(id);
     data = axi_data[id];
@@ -1596,14 +1572,12 @@ module rename_unit_tb;
 
   task automatic read_counters(output logic [31:0] tags, output logic [31:0] checkpoints,
                                output logic [31:0] dispatch);
-
     axi_read(8'h08, tags);
     axi_read(8'h0C, checkpoints);
     axi_read(8'h10, dispatch);
   endtask
 
   task automatic expect_status_live(int live);
-
     logic [31:0] value;
     axi_read(8'h14, value);
     if (value[4:0] != live) fail($sformatf("STATUS shows %0d live checkpoints, expected %0d", value[4:0], live));
@@ -1624,7 +1598,6 @@ module rename_unit_tb;
   endtask
 
   task automatic axi_reset(int cycles, real offset);
-
     @(posedge axi_clk);
     #(period_ns * 2.0 * offset);
     axi_rst_n = 1'b0;
@@ -1636,7 +1609,6 @@ module rename_unit_tb;
   endtask
 
   task automatic both_resets(int axi_cycles, real offset);
-
     @(posedge axi_clk);
     #(period_ns * offset);
     rst_n = 1'b0;
@@ -1661,7 +1633,6 @@ module rename_unit_tb;
   int calibrated_free [CLASSES] = '{-1, -1};
 
   task automatic check_free_count(string label);
-
     int start;
     int low_run;
     int measured [CLASSES];
@@ -1716,7 +1687,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_workload(int class_mode);
-
     int groups;
     int window_start;
     int window_accepts;
@@ -1742,7 +1712,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_idle();
-
     logic [31:0] value;
     dec_source = SOURCE_NONE;
     step(200);
@@ -1756,7 +1725,6 @@ module rename_unit_tb;
   string cases_missing = "";
 
   task automatic replay_case(string name);
-
     logic [319:0] lines [CASE_LINES];
     string path;
     int fd;
@@ -1788,7 +1756,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_directed();
-
     group_t g;
     int first;
     logic [REG_W-1:0] chain [SLOTS];
@@ -1952,7 +1919,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_flush();
-
     int withdrawn;
     logic [REG_W-1:0] shared;
     group_t g;
@@ -2120,7 +2086,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_backpressure();
-
     logic [31:0] counts_start [3];
     logic [31:0] counts_end [3];
     int stalls;
@@ -2151,7 +2116,6 @@ module rename_unit_tb;
   endtask
 
   task automatic exhaust_checkpoints(int limit, string label);
-
     logic [31:0] counts_start [3];
     logic [31:0] counts_end [3];
     int stalls;
@@ -2194,7 +2158,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_exhaust();
-
     logic [31:0] value;
     logic [31:0] counts_start [3];
     logic [31:0] counts_end [3];
@@ -2262,7 +2225,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_retire();
-
     logic [REG_W-1:0] shared;
     group_t g;
     be_zero_free_pct = 20;
@@ -2329,7 +2291,6 @@ module rename_unit_tb;
   endtask
 
   task automatic axi_traffic(int count);
-
     /* verilator unroll_disable */
     for (int k = 0; k < count; k++) begin
       void'(axi_push(1'b0, 8'(4 * random_below(7)), '0, '0, random_below(3), 0));
@@ -2338,7 +2299,6 @@ module rename_unit_tb;
   endtask
 
   task automatic axi_idle();
-
     int start = edge_count;
     while (axi_write_q.size() > 0 || axi_read_q.size() > 0 || write_active || read_active
            || write_expect_q.size() > 0 || read_expect_q.size() > 0) begin
@@ -2351,7 +2311,6 @@ module rename_unit_tb;
   endtask
 
   task automatic after_core_reset(string label);
-
     wait_dec_ready(60);
     dec_source = SOURCE_NONE;
     step(8);
@@ -2361,7 +2320,6 @@ module rename_unit_tb;
   endtask
 
   task automatic test_reset_core();
-
     logic [31:0] value;
     logic [31:0] counters [3];
     check_free_count("power-up reset");
@@ -2372,7 +2330,7 @@ module rename_unit_tb;
       axi_write(8'h00, 32'(k % 4));
       axi_write(8'h04, 32'(8 + k));
       start_traffic();
-      axi_traffic(8);
+      axi_traffic(30);
       step(30 + random_below(20));
       while (edge_count % 2 != k % 2) step(1);
       garbage_in_reset = 1'b1;
@@ -2429,10 +2387,18 @@ module rename_unit_tb;
       after_core_reset($sformatf("core reset %0d cycles into an AXI write", offset));
     end
     axi_write(8'h00, 32'h3);
+    check_axi_across_resets(0);
+  endtask
+
+  // Requests held across a reset must be taken in the first cycle after it.
+  task automatic check_axi_across_resets(int dropped_needed);
+    $display("AXI requests taken in the first cycle after a reset: %0d, responses dropped by an AXI reset: %0d",
+             axi_first_accepts, axi_dropped);
+    if (axi_first_accepts == 0) fail("no AXI request was held across a reset");
+    if (axi_dropped < dropped_needed) fail("no AXI response was pending at an AXI reset");
   endtask
 
   task automatic test_reset_axi();
-
     logic [31:0] value;
     logic [31:0] counts_start [3];
     logic [31:0] counts_end [3];
@@ -2447,7 +2413,7 @@ module rename_unit_tb;
       axi_write(8'h04, 32'(4 + k));
       start_traffic();
       be_ready_mode = READY_ALWAYS;
-      axi_traffic(6);
+      axi_traffic(24);
       step(20 + random_below(10));
       accepted = accepted_groups;
       axi_reset(k < 3 ? 4 : 4 + random_below(6), 0.1 + 0.15 * k);
@@ -2510,10 +2476,10 @@ module rename_unit_tb;
     drain(2000);
     probe_map();
     check_free_count("AXI resets");
+    check_axi_across_resets(1);
   endtask
 
   task automatic test_reset_both();
-
     logic [31:0] value;
     check_free_count("power-up reset");
     /* verilator unroll_disable */
@@ -2521,7 +2487,7 @@ module rename_unit_tb;
       axi_write(8'h00, 32'(k % 3));
       axi_write(8'h04, 32'(3 + k));
       start_traffic();
-      axi_traffic(6);
+      axi_traffic(24);
       step(30 + random_below(30));
       garbage_in_reset = 1'b1;
       if (k % 3 == 0) both_resets(4, 0.2 + 0.1 * k);
@@ -2550,10 +2516,10 @@ module rename_unit_tb;
       if (value != NUM_CHECKPOINTS) fail($sformatf("CHECKPOINT_LIMIT %0d after both resets", value));
       after_core_reset($sformatf("both resets %0d", k));
     end
+    check_axi_across_resets(1);
   endtask
 
   task automatic test_axi();
-
     logic [31:0] value;
     int id_write;
     int id_read;
@@ -2648,7 +2614,6 @@ module rename_unit_tb;
   endtask
 
   task automatic expect_status_window();
-
     logic [31:0] value;
     axi_read(8'h14, value);
   endtask
@@ -2701,6 +2666,7 @@ module rename_unit_tb;
       limit_history[e] = NUM_CHECKPOINTS;
       live_history[e] = 0;
       held_history[e] = 0;
+      release_history[e] = 0;
     end
     /* verilator unroll_disable */
     for (int c = 0; c < NUM_CHECKPOINTS; c++) begin
