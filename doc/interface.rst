@@ -51,7 +51,8 @@ dispatch queue entry, counted for the group in the D register and for the group
 that may be accepted in the current cycle. Because it comes from a flop, it is
 decided in the previous cycle. In particular it is low whenever, in that cycle,
 a class had fewer than 30 tags in its ready queue at the start of the cycle, the
-live checkpoint count at the end of the cycle plus two was above the limit, or
+live checkpoint count at the end of the cycle, plus one, plus one more if
+``dec_ready`` was high in that cycle, was above the limit, or
 the dispatch queue at the end of the cycle could not take every group then
 between the D register and the queue plus the two newest. A group that leaves
 the queue in that cycle counts as gone, so the five entries of the queue
