@@ -473,6 +473,7 @@ module rename_unit_tb;
   int     gen_class_mode = 2;
   int     dec_gap_pct = 0;
   int     consume_level = 65;
+  int     consume_class = 2;
   group_t directed_q [$];
   group_t dec_group = '0;
   bit     dec_present = 1'b0;
@@ -993,13 +994,26 @@ module rename_unit_tb;
         int want [CLASSES];
         for (int c = 0; c < CLASSES; c++) left[c] = free_model(c) - in_flight_dests(c);
         for (int c = 0; c < CLASSES; c++)
-          if (left[0] <= consume_level && left[1] <= consume_level) want[c] = 1;
-          else if (left[c] <= consume_level) want[c] = 0;
-          else want[c] = (left[c] - consume_level > 5) ? 5 : left[c] - consume_level;
+          if (consume_class != 2 && consume_class != c) want[c] = 0;
+          else if (consume_class == 2 && left[1-c] > consume_level && left[c] <= consume_level) want[c] = 0;
+          else if (left[c] <= consume_level) want[c] = 1;
+          else want[c] = (left[c] - consume_level > 10 - 5 * (consume_class / 2)) ? 10 - 5 * (consume_class / 2)
+                         : left[c] - consume_level;
         return consume_group(want[0], want[1]);
       end
       default: return random_group(gen_density, gen_checkpoint_pct, gen_idiom_pct, gen_class_mode);
     endcase
+  endfunction
+
+  // Near the end of the tags, single-tag groups are spaced out so that the
+  // ready queue is refilled from the banks between them, which makes the stall
+  // point depend on the free count alone.
+  function automatic bit consume_wait(int at_edge);
+    if (generator_kind != GEN_CONSUME || at_edge - last_accept_edge >= 6) return 1'b0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < CLASSES; c++)
+      if ((consume_class == 2 || consume_class == c) && free_model(c) - in_flight_dests(c) > consume_level) return 1'b0;
+    return 1'b1;
   endfunction
 
   task automatic decoder_drive(int at_edge);
@@ -1014,7 +1028,7 @@ module rename_unit_tb;
       if (dec_source == SOURCE_DIRECTED && directed_q.size() > 0) begin
         dec_group = directed_q.pop_front();
         dec_present = 1'b1;
-      end else if (dec_source == SOURCE_GENERATOR && !chance(dec_gap_pct)) begin
+      end else if (dec_source == SOURCE_GENERATOR && !chance(dec_gap_pct) && !consume_wait(at_edge)) begin
         dec_group = next_generated();
         dec_present = 1'b1;
       end
@@ -1632,14 +1646,13 @@ module rename_unit_tb;
   // flush or a reset lost or duplicated shows up here.
   int calibrated_free [CLASSES] = '{-1, -1};
 
-  task automatic check_free_count(string label);
+  task automatic exhaust_tags(int tag_class, string label, output int measured [CLASSES]);
     int start;
     int low_run;
-    int measured [CLASSES];
-    drain(3000);
     be_retire_on = 1'b0;
     be_squash_on = 1'b0;
     generator_kind = GEN_CONSUME;
+    consume_class = tag_class;
     dec_gap_pct = 0;
     dec_source = SOURCE_GENERATOR;
     start = edge_count;
@@ -1654,19 +1667,27 @@ module rename_unit_tb;
     end
     /* verilator unroll_disable */
     for (int c = 0; c < CLASSES; c++) measured[c] = free_model(c);
+    generator_kind = GEN_RANDOM;
+    consume_class = 2;
+    drain(3000);
+  endtask
+
+  task automatic check_free_count(string label);
+    int measured [CLASSES];
+    drain(3000);
+    exhaust_tags(2, label, measured);
     if (calibrated_free[0] < 0) begin
       calibrated_free = measured;
       $display("free tags at the tag stall after reset: %0d integer, %0d vector", measured[0], measured[1]);
       if (measured[0] >= 40 || measured[1] >= 40 || measured[0] != measured[1])
-        fail($sformatf("%s: the unit stalls with %0d and %0d tags free", label, measured[0], measured[1]));
+        fail($sformatf("%s: the unit stalls with %0d integer and %0d vector tags free", label, measured[0],
+                       measured[1]));
     end else if (measured[0] != calibrated_free[0] || measured[1] != calibrated_free[1]) begin
       fail($sformatf("%s: tag stall with %0d integer and %0d vector tags free by the ports, %0d expected (tags lost or duplicated)",
                      label, measured[0], measured[1], calibrated_free[0]));
     end else begin
       $display("free-tag count after %s: %0d + mapped + in flight = %0d per class", label, measured[0], NUM_TAGS - 1);
     end
-    generator_kind = GEN_RANDOM;
-    drain(3000);
   endtask
 
   // TESTS
@@ -2177,6 +2198,36 @@ module rename_unit_tb;
       fail($sformatf("STALL_TAGS rose by %0d over %0d stalled cycles", counts_end[0] - counts_start[0], stalls));
     if (counts_end[1] != counts_start[1] || counts_end[2] != counts_start[2])
       fail("checkpoint or dispatch stall counter moved in a tag stall");
+
+    // each class alone runs out of tags
+    /* verilator unroll_disable */
+    for (int c = 0; c < CLASSES; c++) begin
+      int measured [CLASSES];
+      drain(3000);
+      exhaust_tags(c, $sformatf("class %0d alone", c), measured);
+      $display("class %0d alone stalls with %0d tags free", c, measured[c]);
+      if (measured[c] != calibrated_free[c])
+        fail($sformatf("class %0d alone stalls with %0d tags free, %0d with both classes", c, measured[c],
+                       calibrated_free[c]));
+    end
+
+    // sustained decode with the tags of one class nearly used up, frees arriving every cycle
+    gen_density = 100;
+    gen_checkpoint_pct = 5;
+    be_delay_min = 50;
+    be_delay_max = 70;
+    dec_source = SOURCE_GENERATOR;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 3; c++) begin
+      gen_class_mode = c;
+      wait_accepted(250, 3000);
+    end
+    gen_class_mode = 2;
+    gen_density = 70;
+    gen_checkpoint_pct = 30;
+    be_delay_min = 0;
+    be_delay_max = 6;
+    check_free_count("decode under tag pressure");
 
     // checkpoints at the limit, then below NUM_CHECKPOINTS
     exhaust_checkpoints(NUM_CHECKPOINTS, "limit at reset value");
