@@ -1,6 +1,10 @@
 include = "signoff/rename_unit.limits.toml"
 design = "designs/rename_unit.json"
 
+# axi_clk is clk divided by two outside the block, with rising edges aligned
+# at the pins, and the SDC times the crossings between them.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/rename_unit/results/1_synth.v"
 odb = "build/rename_unit/results/6_final.odb"
@@ -19,3 +23,185 @@ name = "rename_tile"
 lef = "build/rename_tile/views/rename_tile.lef"
 gds = "build/rename_tile/results/6_final.gds"
 lib = { slow = "build/rename_tile/views/rename_tile_slow.lib", fast = "build/rename_tile/views/rename_tile_fast.lib", typical = "build/rename_tile/views/rename_tile_typical.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset from outside, taken into clk by the two flops of u_core_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous AXI reset from outside, taken into axi_clk by the two flops of u_axi_reset"
+
+# Points on the M9 straps under each 16 um bump pad of the 50 um bump array.
+# The grid stage writes them and stops when these differ.
+[power]
+sources.VDD = [
+  ["M9", 23.080, 29.050],
+  ["M9", 23.080, 35.050],
+  ["M9", 23.080, 41.050],
+  ["M9", 31.080, 29.050],
+  ["M9", 31.080, 35.050],
+  ["M9", 31.080, 41.050],
+  ["M9", 127.080, 29.050],
+  ["M9", 127.080, 35.050],
+  ["M9", 127.080, 41.050],
+  ["M9", 135.080, 29.050],
+  ["M9", 135.080, 35.050],
+  ["M9", 135.080, 41.050],
+  ["M9", 223.080, 29.050],
+  ["M9", 223.080, 35.050],
+  ["M9", 223.080, 41.050],
+  ["M9", 231.080, 29.050],
+  ["M9", 231.080, 35.050],
+  ["M9", 231.080, 41.050],
+  ["M9", 327.080, 29.050],
+  ["M9", 327.080, 35.050],
+  ["M9", 327.080, 41.050],
+  ["M9", 335.080, 29.050],
+  ["M9", 335.080, 35.050],
+  ["M9", 335.080, 41.050],
+  ["M9", 423.080, 29.050],
+  ["M9", 423.080, 35.050],
+  ["M9", 423.080, 41.050],
+  ["M9", 431.080, 29.050],
+  ["M9", 431.080, 35.050],
+  ["M9", 431.080, 41.050],
+  ["M9", 79.080, 79.050],
+  ["M9", 79.080, 85.050],
+  ["M9", 79.080, 91.050],
+  ["M9", 87.080, 79.050],
+  ["M9", 87.080, 85.050],
+  ["M9", 87.080, 91.050],
+  ["M9", 175.080, 79.050],
+  ["M9", 175.080, 85.050],
+  ["M9", 175.080, 91.050],
+  ["M9", 183.080, 79.050],
+  ["M9", 183.080, 85.050],
+  ["M9", 183.080, 91.050],
+  ["M9", 279.080, 79.050],
+  ["M9", 279.080, 85.050],
+  ["M9", 279.080, 91.050],
+  ["M9", 287.080, 79.050],
+  ["M9", 287.080, 85.050],
+  ["M9", 287.080, 91.050],
+  ["M9", 375.080, 79.050],
+  ["M9", 375.080, 85.050],
+  ["M9", 375.080, 91.050],
+  ["M9", 383.080, 79.050],
+  ["M9", 383.080, 85.050],
+  ["M9", 383.080, 91.050],
+  ["M9", 23.080, 129.050],
+  ["M9", 23.080, 135.050],
+  ["M9", 23.080, 141.050],
+  ["M9", 31.080, 129.050],
+  ["M9", 31.080, 135.050],
+  ["M9", 31.080, 141.050],
+  ["M9", 127.080, 129.050],
+  ["M9", 127.080, 135.050],
+  ["M9", 127.080, 141.050],
+  ["M9", 135.080, 129.050],
+  ["M9", 135.080, 135.050],
+  ["M9", 135.080, 141.050],
+  ["M9", 223.080, 129.050],
+  ["M9", 223.080, 135.050],
+  ["M9", 223.080, 141.050],
+  ["M9", 231.080, 129.050],
+  ["M9", 231.080, 135.050],
+  ["M9", 231.080, 141.050],
+  ["M9", 327.080, 129.050],
+  ["M9", 327.080, 135.050],
+  ["M9", 327.080, 141.050],
+  ["M9", 335.080, 129.050],
+  ["M9", 335.080, 135.050],
+  ["M9", 335.080, 141.050],
+  ["M9", 423.080, 129.050],
+  ["M9", 423.080, 135.050],
+  ["M9", 423.080, 141.050],
+  ["M9", 431.080, 129.050],
+  ["M9", 431.080, 135.050],
+  ["M9", 431.080, 141.050],
+]
+sources.VSS = [
+  ["M9", 75.080, 29.050],
+  ["M9", 75.080, 35.050],
+  ["M9", 75.080, 41.050],
+  ["M9", 83.080, 29.050],
+  ["M9", 83.080, 35.050],
+  ["M9", 83.080, 41.050],
+  ["M9", 179.080, 29.050],
+  ["M9", 179.080, 35.050],
+  ["M9", 179.080, 41.050],
+  ["M9", 187.080, 29.050],
+  ["M9", 187.080, 35.050],
+  ["M9", 187.080, 41.050],
+  ["M9", 275.080, 29.050],
+  ["M9", 275.080, 35.050],
+  ["M9", 275.080, 41.050],
+  ["M9", 283.080, 29.050],
+  ["M9", 283.080, 35.050],
+  ["M9", 283.080, 41.050],
+  ["M9", 379.080, 29.050],
+  ["M9", 379.080, 35.050],
+  ["M9", 379.080, 41.050],
+  ["M9", 387.080, 29.050],
+  ["M9", 387.080, 35.050],
+  ["M9", 387.080, 41.050],
+  ["M9", 27.080, 79.050],
+  ["M9", 27.080, 85.050],
+  ["M9", 27.080, 91.050],
+  ["M9", 35.080, 79.050],
+  ["M9", 35.080, 85.050],
+  ["M9", 35.080, 91.050],
+  ["M9", 123.080, 79.050],
+  ["M9", 123.080, 85.050],
+  ["M9", 123.080, 91.050],
+  ["M9", 131.080, 79.050],
+  ["M9", 131.080, 85.050],
+  ["M9", 131.080, 91.050],
+  ["M9", 227.080, 79.050],
+  ["M9", 227.080, 85.050],
+  ["M9", 227.080, 91.050],
+  ["M9", 235.080, 79.050],
+  ["M9", 235.080, 85.050],
+  ["M9", 235.080, 91.050],
+  ["M9", 323.080, 79.050],
+  ["M9", 323.080, 85.050],
+  ["M9", 323.080, 91.050],
+  ["M9", 331.080, 79.050],
+  ["M9", 331.080, 85.050],
+  ["M9", 331.080, 91.050],
+  ["M9", 427.080, 79.050],
+  ["M9", 427.080, 85.050],
+  ["M9", 427.080, 91.050],
+  ["M9", 435.080, 79.050],
+  ["M9", 435.080, 85.050],
+  ["M9", 435.080, 91.050],
+  ["M9", 75.080, 129.050],
+  ["M9", 75.080, 135.050],
+  ["M9", 75.080, 141.050],
+  ["M9", 83.080, 129.050],
+  ["M9", 83.080, 135.050],
+  ["M9", 83.080, 141.050],
+  ["M9", 179.080, 129.050],
+  ["M9", 179.080, 135.050],
+  ["M9", 179.080, 141.050],
+  ["M9", 187.080, 129.050],
+  ["M9", 187.080, 135.050],
+  ["M9", 187.080, 141.050],
+  ["M9", 275.080, 129.050],
+  ["M9", 275.080, 135.050],
+  ["M9", 275.080, 141.050],
+  ["M9", 283.080, 129.050],
+  ["M9", 283.080, 135.050],
+  ["M9", 283.080, 141.050],
+  ["M9", 379.080, 129.050],
+  ["M9", 379.080, 135.050],
+  ["M9", 379.080, 141.050],
+  ["M9", 387.080, 129.050],
+  ["M9", 387.080, 135.050],
+  ["M9", 387.080, 141.050],
+]

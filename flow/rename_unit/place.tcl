@@ -1,0 +1,130 @@
+source flow/common/open.tcl
+source flow/common/scan.tcl
+
+read_db $::env(BUILD)/results/2_3_pdn.odb
+read_libraries WC
+read_liberty $::env(TILE_VIEWS)/rename_tile_slow.lib
+read_sdc flow/rename_unit/func.sdc
+set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# scan_en stays free until timing repair, so that its net, which reaches
+# every scan flop and clock gate, is placed and buffered like any other.
+free_scan_enable
+
+# GUIDES
+# Each guide is a region that holds the named flops during the first global
+# placement. The logic between them follows its connections.
+proc guide {name boxes patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  utl::info FLW 20 "Guide $name holds $count instances."
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rename_tile"} {
+    dict set tiles [$inst getName] [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set spine_bottom [[dict get $tiles u_tile_4] yMax]
+set spine_top [[dict get $tiles u_tile_0] yMin]
+set west_edge [[dict get $tiles u_tile_0] xMin]
+set east_edge [[dict get $tiles u_tile_3] xMax]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+set east_tile [[dict get $tiles u_tile_3] xMin]
+
+guide stage_d [list [list [$core xMin] [$core yMin] $west_edge [$core yMax]]] {d_*}
+guide free_lists [list [list $west_edge $spine_bottom $middle $spine_top]] {u_int_free.* u_vec_free.*}
+
+# The queue takes the east column and the east end of the spine, where the
+# merge delivers its entries.
+guide dispatch_queue [list \
+  [list $east_edge [$core yMin] [$core xMax] [$core yMax]] \
+  [list $east_tile $spine_bottom $east_edge $spine_top]] {u_queue.*}
+
+# GLOBAL PLACEMENT
+# A first pass without the pins places the cells inside their guides, and
+# the pins are then ordered along their edges. The guides are removed before
+# the timing-driven pass, which starts from the first pass's places, because
+# the placer keeps all other cells out of a region and cannot then converge.
+set density 0.45
+global_placement -skip_io -density $density
+source flow/rename_unit/pin_edges.tcl
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+global_placement -skip_initial_place -timing_driven -density $density
+
+# SCAN CHAINS
+source flow/rename_unit/stitch.tcl
+write_stage $::env(BUILD)/results/3_1_place_global.odb
+
+# ELECTRICAL REPAIR
+# Synthesis leaves one tie cell of each kind for the whole block, and the tile
+# numbers are tied off far apart, so every tied pin gets a tie cell of its own.
+set tie_lib [get_name [get_property [lindex [get_lib_cells TIELOx1_ASAP7_75t_L] 0] library]]
+repair_tie_fanout -separation 2 $tie_lib/TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 $tie_lib/TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+repair_design
+
+# TIMING REPAIR
+# The functional mode holds scan_en low again, as sign-off does.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+
+# LEGALIZATION
+# Repair puts some buffers over the tiles, which lie further than the
+# default displacement from the nearest row.
+detailed_placement -max_displacement {60 30}
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/3_place.rpt
+file mkdir [file dirname $report]
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+
+# Where the guided flops ended, as x in um: least, mean and greatest.
+set places [open $::env(BUILD)/reports/3_place_groups.rpt w]
+foreach {label pattern} {stage_d d_* free_lists u_*_free.* dispatch_queue u_queue.*} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend xs [expr {double([lindex [$inst getLocation] 0]) / [$block getDbUnitsPerMicron]}]
+    }
+  }
+  puts $places [format "%-16s %5d flops  x %7.1f %7.1f %7.1f" $label [llength $xs] \
+    [tcl::mathfunc::min {*}$xs] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [tcl::mathfunc::max {*}$xs]]
+}
+close $places
+
+write_stage $::env(BUILD)/results/3_place.odb

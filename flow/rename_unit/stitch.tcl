@@ -1,0 +1,145 @@
+set block [ord::get_db_block]
+
+# Walks back from a pin's net through buffers, inverters and clock gates to
+# the port that drives it, or returns an empty name.
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Returns the flop whose D pin is reached from a net through buffers and
+# inverters only.
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set found [next_flop [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# DOMAINS
+set core_flops {}
+set axi_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [source_port [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  switch -- $clock {
+    clk {lappend core_flops [list $x $inst]}
+    axi_clk {lappend axi_flops [list $x $inst]}
+    default {error "[$inst getName] is clocked from '$clock', not clk or axi_clk"}
+  }
+}
+set core_flops [lmap item [lsort -integer -index 0 $core_flops] {lindex $item 1}]
+set axi_flops [lmap item [lsort -integer -index 0 $axi_flops] {lindex $item 1}]
+
+# Chains 16 to 20 split the clk flops from west to east. Chain 21 holds the axi_clk flops.
+set chain_flops {}
+set core_chains 5
+set total [llength $core_flops]
+for {set index 0} {$index < $core_chains} {incr index} {
+  set first [expr {$index * $total / $core_chains}]
+  set last [expr {($index + 1) * $total / $core_chains - 1}]
+  dict set chain_flops [expr {16 + $index}] [lrange $core_flops $first $last]
+}
+dict set chain_flops 21 $axi_flops
+
+# SYNCHRONIZERS
+# A chain must not end on a synchronizer's first stage, whose output may feed
+# its second stage only. Each first stage is therefore moved to the position
+# just ahead of its second stage, in that stage's chain.
+set first_stages {}
+foreach inst [concat $core_flops $axi_flops] {
+  if {[source_port [$inst findITerm D]] in {rst_n axi_rst_n}} {
+    set second [next_flop [[$inst findITerm QN] getNet]]
+    if {$second eq ""} {
+      error "no second stage found after [$inst getName]"
+    }
+    dict set first_stages [$inst getName] $second
+  }
+}
+if {[dict size $first_stages] != 2} {
+  error "found [dict size $first_stages] reset synchronizers, expected 2"
+}
+
+# STITCHING
+set order_file [open $::env(BUILD)/results/rename_unit.chains w]
+puts $order_file "# chain position instance output"
+dict for {chain members} $chain_flops {
+  set members [lmap inst $members {
+    if {[dict exists $first_stages [$inst getName]]} continue
+    set inst
+  }]
+  set half [expr {[llength $members] / 2}]
+  set order [concat \
+    [serpentine [lrange $members 0 [expr {$half - 1}]] up] \
+    [serpentine [lrange $members $half end] down]]
+
+  dict for {name second} $first_stages {
+    set position [lsearch -exact $order $second]
+    if {$position >= 0} {
+      set order [linsert $order $position [$block findInst $name]]
+    }
+  }
+
+  set scan_in "scan_in\[$chain\]"
+  set scan_out "scan_out\[$chain\]"
+  set previous [[$block findBTerm $scan_in] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block $scan_in]
+    [$block findBTerm $scan_in] connect $previous
+  }
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop QN]
+    puts $order_file "$chain $position [$flop getName] [expr {$position % 2 ? "true" : "inverted"}]"
+    incr position
+  }
+
+  if {[llength [$previous getBTerms]] > 0} {
+    error "the last flop of chain $chain already drives a port"
+  }
+  set port [$block findBTerm $scan_out]
+  set held [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$held ne "NULL"} {
+    remove_dangling $held
+  }
+  utl::info FLW 12 "Chain $chain holds [llength $order] flops."
+}
+close $order_file
