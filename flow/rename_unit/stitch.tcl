@@ -96,7 +96,7 @@ if {[dict size $first_stages] != 2} {
 }
 
 # STITCHING
-set order_file [open $::env(BUILD)/results/rename_unit.chains w]
+set order_file [open $::env(BUILD)/results/scan_chains.txt w]
 puts $order_file "# chain position instance output"
 dict for {chain members} $chain_flops {
   set members [lmap inst $members {

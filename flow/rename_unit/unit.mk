@@ -58,7 +58,7 @@ $(UNIT_RESULTS)/2_3_pdn.odb: $(UNIT_STAMPS)/pdn
 rename_unit-place: $(UNIT_RESULTS)/3_place.odb
 
 $(eval $(call stamp,$(UNIT_STAMPS)/place,$(UNIT_RESULTS)/2_3_pdn.odb $(TILE_VIEWS)/rename_tile_slow.lib flow/rename_unit/place.tcl flow/rename_unit/stitch.tcl flow/rename_unit/pin_edges.tcl flow/rename_unit/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
-$(UNIT_RESULTS)/3_place.odb $(UNIT_RESULTS)/3_1_place_global.odb $(UNIT_RESULTS)/rename_unit.chains &: $(UNIT_STAMPS)/place
+$(UNIT_RESULTS)/3_place.odb $(UNIT_RESULTS)/3_1_place_global.odb $(UNIT_RESULTS)/scan_chains.txt &: $(UNIT_STAMPS)/place
 	$(call run_openroad,flow/rename_unit/place.tcl,$(UNIT)/logs/3_place.log,$(UNIT_RUN))
 
 # CHECKS AND RECORDS
@@ -66,6 +66,12 @@ $(eval $(call stamp,$(UNIT_STAMPS)/congestion,$(UNIT_RESULTS)/3_place.odb flow/r
 $(UNIT)/reports/3_spine_cut.rpt: $(UNIT_STAMPS)/congestion
 	$(call run_openroad,flow/rename_unit/congestion.tcl,$(UNIT)/logs/3_congestion.log,$(UNIT_RUN))
 rename_unit-congestion: $(UNIT)/reports/3_spine_cut.rpt
+
+# CI builds the floorplan and grid, which stop on a tile off its tracks or
+# an open supply, and holds its constraints and taps to the limits.
+.PHONY: ci-unit
+ci-unit: $(UNIT_RESULTS)/2_3_pdn.odb
+	signoff run signoff/rename_unit.toml --early $(UNIT_RESULTS)/2_3_pdn.odb --out $(CI)/rename_unit.early
 
 rename_unit-early: $(UNIT_RESULTS)/3_place.odb
 	signoff run signoff/rename_unit.toml --early $(UNIT_RESULTS)/3_place.odb --out $(UNIT)/early
