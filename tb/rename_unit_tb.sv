@@ -706,8 +706,8 @@ module rename_unit_tb;
         expected = used ? map_work[sreg] : '0;
         seen_tag = dispatch_src_tag[k*TAG_W +: TAG_W];
         if (!p.squashed && (seen_tag !== expected[TAG_W-1:0] || dispatch_src_zero[k] !== expected[TAG_W]))
-          fail($sformatf("group %0d slot %0d source %0d (%s%s): tag %0d zero %0b, expected tag %0d zero %0b",
-                         p.number, i, s, used ? reg_name(sreg) : "unused", used ? "" : "",
+          fail($sformatf("group %0d slot %0d source %0d (%s): tag %0d zero %0b, expected tag %0d zero %0b",
+                         p.number, i, s, used ? reg_name(sreg) : "unused",
                          seen_tag, dispatch_src_zero[k], expected[TAG_W-1:0], expected[TAG_W]));
       end
 
@@ -2657,16 +2657,11 @@ module rename_unit_tb;
     for (int k = 0; k < 8; k++) begin
       axi_write(8'h00, 32'(k % 4));
       step(20);
-      expect_status_window();
+      axi_read(8'h14, value);
     end
     drain(1000);
     expect_status_live(0);
     axi_write(8'h00, 32'h3);
-  endtask
-
-  task automatic expect_status_window();
-    logic [31:0] value;
-    axi_read(8'h14, value);
   endtask
 
   // MAIN
