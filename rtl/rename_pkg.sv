@@ -24,7 +24,7 @@ package rename_pkg;
   localparam int READY_DEPTH = 40;
 
   // DISPATCH QUEUE
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 5;
 
   // SCAN
   localparam int TILE_SCAN_CHAINS = 2;

@@ -52,17 +52,23 @@ module rename_unit
   // AXI4-LITE
   input  logic                         s_axi_awvalid,
   output logic                         s_axi_awready,
-  input  logic [7:0]                   s_axi_awaddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]                   s_axi_awaddr,    // [1:0] ignored
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                         s_axi_wvalid,
   output logic                         s_axi_wready,
-  input  logic [31:0]                  s_axi_wdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]                  s_axi_wdata,     // byte lane 0 only
   input  logic [3:0]                   s_axi_wstrb,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                         s_axi_bvalid,
   input  logic                         s_axi_bready,
   output logic [1:0]                   s_axi_bresp,
   input  logic                         s_axi_arvalid,
   output logic                         s_axi_arready,
-  input  logic [7:0]                   s_axi_araddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]                   s_axi_araddr,    // [1:0] ignored
+  // verilator lint_on UNUSEDSIGNAL
   output logic                         s_axi_rvalid,
   input  logic                         s_axi_rready,
   output logic [31:0]                  s_axi_rdata,
@@ -70,8 +76,510 @@ module rename_unit
 
   // SCAN
   input  logic                         scan_en,
-  input  logic [SCAN_CHAINS-1:0]       scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_CHAINS-1:0]       scan_in,         // top chains stitched after synthesis
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0]       scan_out
 );
+
+  localparam int OCC_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int DISPATCH_RESERVE = 2;     // group accepted now and the next one
+
+  // RESETS
+  logic core_rst_n;
+  logic axi_rst_n_sync;
+
+  reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (core_rst_n)
+  );
+
+  reset_sync u_axi_reset (
+    .clk         (axi_clk),
+    .rst_n_async (axi_rst_n),
+    .rst_n_sync  (axi_rst_n_sync)
+  );
+
+  // D REGISTER
+  logic                       dec_ready_q;
+  logic [2:0]                 stall_cause_q;     // tags, checkpoints, dispatch
+  logic                       d_valid;
+  logic                       d_clk;
+  logic [SLOTS-1:0]           d_slot_valid;
+  logic [SRC_PORTS-1:0]       d_src_valid;
+  logic [SRC_PORTS*REG_W-1:0] d_src_reg;
+  logic [SLOTS-1:0]           d_dst_valid;
+  logic [SLOTS*REG_W-1:0]     d_dst_reg;
+  logic [SLOTS-1:0]           d_zero_idiom;
+  logic [SLOTS-1:0]           d_move_idiom;
+  logic                       d_checkpoint;
+
+  // The data register loads whenever dec_ready is high, because its clock
+  // gate cannot wait for dec_valid, which arrives late in the cycle.
+  clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (dec_ready_q | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_slot_valid <= dec_slot_valid;
+    d_src_valid <= dec_src_valid;
+    d_src_reg <= dec_src_reg;
+    d_dst_valid <= dec_dst_valid;
+    d_dst_reg <= dec_dst_reg;
+    d_zero_idiom <= dec_zero_idiom;
+    d_move_idiom <= dec_move_idiom;
+    d_checkpoint <= dec_checkpoint;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= dec_valid && dec_ready_q && !flush_valid;
+    end
+  end
+
+  // STAGE A
+  logic                       zero_idiom_enable;
+  logic                       move_idiom_enable;
+  logic [SLOTS-1:0]           slot_dst;
+  logic [SLOTS-1:0]           dst_class;
+  logic [SLOTS-1:0]           zero_take;
+  logic [SLOTS-1:0]           move_mark;
+  logic [SLOTS-1:0]           need_int;
+  logic [SLOTS-1:0]           need_vec;
+  logic [SLOTS*TAG_W-1:0]     int_head;
+  logic [SLOTS*TAG_W-1:0]     vec_head;
+  logic [SLOTS*TAG_W-1:0]     new_tag;
+  logic [SLOTS-1:0]           int_pop;
+  logic [SLOTS-1:0]           vec_pop;
+  logic                       allocate;
+  logic [CKPT_W-1:0]          alloc_id;
+
+  // tag need
+  for (genvar i = 0; i < SLOTS; i++) begin : g_need
+    assign slot_dst[i] = d_slot_valid[i] && d_dst_valid[i];
+    assign dst_class[i] = d_dst_reg[i*REG_W + REG_W - 1];
+    assign zero_take[i] = slot_dst[i] && d_zero_idiom[i] && zero_idiom_enable;
+    assign move_mark[i] = slot_dst[i] && d_move_idiom[i] && move_idiom_enable && !zero_take[i];
+    assign need_int[i] = slot_dst[i] && !zero_take[i] && !dst_class[i];
+    assign need_vec[i] = slot_dst[i] && !zero_take[i] && dst_class[i];
+  end
+
+  // tag selection
+  // Slot i takes the head of column i of its class, so no slot waits for the
+  // tag need of the slots before it.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tag
+    assign new_tag[i*TAG_W +: TAG_W] = ({TAG_W{need_int[i]}} & int_head[i*TAG_W +: TAG_W])
+                                     | ({TAG_W{need_vec[i]}} & vec_head[i*TAG_W +: TAG_W]);
+  end
+
+  // pops
+  // The flush pin kills allocation for the group in D, which is dropped.
+  assign int_pop = need_int & {SLOTS{d_valid && !flush_valid}};
+  assign vec_pop = need_vec & {SLOTS{d_valid && !flush_valid}};
+
+  assign allocate = d_valid && d_checkpoint && !flush_valid;
+
+  // BROADCAST TO THE TILES
+  logic                       grp_valid;
+  logic                       grp_load;
+  logic [SRC_PORTS-1:0]       grp_src_valid;
+  logic [SRC_PORTS*REG_W-1:0] grp_src_reg;
+  logic [SLOTS-1:0]           grp_dst_valid;
+  logic [SLOTS*REG_W-1:0]     grp_dst_reg;
+  logic [SLOTS*ENTRY_W-1:0]   grp_dst_entry;
+  logic                       grp_checkpoint;
+  logic [CKPT_W-1:0]          grp_checkpoint_id;
+
+  // The flush pin is kept off the long broadcast. A group in D during a flush
+  // reaches stage R in the cycle of the restore, which takes priority in the
+  // tiles, and the top drops its results in stage M.
+  assign grp_valid = d_valid;
+  assign grp_load = d_valid;
+  assign grp_src_reg = d_src_reg;
+  assign grp_dst_valid = slot_dst;
+  assign grp_dst_reg = d_dst_reg;
+  assign grp_checkpoint = d_checkpoint;
+  assign grp_checkpoint_id = alloc_id;
+
+  for (genvar s = 0; s < SRC_PORTS; s++) begin : g_src
+    assign grp_src_valid[s] = d_slot_valid[s / SRCS] && d_src_valid[s];
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    assign grp_dst_entry[i*ENTRY_W +: ENTRY_W] = {zero_take[i], new_tag[i*TAG_W +: TAG_W]};
+  end
+
+  // CHECKPOINTS
+  logic                       restore_valid;
+  logic                       restore_committed;
+  logic [CKPT_W-1:0]          restore_checkpoint;
+  logic [CKPT_W-1:0]          checkpoint_limit;
+  logic [CKPT_W-1:0]          live_count;
+  logic                       limit_ok;
+
+  rename_checkpoints u_checkpoints (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .alloc              (allocate),
+    .alloc_id           (alloc_id),
+    .retire_checkpoint  (retire_checkpoint),
+    .flush_valid        (flush_valid),
+    .flush_committed    (flush_committed),
+    .flush_checkpoint   (flush_checkpoint),
+    .limit              (checkpoint_limit),
+    .dec_ready          (dec_ready_q),
+    .limit_ok           (limit_ok),
+    .live_count         (live_count),
+    .restore_valid      (restore_valid),
+    .restore_committed  (restore_committed),
+    .restore_checkpoint (restore_checkpoint)
+  );
+
+  // RETIRE REGISTER
+  logic [SLOTS-1:0]           retire_valid_q;
+  logic [SLOTS-1:0]           commit_valid;
+  logic [SLOTS*REG_W-1:0]     commit_reg;
+  logic [SLOTS*ENTRY_W-1:0]   commit_entry;
+  logic [SLOTS*TAG_W-1:0]     free_tag_q;
+  logic [SLOTS-1:0]           int_free_valid;
+  logic [SLOTS-1:0]           vec_free_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      retire_valid_q <= '0;
+      commit_valid <= '0;
+    end else begin
+      retire_valid_q <= retire_valid;
+      commit_valid <= retire_valid & ~retire_squash;
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_retire
+    logic [REG_W-1:0]   reg_q;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [TAG_W-1:0]   free_q;
+    logic               retire_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (retire_valid[i] | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      reg_q <= retire_reg[i*REG_W +: REG_W];
+      entry_q <= {retire_zero[i], retire_tag[i*TAG_W +: TAG_W]};
+      free_q <= retire_free_tag[i*TAG_W +: TAG_W];
+    end
+
+    assign commit_reg[i*REG_W +: REG_W] = reg_q;
+    assign commit_entry[i*ENTRY_W +: ENTRY_W] = entry_q;
+    assign free_tag_q[i*TAG_W +: TAG_W] = free_q;
+    assign int_free_valid[i] = retire_valid_q[i] && !reg_q[REG_W-1];
+    assign vec_free_valid[i] = retire_valid_q[i] && reg_q[REG_W-1];
+  end
+
+  // FREE LISTS
+  logic int_reserve_ok;
+  logic vec_reserve_ok;
+
+  rename_free_list u_int_free (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .free_valid (int_free_valid),
+    .free_tag   (free_tag_q),
+    .pop        (int_pop),
+    .head_tag   (int_head),
+    .reserve_ok (int_reserve_ok)
+  );
+
+  rename_free_list u_vec_free (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .free_valid (vec_free_valid),
+    .free_tag   (free_tag_q),
+    .pop        (vec_pop),
+    .head_tag   (vec_head),
+    .reserve_ok (vec_reserve_ok)
+  );
+
+  // TOP PIPELINE
+  // The fields that the tiles do not return travel beside them from A to M.
+  logic                       r_valid;
+  logic                       r_clk;
+  logic [SLOTS-1:0]           r_slot_valid;
+  logic [SLOTS-1:0]           r_dst_valid;
+  logic [SLOTS*TAG_W-1:0]     r_dst_tag;
+  logic [SLOTS-1:0]           r_zero_idiom;
+  logic [SLOTS-1:0]           r_move_idiom;
+  logic                       r_checkpoint;
+  logic [CKPT_W-1:0]          r_checkpoint_id;
+
+  logic                       m_valid;
+  logic                       m_clk;
+  logic [SLOTS-1:0]           m_slot_valid;
+  logic [SLOTS-1:0]           m_dst_valid;
+  logic [SLOTS*TAG_W-1:0]     m_dst_tag;
+  logic [SLOTS-1:0]           m_zero_idiom;
+  logic [SLOTS-1:0]           m_move_idiom;
+  logic                       m_checkpoint;
+  logic [CKPT_W-1:0]          m_checkpoint_id;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      r_valid <= 1'b0;
+      m_valid <= 1'b0;
+    end else begin
+      r_valid <= d_valid && !flush_valid;
+      m_valid <= r_valid;
+    end
+  end
+
+  clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (d_valid | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_slot_valid <= d_slot_valid;
+    r_dst_valid <= slot_dst;
+    r_dst_tag <= new_tag;
+    r_zero_idiom <= zero_take;
+    r_move_idiom <= move_mark;
+    r_checkpoint <= d_checkpoint;
+    r_checkpoint_id <= d_checkpoint ? alloc_id : '0;
+  end
+
+  clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (r_valid | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
+    m_slot_valid <= r_slot_valid;
+    m_dst_valid <= r_dst_valid;
+    m_dst_tag <= r_dst_tag;
+    m_zero_idiom <= r_zero_idiom;
+    m_move_idiom <= r_move_idiom;
+    m_checkpoint <= r_checkpoint;
+    m_checkpoint_id <= r_checkpoint_id;
+  end
+
+  // TILES
+  logic [SRC_PORTS*ENTRY_W-1:0] res_src_entry [TILES];
+  logic [SLOTS*TAG_W-1:0]       res_old_tag [TILES];
+
+  rename_tile u_tile_0 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd0),
+    .res_src_entry (res_src_entry[0]),
+    .res_old_tag   (res_old_tag[0]),
+    .scan_in       (scan_in[1:0]),
+    .scan_out      (scan_out[1:0])
+  );
+
+  rename_tile u_tile_1 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd1),
+    .res_src_entry (res_src_entry[1]),
+    .res_old_tag   (res_old_tag[1]),
+    .scan_in       (scan_in[3:2]),
+    .scan_out      (scan_out[3:2])
+  );
+
+  rename_tile u_tile_2 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd2),
+    .res_src_entry (res_src_entry[2]),
+    .res_old_tag   (res_old_tag[2]),
+    .scan_in       (scan_in[5:4]),
+    .scan_out      (scan_out[5:4])
+  );
+
+  rename_tile u_tile_3 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd3),
+    .res_src_entry (res_src_entry[3]),
+    .res_old_tag   (res_old_tag[3]),
+    .scan_in       (scan_in[7:6]),
+    .scan_out      (scan_out[7:6])
+  );
+
+  rename_tile u_tile_4 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd4),
+    .res_src_entry (res_src_entry[4]),
+    .res_old_tag   (res_old_tag[4]),
+    .scan_in       (scan_in[9:8]),
+    .scan_out      (scan_out[9:8])
+  );
+
+  rename_tile u_tile_5 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd5),
+    .res_src_entry (res_src_entry[5]),
+    .res_old_tag   (res_old_tag[5]),
+    .scan_in       (scan_in[11:10]),
+    .scan_out      (scan_out[11:10])
+  );
+
+  rename_tile u_tile_6 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd6),
+    .res_src_entry (res_src_entry[6]),
+    .res_old_tag   (res_old_tag[6]),
+    .scan_in       (scan_in[13:12]),
+    .scan_out      (scan_out[13:12])
+  );
+
+  rename_tile u_tile_7 (
+    .*,
+    .rst_n         (core_rst_n),
+    .tile_id       (3'd7),
+    .res_src_entry (res_src_entry[7]),
+    .res_old_tag   (res_old_tag[7]),
+    .scan_in       (scan_in[15:14]),
+    .scan_out      (scan_out[15:14])
+  );
+
+  // MERGE
+  // A tile returns zeros for registers it does not own and after an idle
+  // cycle, so the results combine by OR.
+  logic [SRC_PORTS*ENTRY_W-1:0] merged_src_entry;
+  logic [SLOTS*TAG_W-1:0]       merged_old_tag;
+  logic [SRC_PORTS*TAG_W-1:0]   merged_src_tag;
+  logic [SRC_PORTS-1:0]         merged_src_zero;
+
+  always_comb begin
+    merged_src_entry = '0;
+    merged_old_tag = '0;
+    for (int t = 0; t < TILES; t++) begin
+      merged_src_entry = merged_src_entry | res_src_entry[t];
+      merged_old_tag = merged_old_tag | res_old_tag[t];
+    end
+  end
+
+  for (genvar s = 0; s < SRC_PORTS; s++) begin : g_merge
+    assign {merged_src_zero[s], merged_src_tag[s*TAG_W +: TAG_W]} = merged_src_entry[s*ENTRY_W +: ENTRY_W];
+  end
+
+  // DISPATCH QUEUE
+  logic [OCC_W-1:0] occupancy_written;
+
+  rename_dispatch_queue u_queue (
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
+    .write_valid            (m_valid),
+    .write_slot_valid       (m_slot_valid),
+    .write_src_tag          (merged_src_tag),
+    .write_src_zero         (merged_src_zero),
+    .write_dst_valid        (m_dst_valid),
+    .write_dst_tag          (m_dst_tag),
+    .write_old_tag          (merged_old_tag),
+    .write_zero_idiom       (m_zero_idiom),
+    .write_move_idiom       (m_move_idiom),
+    .write_checkpoint       (m_checkpoint),
+    .write_checkpoint_id    (m_checkpoint_id),
+    .squash                 (restore_valid),
+    .occupancy_written      (occupancy_written),
+    .dispatch_valid         (dispatch_valid),
+    .dispatch_ready         (dispatch_ready),
+    .dispatch_squashed      (dispatch_squashed),
+    .dispatch_slot_valid    (dispatch_slot_valid),
+    .dispatch_src_tag       (dispatch_src_tag),
+    .dispatch_src_zero      (dispatch_src_zero),
+    .dispatch_dst_valid     (dispatch_dst_valid),
+    .dispatch_dst_tag       (dispatch_dst_tag),
+    .dispatch_old_tag       (dispatch_old_tag),
+    .dispatch_zero_idiom    (dispatch_zero_idiom),
+    .dispatch_move_idiom    (dispatch_move_idiom),
+    .dispatch_checkpoint    (dispatch_checkpoint),
+    .dispatch_checkpoint_id (dispatch_checkpoint_id)
+  );
+
+  // DECODE READY
+  // The queue must hold the groups between D and the queue, the group that
+  // may be taken now and the next one. The group leaving the queue this cycle
+  // counts as gone, which lets five entries carry one group per cycle.
+  // dispatch_ready crosses the spine late, so it only selects between two
+  // results computed from flops.
+  logic [OCC_W+1:0] queue_claim;
+  logic             tags_ok;
+  logic             queue_ok;
+
+  assign tags_ok = int_reserve_ok && vec_reserve_ok;
+  assign queue_claim = (OCC_W+2)'(occupancy_written) + (OCC_W+2)'(r_valid) + (OCC_W+2)'(d_valid)
+                       + (OCC_W+2)'(DISPATCH_RESERVE);
+  assign queue_ok = (dispatch_valid && dispatch_ready) ? queue_claim <= (OCC_W+2)'(QUEUE_DEPTH + 1)
+                                                       : queue_claim <= (OCC_W+2)'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      dec_ready_q <= 1'b0;
+    end else begin
+      dec_ready_q <= tags_ok && limit_ok && queue_ok;
+    end
+    stall_cause_q <= {!queue_ok, !limit_ok, !tags_ok};
+  end
+
+  assign dec_ready = dec_ready_q;
+
+  // AXI REGISTERS
+  rename_axi_regs u_axi_regs (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .axi_clk           (axi_clk),
+    .axi_rst_n         (axi_rst_n_sync),
+    .scan_en           (scan_en),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_awaddr      (s_axi_awaddr[7:2]),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_wdata       (s_axi_wdata[7:0]),
+    .s_axi_wstrb       (s_axi_wstrb[0]),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_araddr      (s_axi_araddr[7:2]),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .dec_valid         (dec_valid),
+    .dec_ready         (dec_ready_q),
+    .stall_cause       (stall_cause_q),
+    .live_count        (live_count),
+    .zero_idiom_enable (zero_idiom_enable),
+    .move_idiom_enable (move_idiom_enable),
+    .checkpoint_limit  (checkpoint_limit)
+  );
+
+  // SCAN
+  // The top's own chains are stitched after synthesis.
+  assign scan_out[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
 
 endmodule
