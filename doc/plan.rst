@@ -35,9 +35,9 @@ Stage  Cycle  Placed in           Work
 =====  =====  ==================  =================================================
 D      0      top, west column    The group on the decode pins is loaded straight
                                   into the D register. ``dec_ready`` is a flop.
-A      1      top, spine (west)   Class decode, tag need per slot, per-class prefix
-                                  counts, tag selection from the ready queues and
-                                  checkpoint allocation. The group and its new
+A      1      top, spine (west)   Class decode, tag need per slot, tag selection
+                                  from the ready queue columns and checkpoint
+                                  allocation. The group and its new
                                   destination entries are broadcast to the input
                                   registers of all eight tiles.
 R      2      tiles               40 map reads, override from earlier destinations
@@ -108,12 +108,14 @@ Free lists
 Each class has a free vector of 512 bits in 16 banks of 32 (``FREE_BANKS``,
 ``BANK_W``). Tag 0 is the zero tag and is never free. Each bank offers its lowest
 free tag every cycle. The offers refill a ready queue of 40 tags per class
-(``READY_DEPTH``), kept as ten columns of four. The slot with prefix position k
-among the slots of its class that need a tag takes the head of column k, so a
-group takes at most one tag from each column and every head is a fixed register.
-Each column is refilled by one offer a cycle. The offers are ranked from a bank
-that rotates with every refill, so the banks drain evenly and ten of them keep a
-free tag while the class is far from empty.
+(``READY_DEPTH``), kept as ten columns of four. Slot i takes the head of column
+i of its class, so a group takes at most one tag from each column, every head is
+a fixed register, and no slot waits for the tag need of the slots before it.
+Ranking the slots by prefix position instead put about 880 ps between the D
+register and the tile pins (estimate), against the 667 ps budget. Each bank
+moves its lowest free tag into an offer register of its own, and column k is
+refilled from the offer of bank (start + k), where the start rotates by one bank
+every cycle, so the banks drain evenly.
 
 Retirement frees up to ten tags a cycle, commits and squashes alike, by setting
 their bits in the free vector. Every bit therefore compares against ten freed
@@ -134,8 +136,8 @@ is below its depth, because that count is a register, so a column that holds
 three needs one free entry. That makes four per column and 40 per class.
 
 A freed tag reaches the free vector from the retire register one cycle after it
-is presented, a bank offers it the cycle after that, and stage A can take it in
-the third cycle.
+is presented and then passes through its bank's offer register into a column,
+so stage A can take it no earlier than the third cycle after it is presented.
 
 Checkpoints
 -----------
@@ -170,7 +172,10 @@ entry. ``dec_ready`` is high in c+1 only when all of these hold in cycle c:
 * Every column of both ready queues holds at least three tags at the start of
   c, one for each of the three groups (30 for a class).
 * The live checkpoint count at the end of c, after the cycle's release and the
-  allocation of the group in the D register, plus two, is at most the limit.
+  allocation of the group in the D register, plus one for the group that the
+  flop admits, plus one for the group on the pins in c only if ``dec_ready`` was
+  high in c, is at most the limit. Counting the group on the pins only when it
+  can be accepted keeps a limit of 1 from closing the decode port for good.
 * The queue occupancy at the end of c, after the write from stage M and the
   transfer on the dispatch port, plus the groups in the D register and the tile
   input registers, plus two, is at most ``QUEUE_DEPTH``.
@@ -206,8 +211,12 @@ The cycle rules of a flush are in "Rename unit interface", Flush port. The
 structure behind them is as follows.
 
 * ``flush_valid`` on the pin in the flush cycle F blocks the acceptance of the
-  group on the decode port and cancels stage A, so the group in the D register
-  takes no tag and no checkpoint and is not sent to the tiles.
+  group on the decode port and cancels the tag pops and the checkpoint
+  allocation of stage A, so the group in the D register takes no tag and no
+  checkpoint. The flush pin is kept off the long broadcast to the tiles: that
+  group still reaches the tiles' stage R in F+1, where the restore takes
+  priority over its map write and its capture, and the top drops its results in
+  stage M.
 * The flush is registered at the south side of the spine, beside the retire
   register, at the end of F. In F+1 the registered flush drives the tiles'
   ``restore_*`` inputs, and the tiles apply the restore at the end of F+1, which
