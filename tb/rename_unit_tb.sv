@@ -497,6 +497,7 @@ module rename_unit_tb;
   bit     flush_force_commit = 1'b0;
   bit     flush_force_release = 1'b0;
   bit     flush_back_to_back = 1'b0;
+  bit     flush_youngest = 1'b0;
   int     flush_done = 0;
 
   // AXI MASTER
@@ -1068,6 +1069,7 @@ module rename_unit_tb;
       if (rob_q[q].marker && rob_q[q].checkpoint && live_position(int'(rob_q[q].checkpoint_id)) >= 0)
         candidates.push_back(q);
     if (candidates.size() == 0) return -1;
+    if (flush_youngest) return candidates[candidates.size()-1];
     return candidates[random_below(candidates.size())];
   endfunction
 
@@ -1526,6 +1528,7 @@ module rename_unit_tb;
       step(1);
     end
     step(4);
+    expect_status_live(live_q.size());
   endtask
 
   task automatic push_probes();
@@ -2088,6 +2091,37 @@ module rename_unit_tb;
     if (dec_withdrawn - withdrawn < 3)
       fail($sformatf("only %0d wrong-path groups withdrawn", dec_withdrawn - withdrawn));
     check_free_count("flushes during stalls");
+
+    // flush to the youngest checkpoint with every register rewritten, so that
+    // the next group takes the following ID and every row of every tile is restored
+    be_delay_min = 200;
+    be_delay_max = 200;
+    be_release_on = 1'b0;
+    flush_youngest = 1'b1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2 * NUM_CHECKPOINTS + 2; k++) begin
+      g = '0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < SLOTS; i++) g = with_dest(g, i, REG_W'((k * SLOTS + i) % REGS), 1'b0, 1'b0);
+      g.checkpoint = 1'b1;
+      directed_q.push_back(g);
+      directed_q.push_back(random_group(80, 0, 0, 2));
+      run_directed(100);
+      flush_now(FLUSH_CHECKPOINT);
+      push_probes();
+      run_directed(100);
+      if (k % 8 == 7) begin
+        be_release_on = 1'b1;
+        drain(2000);
+        be_release_on = 1'b0;
+        be_delay_min = 200;
+        be_delay_max = 200;
+      end
+    end
+    flush_youngest = 1'b0;
+    be_release_on = 1'b1;
+    drain(2000);
+    check_free_count("flushes to the youngest checkpoint");
 
     // random mix of everything
     be_ready_mode = READY_RANDOM;
