@@ -105,13 +105,17 @@ check_placement -verbose
 estimate_parasitics -placement
 set report $::env(BUILD)/reports/3_place.rpt
 file mkdir [file dirname $report]
-report_design_area > $report
-report_worst_slack -max >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
-  -format full_clock_expanded >> $report
-report_checks -path_delay min -group_path_count 5 >> $report
+utl::redirectFileBegin $report
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format end
+utl::redirectFileEnd
 
 # Where the guided flops ended, as x in um: least, mean and greatest.
 set places [open $::env(BUILD)/reports/3_place_groups.rpt w]

@@ -48,6 +48,21 @@ proc next_flop {net} {
   return ""
 }
 
+# Orders flops along columns 5 um wide, east or west, with the direction
+# along y alternating from column to column.
+proc columns {flops direction} {
+  set width [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {$x / $width}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+  }
+  set order [expr {$direction eq "east" ? "-increasing" : "-decreasing"}]
+  set sorted [lsort -integer $order -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap item $sorted {lindex $item 2}]
+}
+
 # DOMAINS
 set core_flops {}
 set axi_flops {}
@@ -103,10 +118,13 @@ dict for {chain members} $chain_flops {
     if {[dict exists $first_stages [$inst getName]]} continue
     set inst
   }]
-  set half [expr {[llength $members] / 2}]
+  # Both scan pins are on the west edge, so a chain runs east through the
+  # southern half of its flops and returns west through the northern half.
+  set by_y [lsort -integer -index 0 [lmap inst $members {list [lindex [$inst getLocation] 1] $inst}]]
+  set half [expr {[llength $by_y] / 2}]
   set order [concat \
-    [serpentine [lrange $members 0 [expr {$half - 1}]] up] \
-    [serpentine [lrange $members $half end] down]]
+    [columns [lmap item [lrange $by_y 0 [expr {$half - 1}]] {lindex $item 1}] east] \
+    [columns [lmap item [lrange $by_y $half end] {lindex $item 1}] west]]
 
   dict for {name second} $first_stages {
     set position [lsearch -exact $order $second]
