@@ -58,7 +58,8 @@ ci-function-tile:
 ci-tile: rename_tile-place
 	signoff run signoff/rename_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI)/rename_tile.early
 
-ci-targets: rename_tile-place
+ci-targets: rename_tile-place $(UNIT_RESULTS)/2_3_pdn.odb
 	openroad -python -exit scripts/check_targets.py --level rename_tile --odb $(TILE_RESULTS)/3_place.odb --config flow/rename_tile/config.mk
+	openroad -python -exit scripts/check_targets.py --level rename_unit --floorplan --odb $(UNIT_RESULTS)/2_3_pdn.odb --config flow/rename_unit/config.mk
 	tests/targets/run_negative.sh
 	$(MAKE) rename_tile-scan-shift rename_tile-xprop rename_unit-xprop checks-tests

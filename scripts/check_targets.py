@@ -91,56 +91,66 @@ def is_sequential(master):
 
 
 # CHAIN TRACING
+# Each scan input is traced back through buffers and inverters to the flop
+# output or port that drives it. Tracing forward would also follow the
+# functional fanout of every flop.
 
-def next_scan_loads(net):
-    # Follow a net through buffers and inverters to scan inputs and ports.
-    found = []
-    stack = [net]
-    seen = set()
-    while stack:
-        current = stack.pop()
-        if current is None or current.getId() in seen:
-            continue
-        seen.add(current.getId())
-        for bterm in current.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                found.append(("port", bterm.getName()))
-        for iterm in current.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster()
-            pin = iterm.getMTerm().getName()
-            if master.getType() == "BLOCK":
-                found.append(("macro", f"{inst.getName()}/{pin}"))
-            elif is_scan_flop(master) and pin == "SI":
-                found.append(("flop", inst))
-            elif BUFFER_MASTER.match(master.getName()):
-                for out in inst.getITerms():
-                    if out.isOutputSignal():
-                        stack.append(out.getNet())
-    return found
-
-
-def flop_output(inst):
-    for iterm in inst.getITerms():
-        if iterm.isOutputSignal():
-            return iterm.getNet()
+def scan_driver(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ("port", ports[0].getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster()
+        if master.getType() == "BLOCK":
+            return ("macro", f"{inst.getName()}/{drivers[0].getMTerm().getName()}")
+        if is_scan_flop(master):
+            return ("flop", inst.getName())
+        if not BUFFER_MASTER.match(master.getName()):
+            return None
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet()
     return None
 
 
-def trace_chain(block, start_net, limit):
+def successors(block):
+    following = {}
+    for inst in block.getInsts():
+        if not is_scan_flop(inst.getMaster()):
+            continue
+        driver = scan_driver(inst.findITerm("SI").getNet())
+        following.setdefault(driver, []).append(inst)
+    for bterm in block.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            driver = scan_driver(bterm.getNet())
+            following.setdefault(driver, []).append(bterm.getName())
+    for inst in block.getInsts():
+        if inst.getMaster().getType() != "BLOCK":
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith("scan_in"):
+                driver = scan_driver(iterm.getNet())
+                following.setdefault(driver, []).append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    return following
+
+
+def trace_chain(following, start, limit):
     flops = []
-    net = start_net
+    node = ("port", start)
     while len(flops) <= limit:
-        loads = [load for load in next_scan_loads(net) if load[0] != "port" or load[1].startswith("scan_out")]
-        if len(loads) != 1:
-            return flops, f"{len(loads)} scan loads after {len(flops)} flops"
-        kind, target = loads[0]
-        if kind in ("port", "macro"):
+        nexts = following.get(node, [])
+        if len(nexts) != 1:
+            return flops, f"{len(nexts)} scan loads after {len(flops)} flops"
+        target = nexts[0]
+        if isinstance(target, str):
             return flops, target
         flops.append(target)
-        net = flop_output(target)
+        node = ("flop", target.getName())
     return flops, "chain does not end"
 
 
@@ -180,8 +190,11 @@ def check_chains(block, expected, axi_chains, tile_chains):
     if len(scan_in) != expected:
         fail(f"{len(scan_in)} scan inputs, expected {expected}")
     covered = set()
+    following = successors(block)
+    if None in following:
+        fail(f"{len(following[None])} scan inputs have no flop or port behind them")
     for index, bterm in enumerate(scan_in):
-        chain, end = trace_chain(block, bterm.getNet(), len(flops) + 1)
+        chain, end = trace_chain(following, bterm.getName(), len(flops) + 1)
         label = bterm.getName()
         if index < tile_chains:
             tile = index // 2
@@ -257,7 +270,7 @@ def utilization(block, skip_macros=True):
     return cell_area / (core_area - macro_area)
 
 
-def check_tile(block, config):
+def check_tile(block, config, chains=True):
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
     note(f"die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, aspect {aspect:.3f}")
@@ -285,10 +298,11 @@ def check_tile(block, config):
         fail(f"MAX_ROUTING_LAYER is {layer}, expected {TILE['max_layer']}")
 
     check_supplies(block)
-    check_chains(block, TILE["chains"], [], 0)
+    if chains:
+        check_chains(block, TILE["chains"], [], 0)
 
 
-def check_unit(block, config):
+def check_unit(block, config, chains=True):
     die = block.getDieArea()
     width = um(block, die.dx())
     height = um(block, die.dy())
@@ -369,7 +383,8 @@ def check_unit(block, config):
         fail(f"MAX_ROUTING_LAYER is {layer}, expected {UNIT['max_layer']}")
 
     note(f"utilization of the top's own cells {utilization(block):.3f}")
-    check_chains(block, UNIT["chains"], UNIT["axi_chains"], UNIT["tile_chains"])
+    if chains:
+        check_chains(block, UNIT["chains"], UNIT["axi_chains"], UNIT["tile_chains"])
 
 
 def main():
@@ -377,16 +392,19 @@ def main():
     parser.add_argument("--level", choices=["rename_tile", "rename_unit"], required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", action="store_true", help="a database from before stitching: chains are not judged")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()
     print(f"checking {args.level} in {args.odb}")
+    if args.floorplan:
+        note("chains not judged: the database is from before stitching")
     if args.level == "rename_tile":
-        check_tile(block, args.config)
+        check_tile(block, args.config, not args.floorplan)
     else:
-        check_unit(block, args.config)
+        check_unit(block, args.config, not args.floorplan)
 
     if failures:
         print(f"TARGETS FAIL: {len(failures)} items")
