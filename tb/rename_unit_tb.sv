@@ -498,6 +498,7 @@ module rename_unit_tb;
   bit     flush_force_release = 1'b0;
   bit     flush_back_to_back = 1'b0;
   bit     flush_youngest = 1'b0;
+  bit     release_extra = 1'b0;              // one release with no checkpoint live
   int     flush_done = 0;
 
   // AXI MASTER
@@ -1179,6 +1180,10 @@ module rename_unit_tb;
     if (pending_release > 0 && (be_release_on || (flush && flush_force_release))) begin
       release_now = 1'b1;
       pending_release--;
+    end
+    if (release_extra && live_q.size() == 0 && pending_release == 0 && !flush) begin
+      release_now = 1'b1;
+      release_extra = 1'b0;
     end
     if (flush && kind == FLUSH_RELEASED && !release_now) begin
       // the named checkpoint must be released in the flush cycle
@@ -2348,6 +2353,27 @@ module rename_unit_tb;
       be_retire_on = 1'b1;
       drain(400);
       flush_now(FLUSH_COMMITTED);
+      probe_map();
+    end
+
+    // a release with no checkpoint live is ignored
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      drain(1000);
+      release_extra = 1'b1;
+      step(4);
+      if (release_extra) fail("bench: the release with no checkpoint live was not sent");
+      expect_status_live(0);
+      g = '0;
+      g = with_dest(g, 0, random_register(2), 1'b0, 1'b0);
+      g.checkpoint = 1'b1;
+      be_retire_on = 1'b0;
+      directed_q.push_back(g);
+      directed_q.push_back(random_group(100, 0, 0, 2));
+      run_directed(100);
+      expect_status_live(1);
+      flush_now(FLUSH_CHECKPOINT);
+      be_retire_on = 1'b1;
       probe_map();
     end
 
