@@ -418,6 +418,7 @@ module rename_unit_tb;
   logic [3:0] control_history [HISTORY];
   int         limit_history [HISTORY];
   int         live_history [HISTORY];
+  bit         ready_history [HISTORY];
   int         held_history [HISTORY];
   int         release_history [HISTORY];
   logic [1:0] control_before_reset = 2'b11;
@@ -963,13 +964,17 @@ module rename_unit_tb;
       end
       if (dec_valid && !dec_ready) stall_cycles++;
 
-      // dec_ready was decided in the cycle before from the state at its end
+      // dec_ready was decided in the cycle before from the state at its end.
+      // The group on the port in that cycle is reserved a checkpoint only if
+      // dec_ready was high then.
       if (dec_ready && at_edge > core_rise_edge + 4) begin
         int live = live_history[history_index(at_edge - 1)];
         int limit = limit_history[history_index(at_edge - 3)];
         int held = held_history[history_index(at_edge - 1)];
-        if (live + 2 > limit)
-          fail($sformatf("dec_ready high after a cycle that ended with %0d live checkpoints, limit %0d", live, limit));
+        int reserve = ready_history[history_index(at_edge - 1)] ? 2 : 1;
+        if (live + reserve > limit)
+          fail($sformatf("dec_ready high after a cycle that ended with %0d live checkpoints and %0d reserved, limit %0d",
+                         live, reserve, limit));
         if (held + 1 > QUEUE_DEPTH)
           fail($sformatf("dec_ready high after a cycle that ended with %0d groups past decode, queue depth %0d", held,
                          QUEUE_DEPTH));
@@ -982,6 +987,7 @@ module rename_unit_tb;
     end
     if (live_q.size() > max_live) max_live = live_q.size();
     live_history[history_index(at_edge)] = live_q.size();
+    ready_history[history_index(at_edge)] = dec_ready;
     held_history[history_index(at_edge)] = expect_q.size();
     release_history[history_index(at_edge)] = (retire_checkpoint && !core_in_reset(at_edge)) ? 1 : 0;
   endfunction
@@ -2771,6 +2777,7 @@ module rename_unit_tb;
       control_history[e] = 4'b1000;
       limit_history[e] = NUM_CHECKPOINTS;
       live_history[e] = 0;
+      ready_history[e] = 1'b0;
       held_history[e] = 0;
       release_history[e] = 0;
     end
