@@ -1,9 +1,59 @@
 Verification of the rename unit
 ===============================
 
-We verify ``rename_unit`` against a Python reference model written from the
-*Rename unit interface* note, with the tiles in RTL. Directed cases drive the
-decode port, and the bench compares every dispatched group with the model.
+We verify ``rename_unit`` with the tiles in RTL, from the *Rename unit
+interface* note. The self-checking testbench (``tb/rename_unit_tb.sv``) drives
+every port from its own decoder, back end and AXI4-Lite master and checks the
+unit from the ports alone, with a scoreboard in SystemVerilog that keeps the
+rules of the note. A Python reference model, written from the same note, holds
+those rules in executable form, checks the directed decode cases that the
+bench replays, and has its own tests. The bench does not call the model, since
+the sign-off bench runs in Verilator without DPI.
+
+Testbench
+---------
+
+The bench's scoreboard keeps its own speculative and committed maps, the
+checkpoint snapshots by ID and the owner of every tag of each class. It checks
+each dispatched group's source tags and known-zero bits, old and new tags,
+idiom marks and checkpoint ID, the squash, drop and withdraw rules of a flush,
+the four-cycle latency, the ``dec_ready`` reservation rules, the AXI handshakes,
+both reset windows and the stall counters. After a drain it uses up the tags of
+each class with frees held and compares the free count with the count measured
+after reset, which checks tag conservation from the ports.
+
+==================  =====================================================================
+Run                 Content
+==================  =====================================================================
+workload            Ten-wide mixed groups, a checkpoint every group, no backpressure;
+                    prints ``FIGURE group_rate_pct`` and gives the power activity
+idle                Clocks running, no valid group
+intonly             Ten-wide integer-only groups, a checkpoint every group
+directed            Dependent groups, same-register writers, idioms, disjoint tiles,
+                    latency, and the four case files below
+flush               Flushes in every stage and with a full queue, committed flushes with
+                    same-cycle commits and release, back-to-back flushes, IDs not live
+                    or out of range, a flush during each stall cause with a held
+                    wrong-path group withdrawn, a flush to every checkpoint ID
+backpressure        Random ``dispatch_ready`` and ``dec_valid`` gaps
+exhaust             Tags and checkpoints used up, the limit register at, below and
+                    changing under traffic, out-of-range limit writes
+retire              Commits and squash frees, frees of the zero tag, several commits to
+                    one register, a release with none live
+reset_core          Core reset alone in mid-traffic, at minimum length, AXI during it
+reset_axi           AXI reset alone in mid-traffic, enables changing under traffic
+reset_both          Both resets alone and together, from random states, on each phase
+axi                 Every register, reset values, read-only writes, SLVERR, strobes,
+                    a read and a write of one register together
+==================  =====================================================================
+
+``signoff run signoff/rename_unit.toml --only lock,design,bench`` on the
+commit that made the bench's checkpoint reservation follow the note passed all
+twelve runs, with ``bench_group_rate_pct`` of 100 and ``bench_cycles`` of
+1,267. The twelve runs take about 34 s in that check, builds included. The
+bench does not cover the stall counters wrapping at 2\ :sup:`32` or shift mode
+with ``scan_en`` high. Shift is covered by the project's own scan shift check
+on the netlists instead.
 
 Reference model and cases
 -------------------------
@@ -113,7 +163,7 @@ The generator replays each case through the model with the lowest-free policy
 to show that it is legal. One group is accepted every cycle, each group is
 dispatched four cycles after it is accepted, and it retires six cycles after
 dispatch, releasing its checkpoint then. The replay fails if a class runs out
-of free tags or a checkpoint would pass the limit of 20. The most live
+of free tags or a checkpoint would pass the limit of 22. The most live
 checkpoints in any case is 6, and the most tags of one class out of the free
 list is 99.
 
@@ -129,7 +179,7 @@ runs one test for each rule of the note, including these.
 
 * A committed flush with a commit to the same register and a checkpoint release
   in the flush cycle
-* A checkpoint taken at the limit, with the limit at 20 and lowered below the
+* A checkpoint taken at the limit, with the limit at 22 and lowered below the
   live count
 * A flush naming a checkpoint that was released earlier or in the flush cycle
 * Tag conservation over a random run of 3,000 groups with checkpoint and
@@ -146,5 +196,5 @@ Model tests, sources read after the write  6 fail
 ``gen_cases.py --check``, one line edited  Returns 1 and names the file
 =========================================  ============================================
 
-The two altered models were scratch copies and are not kept. The cases have
-not yet been run through the RTL.
+The two altered models were scratch copies and are not kept. The bench's
+directed run replays all four cases through the RTL.
