@@ -4,11 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
-# The route is for the congestion figures only and is not saved.
+# The route is for the congestion figures only and is not saved. Ten rounds
+# of overflow repair are enough to show where the spine overflows.
 set_routing_layers -signal M2-M7 \
   -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(BUILD)/reports/3_congestion.rpt
 
 # SPINE CUT

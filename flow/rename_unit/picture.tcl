@@ -12,6 +12,6 @@ gui::set_display_controls "Heat Maps/Placement Density" visible true
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -width 900 \
+save_image -width 700 \
   -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}] \
   $::env(PICTURE)

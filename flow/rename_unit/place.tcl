@@ -66,7 +66,10 @@ guide dispatch_queue [list \
 # the pins are then ordered along their edges. The guides are removed before
 # the timing-driven pass, which starts from the first pass's places, because
 # the placer keeps all other cells out of a region and cannot then converge.
-set density 0.45
+
+# The top's own cells fill 13% of the free core. A low target spreads the
+# spine's logic, whose pins crowded M2 to M4 at 0.45.
+set density 0.30
 global_placement -skip_io -density $density
 source flow/rename_unit/pin_edges.tcl
 foreach group [$block getGroups] {
@@ -100,6 +103,9 @@ repair_timing -setup
 # default displacement from the nearest row.
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
+
+# Buffers added since the grid was built join the supply nets by the grid's rules.
+global_connect
 
 # REPORTS
 estimate_parasitics -placement
