@@ -50,7 +50,7 @@ ci-model:
 	$(PYTHON) tests/cases/gen_cases.py --check
 
 ci-function-unit:
-	signoff run signoff/rename_unit.toml --only lock,design,bench,mutants --out $(CI)/rename_unit
+	signoff run signoff/rename_unit.toml --only lock,design,bench,coverage,mutants --out $(CI)/rename_unit
 
 ci-function-tile:
 	signoff run signoff/rename_tile.toml --only lock,design,bench,mutants --out $(CI)/rename_tile
