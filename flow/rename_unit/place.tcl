@@ -91,7 +91,9 @@ set tie_lib [get_name [get_property [lindex [get_lib_cells TIELOx1_ASAP7_75t_L] 
 repair_tie_fanout -separation 2 $tie_lib/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 $tie_lib/TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
-repair_design
+# Legalization then stretches a few nets that cross a tile row, so repair
+# leaves 10% of slew and capacitance in hand.
+repair_design -slew_margin 10 -cap_margin 10
 
 # TIMING REPAIR
 # The functional mode holds scan_en low again, as sign-off does.
