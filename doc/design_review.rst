@@ -28,8 +28,8 @@ been run, and is updated as runs land.
        first. The committed restore takes the committed map's next-state
        value. No commit follows ``flush_committed`` until the back end has
        restarted.
-     - ``flush`` and ``retire`` runs against the model
-     - not yet run
+     - ``flush`` and ``retire`` runs against the bench's scoreboard
+     - passes (bench at commit 5b9816a)
    * - 2
      - With the limit at 20 and releases held, the two groups accepted before
        stage A allocates are not counted, so a 21st checkpoint overwrites the
@@ -39,7 +39,7 @@ been run, and is updated as runs land.
        be accepted now at their worst case.
      - ``exhaust`` run, with an assertion that the live count never passes the
        limit, also with the limit register below ``NUM_CHECKPOINTS``
-     - not yet run
+     - passes (bench at commit 5b9816a)
    * - 3
      - A gated tile result register keeps the last tag of a tile that the next
        group does not use, and the OR-merge corrupts another tile's result. A
@@ -49,7 +49,7 @@ been run, and is updated as runs land.
        after its last valid group and loads zeros.
      - ``directed`` run (groups on disjoint tiles, integer-only after vector
        traffic), and gate-level simulation
-     - not yet run
+     - ``directed`` passes (bench at commit 5b9816a); gate-level not yet run
    * - 4
      - The queue head leaves in the flush cycle with ``dispatch_squashed`` low,
        because the unit sees the flush a cycle later. It executes, or its tags
@@ -58,7 +58,7 @@ been run, and is updated as runs land.
      - The back end holds ``dispatch_ready`` low while it drives
        ``flush_valid``. ``dispatch_squashed`` may rise while a group waits.
      - ``flush`` run, with an assertion in the testbench's back end
-     - not yet run
+     - passes (bench at commit 5b9816a)
    * - 5
      - Nothing writes a gated map entry during a synchronous reset, so it keeps
        a random tag that the free list also hands out. Gated stage flops leave
@@ -67,7 +67,7 @@ been run, and is updated as runs land.
      - Every clock-gate enable is ORed with its domain's synchronized reset.
        Valid bits and pointers are not gated.
      - Four-state reset simulation, and gate-level runs from random start states
-     - not yet run
+     - four-state reset of both levels passes (``make rename_unit-xprop``, ``make rename_tile-xprop``); gate-level not yet run
    * - 6
      - A 45 um spine carries about 1,100 bus bits against about 1,160 usable
        tracks on M4 and M6, 95% before any cell or repeater.
@@ -75,7 +75,7 @@ been run, and is updated as runs land.
      - The spine is about 55 um (about 1,400 tracks, 80% used) and the top about
        460 x 170 um.
      - Global route of the top with no overflow, congestion map in runs/
-     - not yet run
+     - fails: the first global routes of the placed top overflow (58,120, then 38,696 at commit 93a86dc), in the middle of the spine where the merge gathers the tile results; open
    * - 7
      - The registered ready needs 30 tags of a class at a cycle start. A ready
        queue of 20 never raises ``dec_ready``, and one of 30 refilled into the
@@ -83,7 +83,7 @@ been run, and is updated as runs land.
      - moderate
      - 40 tags per class, holding at least 30 at every cycle start.
      - ``workload`` run printing ``group_rate_pct`` of 100
-     - not yet run
+     - passes, 100% (bench at commit 5b9816a)
    * - 8
      - The zero-idiom enable changes between a group's A and M cycles. A slot
        takes a real tag in A but is marked a zero idiom in M, so the tag is never
@@ -92,7 +92,7 @@ been run, and is updated as runs land.
      - The enables are sampled once, in stage A, and the marks travel with the
        group.
      - ``reset_axi`` and ``directed`` runs, checking each mark against its tag
-     - not yet run
+     - passes (bench at commit 5b9816a)
    * - 9
      - A core reset asserts between two ``axi_clk`` edges, and a stall counter
        read is accepted one ``axi_clk`` edge after the core entered reset.
@@ -101,7 +101,7 @@ been run, and is updated as runs land.
        outputs low.
      - ``reset_core`` run, on each phase of ``clk`` against ``axi_clk``, with an
        access in the first cycle after the reset
-     - not yet run
+     - passes (bench at commit 5b9816a)
    * - 10
      - About 5,600 flops and at least 16,000 other cells give the top 22,000 to
        28,000 cells, against an estimate of 16,000.
@@ -109,7 +109,7 @@ been run, and is updated as runs land.
      - The plan states 24,000 to 28,000 for the top. The locked limits are
        unchanged, and the first synthesis decides.
      - Cell counts of the first synthesis of each level, in runs/
-     - tile run (13,085 cells), top not yet run
+     - tile 15,845 cells and top 25,785 cells at the flow's first synthesis (runs/README.rst)
    * - 11
      - Reported: the clock insertion delay from the south centre to the west
        column leaves no time for ``dec_ready`` within its 720 ps output budget.
@@ -118,7 +118,7 @@ been run, and is updated as runs land.
        sign-off holds those registers within 30 ps of the mean, so the
        insertion delay cancels.
      - Sign-off clocks and slack checks on the decode ports
-     - not yet run
+     - early sign-off of the top's constraints passes; full sign-off not yet run
    * - a
      - A wrong-path group waits on the decode port with ``dec_ready`` low during
        a flush, is accepted after it and is renamed as right-path.
@@ -126,7 +126,7 @@ been run, and is updated as runs land.
      - Specification: from the cycle after ``flush_valid`` the decoder presents
        only right-path groups and withdraws a waiting wrong-path group.
      - ``flush`` run, a flush during each stall cause
-     - not yet run
+     - passes (bench at commit 5b9816a)
    * - b
      - The synchronous crossings between ``clk`` and ``axi_clk`` assume aligned
        pins, with only 8 ps of hold uncertainty to cover any skew between them.
@@ -135,4 +135,4 @@ been run, and is updated as runs land.
        inter-clock setup and hold uncertainty in both directions in the top's
        functional constraints.
      - Sign-off timing of the top
-     - not yet run
+     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); early sign-off passes; full sign-off timing not yet run
