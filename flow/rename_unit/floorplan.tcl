@@ -80,10 +80,10 @@ foreach name $tile_names {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-puts [format "tiles at x %.3f + n * %.3f um, channels %.3f um" \
+utl::info FLW 10 [format "Tiles at x %.3f + n * %.3f um, channels %.3f um." \
   [expr {double($west_x) / $dbu}] [expr {double($tile_pitch) / $dbu}] \
   [expr {double($tile_pitch - $tile_width) / $dbu}]]
-puts [format "south row at y %.3f um, north row at y %.3f um, spine %.3f um" \
+utl::info FLW 11 [format "South row at y %.3f um, north row at y %.3f um, spine %.3f um." \
   [expr {double($south_y) / $dbu}] [expr {double($north_y) / $dbu}] \
   [expr {double($north_y - $south_y - $tile_height) / $dbu}]]
 
