@@ -26,6 +26,7 @@
       "rtl/rename_checkpoints.sv",
       "rtl/rename_dispatch_queue.sv",
       "rtl/rename_axi_regs.sv",
+      "rtl/rename_merge_column.sv",
       "rtl/rename_unit.sv",
       "tb/rename_unit_tb.sv"
     ],

@@ -464,20 +464,29 @@ module rename_unit
 
   // MERGE
   // A tile returns zeros for registers it does not own and after an idle
-  // cycle, so the results combine by OR.
+  // cycle, so the results combine by OR. The OR runs as a chain from west to
+  // east, one column of two tiles at a time, so that the spine carries one
+  // merged bus and not every tile's results to a single tree.
+  localparam int MERGE_W = SRC_PORTS * ENTRY_W + SLOTS * TAG_W;
+
+  logic [MERGE_W-1:0]           merge_chain [TILES/2+1];
   logic [SRC_PORTS*ENTRY_W-1:0] merged_src_entry;
   logic [SLOTS*TAG_W-1:0]       merged_old_tag;
   logic [SRC_PORTS*TAG_W-1:0]   merged_src_tag;
   logic [SRC_PORTS-1:0]         merged_src_zero;
 
-  always_comb begin
-    merged_src_entry = '0;
-    merged_old_tag = '0;
-    for (int t = 0; t < TILES; t++) begin
-      merged_src_entry = merged_src_entry | res_src_entry[t];
-      merged_old_tag = merged_old_tag | res_old_tag[t];
-    end
+  assign merge_chain[0] = '0;
+
+  for (genvar c = 0; c < TILES / 2; c++) begin : g_column
+    rename_merge_column u_merge (
+      .from_west (merge_chain[c]),
+      .north     ({res_old_tag[c], res_src_entry[c]}),
+      .south     ({res_old_tag[c+TILES/2], res_src_entry[c+TILES/2]}),
+      .to_east   (merge_chain[c+1])
+    );
   end
+
+  assign {merged_old_tag, merged_src_entry} = merge_chain[TILES/2];
 
   for (genvar s = 0; s < SRC_PORTS; s++) begin : g_merge
     assign {merged_src_zero[s], merged_src_tag[s*TAG_W +: TAG_W]} = merged_src_entry[s*ENTRY_W +: ENTRY_W];
