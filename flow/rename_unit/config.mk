@@ -10,10 +10,6 @@ export VERILOG_FILES = $(addprefix $(UNIT_HOME)/,$(shell python3 -c 'import json
 export SYNTH_HDL_FRONTEND = slang
 export YOSYS_FLAGS = -v 3 -m slang
 export SYNTH_BLACKBOXES = rename_tile
-
-# The merge columns are kept as modules so that synthesis cannot rebalance the
-# west-to-east OR chain into one tree in the middle of the spine.
-export SYNTH_KEEP_MODULES = rename_merge_column
 export SYNTH_CANONICALIZE_TCL = $(UNIT_HOME)/flow/rename_unit/synth_tile.tcl
 export SDC_FILE = $(UNIT_HOME)/flow/rename_unit/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
