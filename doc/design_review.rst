@@ -109,7 +109,7 @@ been run, and is updated as runs land.
      - The plan states 24,000 to 28,000 for the top. The locked limits are
        unchanged, and the first synthesis decides.
      - Cell counts of the first synthesis of each level, in runs/
-     - tile 15,845 cells and top 25,785 cells at the flow's first synthesis (runs/README.rst)
+     - tile 15,845 cells and top 31,497 cells at the flow's first synthesis (runs/README.rst)
    * - 11
      - Reported: the clock insertion delay from the south centre to the west
        column leaves no time for ``dec_ready`` within its 720 ps output budget.
