@@ -75,7 +75,7 @@ been run, and is updated as runs land.
      - The spine is about 55 um (about 1,400 tracks, 80% used) and the top about
        460 x 170 um.
      - Global route of the top with no overflow, congestion map in runs/
-     - fails: the first global routes of the placed top overflow (58,120, then 38,696 at commit 93a86dc), in the middle of the spine where the merge gathers the tile results; open
+     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); no detailed route yet, open
    * - 7
      - The registered ready needs 30 tags of a class at a cycle start. A ready
        queue of 20 never raises ``dec_ready``, and one of 30 refilled into the

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a flow run that decided something, with its record beside this
+file. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty. WNS and TNS are setup, hold is the worst hold slack, overflow is
+global-route overflow and DRC is the detailed router's count. Area is the
+placed standard-cell area of the level's own cells.
+
+==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
+Run                         Level        Stage      WNS (ps)     TNS (ps)   Hold (ps)    Overflow  DRC          Area (um2), record
+==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
+tile, 20 checkpoints        rename_tile  place      +53.3        0          not read     not run   not run      rename_tile_place.rst
+tile, 22 checkpoints        rename_tile  place      +98.5        0          +11.6        0 (trial  not run      2,311.6, rename_tile_place.rst
+                                                                                         route)
+top, balanced merge         rename_unit  place      +15.95       0          -7.77        39,153    not run      5,158.9, rename_unit_place.rst
+top, merge column chain     rename_unit  place      +7.62        0          -7.77        10        not run      rename_unit_merge_chain.rst
+==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
+
+Synthesis counts
+----------------
+
+The first synthesis of each level decided ``NUM_CHECKPOINTS`` and corrected
+the planned sizes.
+
+==================================================  ============  ===========================
+Synthesis                                           Cells         Source
+==================================================  ============  ===========================
+Tile, 12 checkpoints (Yosys, LVT SS, before scan)   11,801        RTL check of the tile
+Tile, 20 checkpoints (Yosys, LVT SS, before scan)   12,823        RTL check of the tile
+Tile, 22 checkpoints (Yosys, LVT SS, before scan)   13,085        RTL check of the tile
+Tile, 22 checkpoints (flow synthesis)               15,845        ``make rename_tile``
+Top's own cells (flow synthesis, tiles as boxes)    31,497        ``make rename_unit``, 63f90d4
+Top's own cells, merge as a column chain            32,371        ``make rename_unit``, 289d923
+==================================================  ============  ===========================
+
+The tile came out well below the estimate of 20,000 cells at every accepted
+checkpoint count, about 131 cells a checkpoint, so ``NUM_CHECKPOINTS`` is 22,
+the top of the accepted range and the count nearest the estimate. The top's
+own count is above the plan's corrected range of 24,000 to 28,000 and the
+requirements' 16,000, mostly from the dispatch queue, the free lists with their
+offer registers and the free-vector set logic. It stays below the planned
+ceiling of 32,000 cells plus the half that synthesis may add. An earlier count
+of 25,785 left out every cell whose area the report printed in exponent form,
+the flops among them, and the counting script was corrected.
