@@ -162,8 +162,10 @@ Open and unchecked
   before CTS. Routing, parasitics, power and static IR drop were not run, and
   the grid's vias above M6 were not checked against the DRC deck. The flow
   runs no drop analysis of its own, so M8 and M9 get no ``set_layer_rc``.
-* The crossings check and the scan-shift simulation of the top were not run
-  on this database.
+* The crossings check was not run. The scan-shift simulation
+  (``make rename_unit-scan-shift``) ran on the later merge-chain database of
+  commit 7ea3f31, not on this one, and shifted all 22 chains, 1,133 flops in
+  each of chains 16 to 20 and 47 in chain 21 (SCAN PASS).
 * The floorplan stage stops when a tile pin is off the top's tracks. With a
   stand-in tile view moved 0.054 um east it failed with 7,720 pins off
   track. The grid stage stops when the sign-off power sources differ from the
