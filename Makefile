@@ -41,6 +41,7 @@ FORCE:
 # early checks run side by side, each with its own output folder.
 CI := build/ci
 .PHONY: ci ci-model ci-function-unit ci-function-tile ci-tile ci-unit ci-targets
+ci: export TILE_VIEW_STAGE := place
 ci:
 	$(MAKE) -j3 --output-sync=target ci-model ci-function-unit ci-function-tile ci-tile ci-unit
 	$(MAKE) ci-targets
@@ -63,3 +64,34 @@ ci-targets: rename_tile-place $(UNIT_RESULTS)/2_3_pdn.odb
 	openroad -python -exit scripts/check_targets.py --level rename_unit --floorplan --odb $(UNIT_RESULTS)/2_3_pdn.odb --config flow/rename_unit/config.mk
 	tests/targets/run_negative.sh
 	$(MAKE) rename_tile-scan-shift rename_tile-xprop rename_unit-xprop checks-tests
+
+# SIGN-OFF
+# Every level from synthesis to GDS, then the sign-off command at each level
+# and the project's own checks on the final databases. -k lets every check
+# run and report before make stops on the first that failed.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff signoff-checks signoff-rename_tile signoff-rename_unit
+signoff:
+	$(MAKE) rename_tile
+	$(MAKE) rename_unit
+	$(MAKE) -k signoff-rename_tile signoff-rename_unit signoff-checks
+
+signoff-rename_tile signoff-rename_unit: signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+signoff-checks:
+	$(MAKE) -k checks CHECK_STAGE=6_final
+
+# HAND-OFF
+# What chip integration takes: both levels' GDS, final netlists with their
+# scan chain order, parasitics and constraints, and the tile's abstract and
+# timing views.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: rename_tile rename_unit
+	mkdir -p $(HANDOFF)/rename_tile $(HANDOFF)/rename_unit
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+	  $(TILE_RESULTS)/rename_tile.chains $(TILE_VIEWS)/rename_tile.lef $(TILE_LIBS) \
+	  flow/rename_tile/func.sdc flow/rename_tile/shift.sdc $(HANDOFF)/rename_tile/
+	cp $(UNIT_RESULTS)/6_final.gds $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef \
+	  $(UNIT_RESULTS)/scan_chains.txt flow/rename_unit/func.sdc flow/rename_unit/shift.sdc $(HANDOFF)/rename_unit/

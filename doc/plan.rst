@@ -482,26 +482,34 @@ The uncertainty is charged once, to the tile's side, where its own constraints
 apply it. A budget is an input or output delay at the tile pin, counted from the
 mean clock arrival at the tile's registers.
 
-=================  ======  ===========  ===========================================
-Ports              Dir     Budget       Derivation
-=================  ======  ===========  ===========================================
-``grp_*``          in      667 ps       0.60 T for the top's stage A and the
-                                        broadcast across the spine, which leaves
-                                        667 - 80 = 587 ps after the D register.
-                                        The tile has 1,111 - 667 - 30 - 40 =
-                                        374 ps to its input register and gates.
-``restore_*``,     in      333 ps       0.30 T from the top's flush and retire
-``commit_*``                            registers across the spine, 253 ps after
-                                        their clock-to-output. The tile has 1,111 -
-                                        333 - 30 - 40 = 708 ps for the commit
-                                        select, the committed restore and the
-                                        checkpoint select into the map.
-``res_*``          out     667 ps       The top has 667 - 40 = 627 ps for the
-                                        merge across the spine and the queue
-                                        write. The tile has 1,111 - 667 - 30 =
-                                        414 ps, of which 80 ps is the result
-                                        register's clock-to-output.
-=================  ======  ===========  ===========================================
+=====================  ======  ===========  ===========================================
+Ports                  Dir     Budget       Derivation
+=====================  ======  ===========  ===========================================
+``grp_valid``,         in      500 ps       0.45 T. These come straight from the
+``grp_load``,                               top's D register, through at most one
+``grp_src_*``,                              gate, so the top has 500 - 80 = 420 ps
+``grp_dst_valid``,                          to broadcast them across the spine. The
+``grp_dst_reg``,                            tile has 1,111 - 500 - 30 - 50 = 531 ps
+``grp_checkpoint``                          for the ownership compares and the input
+                                            gate's enable, whose clock pin comes
+                                            about 50 ps ahead of the registers'.
+``grp_dst_entry``,     in      667 ps       0.60 T for the top's stage A tag select
+``grp_checkpoint_id``                       and the broadcast, which leaves 667 - 80
+                                            = 587 ps after the D register. The tile
+                                            has 1,111 - 667 - 30 - 40 = 374 ps to its
+                                            input register.
+``restore_*``,         in      333 ps       0.30 T from the top's flush and retire
+``commit_*``                                registers across the spine, 253 ps after
+                                            their clock-to-output. The tile has 1,111 -
+                                            333 - 30 - 40 = 708 ps for the commit
+                                            select, the committed restore and the
+                                            checkpoint select into the map.
+``res_*``              out     667 ps       The top has 667 - 40 = 627 ps for the
+                                            merge across the spine and the queue
+                                            write. The tile has 1,111 - 667 - 30 =
+                                            414 ps, of which 80 ps is the result
+                                            register's clock-to-output.
+=====================  ======  ===========  ===========================================
 
 The restore and commit inputs get the short budget because the work behind them
 is in the tile, where the committed restore must pass through the commit select

@@ -47,3 +47,12 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
+
+# SCAN
+# The placement stage swaps every flop for SDFH and stitches two chains by
+# location, so the RTL's tied-off scan outputs are rewired in the layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into two chains after global placement"

@@ -22,9 +22,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # GROUP FROM STAGE A
-# Stage A and the broadcast across the spine take 0.60 of the period.
-set_input_delay {*}$outside -max 667 [get_ports grp_*]
-set_input_delay {*}$outside -min 0 [get_ports grp_*]
+# The register numbers and valids come straight from the top's D register and
+# take 0.45 of the period across the spine. The new entries and the checkpoint
+# ID pass through stage A's tag select and take 0.60.
+set group_fields [get_ports {grp_valid grp_load grp_src_valid* grp_src_reg* grp_dst_valid* grp_dst_reg* grp_checkpoint}]
+set_input_delay {*}$outside -max 500 $group_fields
+set_input_delay {*}$outside -min 0 $group_fields
+
+set stage_a_results [get_ports {grp_dst_entry* grp_checkpoint_id*}]
+set_input_delay {*}$outside -max 667 $stage_a_results
+set_input_delay {*}$outside -min 0 $stage_a_results
 
 # FLUSH AND COMMITS
 # The top's flush and retire registers drive these across the spine.

@@ -11,9 +11,10 @@ TILE_RTL := rtl/rename_pkg.sv rtl/clock_gate.sv rtl/rename_tile.sv
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG*_ASAP7_75t_SL
 TILE_RUN := BUILD=$(TILE) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: rename_tile rename_tile-synth rename_tile-floorplan rename_tile-place rename_tile-views
-.PHONY: rename_tile-abstract-early rename_tile-early rename_tile-picture rename_tile-clean
-rename_tile: rename_tile-place rename_tile-views
+.PHONY: rename_tile rename_tile-synth rename_tile-floorplan rename_tile-place rename_tile-cts rename_tile-grt
+.PHONY: rename_tile-route rename_tile-eco rename_tile-final rename_tile-views
+.PHONY: rename_tile-abstract-early rename_tile-early rename_tile-picture rename_tile-final-picture rename_tile-clean
+rename_tile: rename_tile-final rename_tile-views rename_tile-reports
 
 # SYNTHESIS
 rename_tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -62,20 +63,91 @@ $(TILE)/reports/3_place.rpt: $(TILE_STAMPS)/place_report
 	$(call run_openroad,flow/common/report.tcl,$(TILE)/logs/3_place_report.log,$(TILE_RUN) \
 	  DATABASE=$(TILE_RESULTS)/3_place.odb CORNER=WC SDC=flow/rename_tile/func.sdc ROUTING_LAYERS=M2-M6 REPORT=$@)
 
+# CLOCK TREE
+rename_tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(eval $(call stamp,$(TILE_STAMPS)/cts,$(TILE_RESULTS)/3_place.odb flow/rename_tile/cts.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
+	$(call run_openroad,flow/rename_tile/cts.tcl,$(TILE)/logs/4_cts.log,$(TILE_RUN))
+
+# GLOBAL ROUTE
+rename_tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+$(eval $(call stamp,$(TILE_STAMPS)/grt,$(TILE_RESULTS)/4_cts.odb flow/rename_tile/grt.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt
+	$(call run_openroad,flow/rename_tile/grt.tcl,$(TILE)/logs/5_1_grt.log,$(TILE_RUN))
+
+# DETAILED ROUTE
+# The router runs on eight threads, here and in the ECO.
+rename_tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(eval $(call stamp,$(TILE_STAMPS)/route,$(TILE_RESULTS)/5_1_grt.odb flow/rename_tile/route.tcl flow/common/open.tcl))
+$(TILE_RESULTS)/5_route.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
+	$(call run_openroad,flow/rename_tile/route.tcl,$(TILE)/logs/5_2_route.log,$(TILE_RUN))
+
+# ECO
+# Fixes on the routed database: the last setup misses of the input gate's
+# enable and any hold left after the route's parasitics. Only the nets of
+# touched cells are routed again.
+rename_tile-eco: $(TILE_RESULTS)/5_3_eco.odb
+
+$(eval $(call stamp,$(TILE_STAMPS)/extract_route,$(TILE_RESULTS)/5_route.odb flow/rename_tile/extract.tcl flow/common/open.tcl))
+$(TILE_RESULTS)/5_route.spef: $(TILE_STAMPS)/extract_route
+	$(call run_openroad,flow/rename_tile/extract.tcl,$(TILE)/logs/5_route_extract.log,$(TILE_RUN) \
+	  DATABASE=$(TILE_RESULTS)/5_route.odb SPEF=$@)
+
+$(eval $(call stamp,$(TILE_STAMPS)/eco,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.spef flow/rename_tile/eco.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
+$(TILE_RESULTS)/5_3_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(TILE_RESULTS)/5_3_eco.odb: $(TILE_STAMPS)/eco
+	$(call run_openroad,flow/rename_tile/eco.tcl,$(TILE)/logs/5_3_eco.log,$(TILE_RUN))
+
+# FINISH
+# Fill, the final database with its DEF, netlist and parasitics, and the GDS,
+# which the flow's own stream step merges from the DEF and the cell layouts.
+rename_tile-final: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+
+$(eval $(call stamp,$(TILE_STAMPS)/finish,$(TILE_RESULTS)/5_3_eco.odb flow/rename_tile/finish.tcl flow/common/open.tcl))
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef &: $(TILE_STAMPS)/finish
+	$(call run_openroad,flow/rename_tile/finish.tcl,$(TILE)/logs/6_finish.log,$(TILE_RUN))
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
+	rm -f $(TILE_RESULTS)/6_1_merged.gds
+	timeout 30m $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rename_tile/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TILE)/orfs \
+	  RESULTS_DIR=$(CURDIR)/$(TILE_RESULTS) \
+	  LOG_DIR=$(CURDIR)/$(TILE)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(TILE)/reports \
+	  OBJECTS_DIR=$(CURDIR)/$(TILE)/objects \
+	  do-gds > $(TILE)/logs/6_gds.log 2>&1 || { tail -n 30 $(TILE)/logs/6_gds.log; false; }
+	! grep -E '^\[ERROR' $(TILE)/logs/6_gds.log
+
 # VIEWS
 # The abstract and one timing model for each corner, every one in a session
-# of its own. rename_tile-abstract-early writes the abstract from the
-# floorplan, so that the top can start before the tile is placed.
+# of its own, from the final database with its parasitics, so that the top
+# sees the routed tile's clock latency and hold. TILE_VIEW_STAGE=place writes
+# them from the placed database instead, with estimated wires and an ideal
+# clock, so that CI and an early top need not route the tile.
+# rename_tile-abstract-early writes the abstract from the floorplan.
+TILE_VIEW_STAGE ?= final
 TILE_LIBS := $(addprefix $(TILE_VIEWS)/rename_tile_,slow.lib fast.lib typical.lib)
+ifeq ($(TILE_VIEW_STAGE),place)
+TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/3_place.odb
+TILE_VIEW_INPUTS := $(TILE_RESULTS)/3_place.odb
+else
+TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef
+TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+endif
 rename_tile-views: $(TILE_VIEWS)/rename_tile.lef $(TILE_LIBS)
 
-$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_RESULTS)/3_place.odb flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/common/open.tcl))
+$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS) flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/common/open.tcl))
 $(TILE_VIEWS)/rename_tile.lef: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_lef.log,$(TILE_RUN) \
-	  DATABASE=$(TILE_RESULTS)/3_place.odb VIEW=lef OUTPUT=$@)
+	  $(TILE_VIEW_SOURCE) VIEW=lef OUTPUT=$@)
 $(TILE_VIEWS)/rename_tile_%.lib: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_$*.log,$(TILE_RUN) \
-	  DATABASE=$(TILE_RESULTS)/3_place.odb VIEW=$* OUTPUT=$@)
+	  $(TILE_VIEW_SOURCE) VIEW=$* OUTPUT=$@)
 
 # The views stamp is removed so that the next views build replaces this
 # abstract.
@@ -83,6 +155,18 @@ rename_tile-abstract-early: $(TILE_RESULTS)/2_3_pdn.odb
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_lef_early.log,$(TILE_RUN) \
 	  DATABASE=$(TILE_RESULTS)/2_3_pdn.odb VIEW=lef OUTPUT=$(TILE_VIEWS)/rename_tile.lef)
 	rm -f $(TILE_STAMPS)/views
+
+# FINAL REPORTS
+# One corner a session, with the extracted parasitics: WC for setup, BC for
+# hold and TC for the clock-pin slew.
+TILE_REPORTS := $(addprefix $(TILE)/reports/6_final_,WC.rpt BC.rpt TC.rpt)
+.PHONY: rename_tile-reports
+rename_tile-reports: $(TILE_REPORTS)
+
+$(eval $(call stamp,$(TILE_STAMPS)/final_report,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef flow/rename_tile/final_report.tcl flow/rename_tile/func.sdc flow/common/open.tcl))
+$(TILE)/reports/6_final_%.rpt: $(TILE_STAMPS)/final_report
+	$(call run_openroad,flow/rename_tile/final_report.tcl,$(TILE)/logs/6_report_$*.log,$(TILE_RUN) \
+	  CORNER=$* REPORT=$@)
 
 # CHECKS AND RECORDS
 rename_tile-early: $(TILE_RESULTS)/3_place.odb
@@ -93,6 +177,14 @@ rename_tile-picture: $(TILE_RESULTS)/3_place.odb
 	  DATABASE=$(TILE_RESULTS)/3_place.odb BOXES=$(TILE)/reports/3_place.boxes \
 	  PICTURE_GROUPS='checkpoint checkpoint_rows* committed g_committed* speculative g_speculative* result res_* input r_* input latest_before*')
 	$(KLAYOUT_PYTHON) scripts/picture.py $(TILE)/reports/3_place.boxes runs/rename_tile_place.png
+
+# The routed picture is drawn from the database before fill, whose filler
+# cells would cover every gap.
+rename_tile-final-picture: $(TILE_RESULTS)/5_3_eco.odb
+	$(call run_openroad,flow/common/picture.tcl,$(TILE)/logs/final_picture.log,$(TILE_RUN) \
+	  DATABASE=$(TILE_RESULTS)/5_3_eco.odb BOXES=$(TILE)/reports/5_3_eco.boxes \
+	  PICTURE_GROUPS='checkpoint checkpoint_rows* committed g_committed* speculative g_speculative* result res_* input r_* input latest_before*')
+	$(KLAYOUT_PYTHON) scripts/picture.py $(TILE)/reports/5_3_eco.boxes runs/rename_tile_final.png
 
 rename_tile-clean:
 	rm -rf $(TILE)

@@ -15,11 +15,17 @@ if {$::env(VIEW) eq "lef"} {
 
 # TIMING MODEL
 # One corner a session: with several loaded, every view would take the slow
-# corner's clock-to-output.
+# corner's clock-to-output. A routed database brings its extracted parasitics
+# and its built tree, so that the arcs carry the tree's insertion delay.
 set corner [dict get {slow WC fast BC typical TC} $::env(VIEW)]
 read_libraries $corner
 read_sdc flow/rename_tile/views.sdc
-set_wire_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 write_timing_model -library_name rename_tile_$::env(VIEW) -cell_name rename_tile $output
 utl::info FLW 6 "Wrote $output at $corner."

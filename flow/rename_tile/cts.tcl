@@ -1,0 +1,257 @@
+source flow/common/open.tcl
+source flow/common/scan.tcl
+source flow/rename_tile/corners.tcl
+
+open_corners $::env(BUILD)/results/3_place.odb flow/rename_tile/func.sdc
+set block [ord::get_db_block]
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc add_cell {master name connections} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set drivers {}
+  dict for {pin net} $connections {
+    set iterm [$inst findITerm $pin]
+    $iterm connect $net
+    if {[$iterm isInputSignal]} {
+      lappend drivers [driver $net]
+    }
+  }
+  $inst setLocation {*}[centroid $drivers]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# INPUT GATE ENABLE
+# The input register's gate is enabled when any of the group's 40 register
+# numbers belongs to the tile. Its clock pin arrives a whole subtree before the
+# register, and the grp_* inputs have 667 ps of the cycle, so synthesis's OR4
+# and OR5 chain missed the gate's setup by 60 ps. The enable gets its own tree
+# of alternating NOR3 and NAND3, which takes two gate delays fewer. r_active
+# reads the same OR of the 40 terms and moves to the new tree as well, and the
+# old chain is removed.
+set gate [$block findInst u_input_gate.u_icg]
+set enable_gate [driver [[$gate findITerm ENA] getNet]]
+set any_owned [[$enable_gate findITerm A2] getNet]
+
+set owned {}
+set chain [list [driver $any_owned]]
+while {[llength $chain]} {
+  set inst [lindex $chain 0]
+  set chain [lrange $chain 1 end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [driver [$iterm getNet]]
+    if {[string match OR* [[$source getMaster] getName]]} {
+      lappend chain $source
+    } else {
+      lappend owned [list [lindex [$source getLocation] 0] [$iterm getNet]]
+    }
+  }
+}
+if {[llength $owned] != 40} {
+  error "the input gate's enable has [llength $owned] ownership terms, expected 40"
+}
+
+set nets [lmap item [lsort -integer -index 0 $owned] {lindex $item 1}]
+set terms $nets
+set level 0
+while {[llength $nets] > 1} {
+  set kind [expr {$level % 2 ? "NAND" : "NOR"}]
+  set size [expr {$level ? "x2" : "x1"}]
+  set count [llength $nets]
+  set groups [expr {($count + 2) / 3}]
+  set outputs {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $nets [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set output [odb::dbNet_create $block "input_enable_${level}_$group"]
+    set connections [dict create Y $output]
+    foreach pin {A B C} net $members {
+      if {$net ne ""} {
+        dict set connections $pin $net
+      }
+    }
+    add_cell ${kind}[llength $members]${size}_ASAP7_75t_SL "input_enable_gate_${level}_$group" $connections
+    lappend outputs $output
+  }
+  set nets $outputs
+  incr level
+}
+if {$level % 2} {
+  error "the enable tree has an odd number of levels, so its output is inverted"
+}
+
+foreach pin [$any_owned getITerms] {
+  if {[$pin isInputSignal]} {
+    $pin disconnect
+    $pin connect [lindex $nets 0]
+  }
+}
+remove_dangling $any_owned
+
+# INPUT GATE CLONES
+# The gate's 260 registers span the pin edge, which took three buffer levels
+# below the gate. Six clones, each at the middle of its sixth of the registers
+# from west to east, bring the gate's clock pin 50 ps nearer the registers'.
+# A buffer at their middle drives the six enables.
+set clones 6
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gated [[$gate findITerm GCLK] getNet]
+set registers {}
+foreach iterm [$gated getITerms] {
+  if {[$iterm getInst] ne $gate} {
+    lappend registers [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  }
+}
+set registers [lmap item [lsort -integer -index 0 $registers] {lindex $item 1}]
+set total [llength $registers]
+
+set enable [[$gate findITerm ENA] getNet]
+set buffered_enable [odb::dbNet_create $block input_enable]
+set copies {}
+for {set clone 0} {$clone < $clones} {incr clone} {
+  set members [lrange $registers [expr {$clone * $total / $clones}] [expr {($clone + 1) * $total / $clones - 1}]]
+  if {$clone == 0} {
+    set copy $gate
+    $copy swapMaster $gate_master
+  } else {
+    set copy [odb::dbInst_create $block $gate_master "u_input_gate.u_icg_$clone"]
+    foreach pin {CLK SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clock [odb::dbNet_create $block "input_clock_$clone"]
+    [$copy findITerm GCLK] connect $clock
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  set pin [$copy findITerm ENA]
+  $pin disconnect
+  $pin connect $buffered_enable
+  $copy setLocation {*}[centroid [lmap iterm $members {$iterm getInst}]]
+  $copy setPlacementStatus PLACED
+  lappend copies $copy
+}
+set buffer [add_cell BUFx6f_ASAP7_75t_SL input_enable_buffer [dict create A $enable Y $buffered_enable]]
+$buffer setLocation {*}[centroid $copies]
+
+# The placer left the enable's last gate by the grp_load pin at the west end,
+# 35 um from the buffer, which cost the enable 40 ps, so it moves beside the
+# buffer.
+$enable_gate setLocation {*}[centroid [list $buffer [driver [lindex $nets 0]]]]
+# ENABLE CONE
+# The ownership terms, their compares and the grp_* ports behind them also
+# feed input and ownership registers, whose zero minimum input delay needs
+# hold buffers. Each such register gets a buffer of its own on these nets,
+# and the nets are held from repair until hold is fixed, so that hold buffers
+# go on the register's branch and not on the enable's path. The reset and
+# tile_id nets fan out widely, arrive early and are left out.
+set cone {}
+set frontier $terms
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $cone [$net getName]] || [$net getITermCount] > 8} {
+      continue
+    }
+    dict set cone [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+set branches 0
+dict for {name net} $cone {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set branch [odb::dbNet_create $block "enable_branch_$branches"]
+      set flop [$iterm getInst]
+      $iterm disconnect
+      $iterm connect $branch
+      set split [add_cell BUFx2_ASAP7_75t_L "enable_branch_buffer_$branches" [dict create A $net Y $branch]]
+      $split setLocation {*}[$flop getLocation]
+      incr branches
+    }
+  }
+}
+utl::info FLW 9 "Held [dict size $cone] nets of the enable cone and split off $branches register loads."
+
+global_connect
+detailed_placement
+
+# CLOCK TREE
+# LVT buffers only, so the tree keeps the clock path's flavor. The wire RC for
+# the clock is M5's, where the trunk is routed. The platform's dummy loads
+# have no layout here, so the builder balances without them.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -dont_use_dummy_load
+detailed_placement
+
+read_sdc_after_tree flow/rename_tile/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Hold is repaired to 18 ps at both corners, because hold inside a block read
+# 4 to 6 ps worse when the top is timed flat than the block alone.
+# Setup is repaired once more after hold.
+# The scan chains' SI paths and the zero minimum input delay put a hold
+# buffer before about 2,600 registers, more than the resizer's default share
+# of 20% of the cells.
+set held [get_nets [dict keys $cone]]
+repair_design
+repair_timing -setup -setup_margin 20
+set_dont_touch $held
+repair_timing -hold -hold_margin 18 -setup_margin 0 -max_buffer_percent 40
+unset_dont_touch $held
+repair_timing -setup -setup_margin 20
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# SUPPLIES
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+
+write_stage $::env(BUILD)/results/4_cts.odb
