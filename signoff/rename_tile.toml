@@ -16,8 +16,15 @@ sdc = ["flow/rename_tile/shift.sdc"]
 
 # PORT BUDGETS
 # Derived from the top's budgets in the plan, section on tile port budgets.
+# The group fields that come straight from the top's D register take 0.45 T,
+# and the entries and checkpoint ID from stage A's tag select take 0.60 T.
 [[timing.port]]
-name = ["grp_*"]
+name = ["grp_valid", "grp_load", "grp_src_valid*", "grp_src_reg*", "grp_dst_valid*", "grp_dst_reg*", "grp_checkpoint"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["grp_dst_entry*", "grp_checkpoint_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.667]
 
