@@ -13,6 +13,11 @@ Run                         Level        Stage      WNS (ps)     TNS (ps)   Hold
 tile, 20 checkpoints        rename_tile  place      +53.3        0          not read     not run   not run      rename_tile_place.rst
 tile, 22 checkpoints        rename_tile  place      +98.5        0          +11.6        0 (trial  not run      2,311.6, rename_tile_place.rst
                                                                                          route)
+tile, 0.60 T group budget   rename_tile  grt        -20.4        -107.7     +1.1         0         not run      rename_tile_route.rst
+tile, split group budget    rename_tile  grt        +41.4        0          +3.4         0         not run      rename_tile_route.rst
+tile, split group budget    rename_tile  route      +36.1        0          +3.9         0         0            rename_tile_route.rst
+tile, after ECO             rename_tile  final      +35.4        0          +9.2 (FF)    0         0 (sign-off  2,819.1, rename_tile_route.rst
+                                                                                                   DRC clean)
 top, balanced merge         rename_unit  place      +15.95       0          -7.77        39,153    not run      5,158.9, rename_unit_place.rst
 top, merge column chain     rename_unit  place      +7.62        0          -7.77        10        not run      rename_unit_merge_chain.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
