@@ -55,6 +55,19 @@ bench does not cover the stall counters wrapping at 2\ :sup:`32` or shift mode
 with ``scan_en`` high. Shift is covered by the project's own scan shift check
 on the netlists instead.
 
+Mutants
+~~~~~~~
+
+Sign-off plants 30 mutants over all modules and 20 more in control logic.
+At the top, with the tiles in RTL, the bench kills all 50 (sign-off on commit
+289d923). The tile's own run on the signed-off tile kills 30 of 30 and 19 of
+20. The survivor is mutant 104, ``|dst_owned`` stuck at 1 in
+``tile_touched``. It opens the input register's clock gate for a group that
+touches no register of the tile. The loaded fields are then never used,
+because ``r_src_owned`` and ``r_dst_owned`` load as zero, so the mutant
+changes only the gate's activity and no port shows it. A test that catches it
+must observe the clock gate, which the bench does not do.
+
 Reference model and cases
 -------------------------
 
