@@ -28,7 +28,11 @@ Power and IR                       Power at the full-load workload, and the
                                    level
 =================================  ==============================================
 
-They are built from the repository and are not committed.
+They are built from the repository and are not committed. ``make handoff``
+collects them in ``build/handoff``, one folder for each level. The SDC files
+source the sign-off tool's helper for the mean clock arrival at the port
+registers, so a chip flow without that tool must replace the
+``at_mean_arrival`` calls with the reference it uses.
 
 Clocks
 ------
