@@ -80,7 +80,7 @@ signoff-rename_tile signoff-rename_unit: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 signoff-checks:
-	$(MAKE) -k checks CHECK_STAGE=6_final
+	$(MAKE) -k checks rename_unit-power CHECK_STAGE=6_final
 
 # HAND-OFF
 # What chip integration takes: both levels' GDS, final netlists with their
