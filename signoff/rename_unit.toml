@@ -36,6 +36,17 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous AXI reset from outside, taken into axi_clk by the two flops of u_axi_reset"
 
+# SCAN
+# The placement stage swaps every flop of the top for SDFH and stitches its
+# own chains 16 to 21 by location, so those six scan outputs, which the RTL
+# ties low, are rewired in the layout. Chains 0 to 15 run through the tiles
+# and are wired in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]"]
+stage = "layout"
+reason = "scan flops are swapped in and chains 16 to 21 are stitched after global placement"
+
 # Points on the M9 straps under each 16 um bump pad of the 50 um bump array.
 # The grid stage writes them and stops when these differ.
 [power]

@@ -1,8 +1,11 @@
-read_db $::env(BUILD)/results/3_place.odb
+read_db $::env(DATABASE)
 
 # Cells are too small to draw at this scale, so their density is shown as a
-# heat map under the tiles, the blockages and the pins. Wires and grid are hidden.
-gui::set_display_controls "Layers/*" visible false
+# heat map under the tiles, the blockages and the pins. The grid and the
+# signal wires are hidden. A routed database shows its clock wires.
+gui::set_display_controls "Layers/*" visible [info exists ::env(CLOCK_WIRES)]
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_heatmap Placement GridX 4

@@ -12,9 +12,10 @@ UNIT_RTL := designs/rename_unit.json \
 UNIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 UNIT_RUN := BUILD=$(UNIT) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(UNIT_DONT_USE)'
 
-.PHONY: rename_unit rename_unit-synth rename_unit-floorplan rename_unit-place
-.PHONY: rename_unit-congestion rename_unit-early rename_unit-picture rename_unit-clean
-rename_unit: rename_unit-place
+.PHONY: rename_unit rename_unit-synth rename_unit-floorplan rename_unit-place rename_unit-cts
+.PHONY: rename_unit-grt rename_unit-route rename_unit-eco rename_unit-final rename_unit-reports
+.PHONY: rename_unit-congestion rename_unit-early rename_unit-picture rename_unit-final-picture rename_unit-clean
+rename_unit: rename_unit-final rename_unit-reports
 
 # SYNTHESIS
 # The tile is a black box here, so the top synthesizes without its views.
@@ -61,6 +62,81 @@ $(eval $(call stamp,$(UNIT_STAMPS)/place,$(UNIT_RESULTS)/2_3_pdn.odb $(TILE_VIEW
 $(UNIT_RESULTS)/3_place.odb $(UNIT_RESULTS)/3_1_place_global.odb $(UNIT_RESULTS)/scan_chains.txt &: $(UNIT_STAMPS)/place
 	$(call run_openroad,flow/rename_unit/place.tcl,$(UNIT)/logs/3_place.log,$(UNIT_RUN))
 
+# CLOCK TREE
+# The stages from here on read the tile's view at each corner that they time.
+rename_unit-cts: $(UNIT_RESULTS)/4_cts.odb
+
+UNIT_CORNERS := flow/rename_unit/corners.tcl flow/rename_unit/func.sdc flow/common/open.tcl $(TILE_LIBS)
+
+$(eval $(call stamp,$(UNIT_STAMPS)/cts,$(UNIT_RESULTS)/3_place.odb flow/rename_unit/cts.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(UNIT_RESULTS)/4_cts.odb: $(UNIT_STAMPS)/cts
+	$(call run_openroad,flow/rename_unit/cts.tcl,$(UNIT)/logs/4_cts.log,$(UNIT_RUN))
+
+# GLOBAL ROUTE
+rename_unit-grt: $(UNIT_RESULTS)/5_1_grt.odb
+
+$(eval $(call stamp,$(UNIT_STAMPS)/grt,$(UNIT_RESULTS)/4_cts.odb flow/rename_unit/grt.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(UNIT_RESULTS)/5_1_grt.odb: $(UNIT_STAMPS)/grt
+	$(call run_openroad,flow/rename_unit/grt.tcl,$(UNIT)/logs/5_1_grt.log,$(UNIT_RUN))
+
+# DETAILED ROUTE
+# The router runs on eight threads, here and in the ECO.
+rename_unit-route: $(UNIT_RESULTS)/5_route.odb
+
+$(eval $(call stamp,$(UNIT_STAMPS)/route,$(UNIT_RESULTS)/5_1_grt.odb flow/rename_unit/route.tcl flow/common/open.tcl))
+$(UNIT_RESULTS)/5_route.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
+	$(call run_openroad,flow/rename_unit/route.tcl,$(UNIT)/logs/5_2_route.log,$(UNIT_RUN))
+
+# ECO
+# Repair on the routed database, timed with its extracted parasitics. Only
+# the nets of touched cells and their neighbours are routed again.
+rename_unit-eco: $(UNIT_RESULTS)/5_3_eco.odb
+
+$(eval $(call stamp,$(UNIT_STAMPS)/extract_route,$(UNIT_RESULTS)/5_route.odb flow/rename_unit/extract.tcl flow/common/open.tcl))
+$(UNIT_RESULTS)/5_route.spef: $(UNIT_STAMPS)/extract_route
+	$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/5_route_extract.log,$(UNIT_RUN) \
+	  DATABASE=$(UNIT_RESULTS)/5_route.odb SPEF=$@)
+
+$(eval $(call stamp,$(UNIT_STAMPS)/eco,$(UNIT_RESULTS)/5_route.odb $(UNIT_RESULTS)/5_route.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(UNIT_RESULTS)/5_3_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/5_3_eco.odb: $(UNIT_STAMPS)/eco
+	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_3_eco.log,$(UNIT_RUN))
+
+# FINISH
+# The flow's stream step merges the GDS from the DEF, the cell layouts and
+# the tile's own GDS, with the tile's abstract among the LEFs.
+rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
+
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_3_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
+	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
+
+$(UNIT_RESULTS)/6_final.gds: $(UNIT_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/rename_tile.lef
+	rm -f $(UNIT_RESULTS)/6_1_merged.gds
+	timeout 30m $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rename_unit/config.mk \
+	  WORK_HOME=$(CURDIR)/$(UNIT)/orfs \
+	  RESULTS_DIR=$(CURDIR)/$(UNIT_RESULTS) \
+	  LOG_DIR=$(CURDIR)/$(UNIT)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(UNIT)/reports \
+	  OBJECTS_DIR=$(CURDIR)/$(UNIT)/objects \
+	  ADDITIONAL_LEFS=$(CURDIR)/$(TILE_VIEWS)/rename_tile.lef \
+	  ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds \
+	  do-gds > $(UNIT)/logs/6_gds.log 2>&1 || { tail -n 30 $(UNIT)/logs/6_gds.log; false; }
+	! grep -E '^\[ERROR' $(UNIT)/logs/6_gds.log
+
+# FINAL REPORTS
+# One corner a session, with the extracted parasitics: WC for setup, BC for
+# hold and TC for the clock-pin slew.
+UNIT_REPORTS := $(addprefix $(UNIT)/reports/6_final_,WC.rpt BC.rpt TC.rpt)
+rename_unit-reports: $(UNIT_REPORTS)
+
+$(eval $(call stamp,$(UNIT_STAMPS)/final_report,$(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.spef flow/rename_unit/final_report.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)))
+$(UNIT)/reports/6_final_%.rpt: $(UNIT_STAMPS)/final_report
+	$(call run_openroad,flow/rename_unit/final_report.tcl,$(UNIT)/logs/6_report_$*.log,$(UNIT_RUN) \
+	  CORNER=$* REPORT=$@)
+
 # CHECKS AND RECORDS
 $(eval $(call stamp,$(UNIT_STAMPS)/congestion,$(UNIT_RESULTS)/3_place.odb flow/rename_unit/congestion.tcl))
 $(UNIT)/reports/3_spine_cut.rpt: $(UNIT_STAMPS)/congestion
@@ -79,9 +155,17 @@ rename_unit-early: $(UNIT_RESULTS)/3_place.odb
 # The heat map needs the GUI, which runs off screen.
 rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 	mkdir -p $(UNIT)/logs
-	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen PICTURE=runs/rename_unit_place.png \
+	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< PICTURE=runs/rename_unit_place.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/picture.log 2>&1 \
 	  || { tail -n 30 $(UNIT)/logs/picture.log; false; }
+
+# The routed picture is drawn from the database before fill, whose filler
+# cells would fill the heat map.
+rename_unit-final-picture: $(UNIT_RESULTS)/5_3_eco.odb
+	mkdir -p $(UNIT)/logs
+	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
+	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
+	  || { tail -n 30 $(UNIT)/logs/final_picture.log; false; }
 
 rename_unit-clean:
 	rm -rf $(UNIT)
