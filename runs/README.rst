@@ -20,6 +20,11 @@ tile, after ECO             rename_tile  final      +35.4        0          +9.2
                                                                                                    DRC clean)
 top, balanced merge         rename_unit  place      +15.95       0          -7.77        39,153    not run      5,158.9, rename_unit_place.rst
 top, merge column chain     rename_unit  place      +7.62        0          -7.77        10        not run      rename_unit_merge_chain.rst
+top, routed tile views      rename_unit  place      +12.5        0          -7.8         not run   not run      5,235.3, rename_unit_route.rst
+top, group-trimmed trees    rename_unit  cts        +19.0        0          -14.0        not run   not run      6,442.8, rename_unit_route.rst
+top, group-trimmed trees    rename_unit  grt        -906.7       -287,033   -105.9       0         not run      6,442.8, rename_unit_route.rst
+top, group-trimmed trees    rename_unit  route      not read     not read   not read     0         11,378       rename_unit_route.rst
+                                                                                                   (3 passes)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
