@@ -98,6 +98,34 @@ attempts, so the global-route stage repairs nothing and the ECO repairs on
 the extracted wires. This is against our rule of routing only with timing
 nearly met, and was done to stay inside the run's time box.
 
+Global route without overflow repair
+------------------------------------
+
+To find where the detours come from, the same global route was run once more
+on the tree-stage database with ``-congestion_iterations 0
+-allow_congestion`` (a scratch script, not a flow stage). It took 8 s against
+7.5 minutes with repair, and gave 1,110,863 um of wire against 1,231,731 um
+after the eleven repair rounds, so repair added 11% of wire. Its congestion
+report lists 20,000 overflowing gcells, the report's limit:
+
+================================  ========  ==============
+Where                             gcells    Overflow
+================================  ========  ==============
+Spine, horizontal                 2,925     40,234 in all
+Spine, vertical                   85
+Inside tile outlines              16,990    30,816 in all
+================================  ========  ==============
+
+The spine's horizontal capacity is short, and almost every gcell inside a
+tile outline that a net enters has no capacity in either direction. The hot
+rows lie within 11 um of the tiles' spine edges (y of 46 to 60 um and 110 to
+121 um), where the tiles' 967 pins each sit on M3 and M5. So the repair
+rounds move the spine's horizontal wires onto long detours on M2 and M3,
+which is what the worst path shows. A wider spine, or fewer wires along it,
+is the fix to judge at the next global route. Why the gcells over the tiles
+read no vertical capacity, although the tile's abstract leaves M7 free, has
+not been found.
+
 Detailed route
 --------------
 
