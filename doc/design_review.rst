@@ -72,10 +72,11 @@ been run, and is updated as runs land.
      - A 45 um spine carries about 1,100 bus bits against about 1,160 usable
        tracks on M4 and M6, 95% before any cell or repeater.
      - serious
-     - The spine is about 55 um (about 1,400 tracks, 80% used) and the top about
-       460 x 170 um.
+     - The spine was first made 55 um (about 1,400 tracks, 80% used), and is
+       now 75 um (about 1,900 tracks, 58% used), with the top about
+       460 x 190 um.
      - Global route of the top with no overflow, congestion map in runs/
-     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); no detailed route yet, open
+     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); at 55 um the spine's horizontal capacity overflowed by 40,234 before repair and the repaired route gave -906.7 ps; at 75 um the global route has no overflow and -82.7 ps (runs/rename_unit_route.rst); no clean detailed route yet, open
    * - 7
      - The registered ready needs 30 tags of a class at a cycle start. A ready
        queue of 20 never raises ``dec_ready``, and one of 30 refilled into the

@@ -1,7 +1,7 @@
 Rename unit integration notes
 =============================
 
-The rename unit (``rename_unit``) is a hard block of about 460 x 170 um in ASAP7
+The rename unit (``rename_unit``) is a hard block of about 460 x 190 um in ASAP7
 that contains eight copies of the hardened map-table tile (``rename_tile``). It
 runs on the core clock at 900 MHz and has an AXI4-Lite slave on a half-rate
 clock. The ports and registers are specified in "Rename unit interface", and the

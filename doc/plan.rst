@@ -348,7 +348,7 @@ The tile routes on M1 to M6 and brings VDD and VSS out on M6.
 Top
 ~~~
 
-The top is about 460 x 170 um:
+The top is about 460 x 190 um:
 
 * The north row holds tiles 0 to 3 from west to east, unmirrored (R0), with
   their pins facing south. The south row holds tiles 4 to 7, mirrored about the x
@@ -360,7 +360,7 @@ The top is about 460 x 170 um:
   stage D beside the decode pins and the east column (about 21 um) for the
   dispatch queue beside the dispatch pins. The queue is about 2,640 flops and
   1,150 um\ :sup:`2` of cells (estimate), or about a third of its column.
-* Height: two tile rows and the spine take 48 + 55 + 48 = 151 um. Strips of
+* Height: two tile rows and the spine take 48 + 75 + 48 = 171 um. Strips of
   about 10 um at the north and south edges bring the AXI and retire buses to the
   middle channels.
 
@@ -388,16 +388,20 @@ Flush, idiom marks, slot valid bits, config    about 40
 Total                                          about 1,100
 =============================================  ======
 
-The track supply in 55 um is derived as follows:
+The track supply in 75 um is derived as follows:
 
 * M4 at a 48 nm pitch gives 20.8 tracks per um and M6 at 64 nm gives 15.6, so
-  55 um holds about 2,000 tracks.
-* The global router's derating of 25% on every routing layer leaves about 1,500.
-* Power straps and their via stacks take about 100 more (estimate).
+  75 um holds about 2,700 tracks.
+* The global router's derating of 25% on every routing layer leaves about 2,050.
+* Power straps and their via stacks take about 150 more (estimate).
 
-The buses then use about 1,100 of 1,400 usable tracks, or 80%. At 45 um they
-would use 95% before any cell or repeater was placed, which the design review
-of the plan found too tight. The global route of the top decides.
+The buses then use about 1,100 of 1,900 usable tracks, or 58%. The first plan
+gave the spine 55 um, where they would have used 80%. The top's first global
+route on that floorplan overflowed the spine's horizontal capacity by 40,234
+before repair (most of it on M2, where the spine's cells also connect), and the
+repair rounds detoured the buses onto M2 and M3, which cost 907 ps of setup.
+With 75 um the same netlist routed globally at -82.7 ps (see the top's routing
+record in ``runs/``).
 
 The middle channel of the south row carries the retire and flush inputs and the
 core clock and reset, about 280 nets, up to the spine. M3, M5 and M7 give about
@@ -431,7 +435,7 @@ Power grid
 ----------
 
 Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating, and
-feed M9. Over 460 x 170 um that is about 9 x 3 bump sites. The top grid runs M9,
+feed M9. Over 460 x 190 um that is about 9 x 3 bump sites. The top grid runs M9,
 M8 and M7 down to the tiles' M6 straps and to the spine's own rails.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The drop is

@@ -25,6 +25,9 @@ top, group-trimmed trees    rename_unit  cts        +19.0        0          -14.
 top, group-trimmed trees    rename_unit  grt        -906.7       -287,033   -105.9       0         not run      6,442.8, rename_unit_route.rst
 top, group-trimmed trees    rename_unit  route      not read     not read   not read     0         11,378       rename_unit_route.rst
                                                                                                    (3 passes)
+top, spine of 75 um         rename_unit  place      +16.7        0          -8.0         not run   not run      rename_unit_route.rst
+top, spine of 75 um         rename_unit  cts        +18.6        0          -4.8         not run   not run      rename_unit_route.rst
+top, spine of 75 um         rename_unit  grt        -82.7        -5,574     -54.1        0         not run      rename_unit_route.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

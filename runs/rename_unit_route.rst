@@ -126,6 +126,42 @@ is the fix to judge at the next global route. Why the gcells over the tiles
 read no vertical capacity, although the tile's abstract leaves M7 free, has
 not been found.
 
+Spine of 75 um
+--------------
+
+The floorplan now gives the spine 75 um in place of 55, and the die grows from
+460.08 x 170.1 um to 460.08 x 190.08 um. The tiles, channels, pin edges and bump
+pitch are unchanged, and the bump points under the M9 straps move with the
+grid. ``make rename_unit-grt`` rebuilt the top from the floorplan with the
+routed tile's views:
+
+==========================================  ===============  ===============
+Figure                                      Spine of 55 um   Spine of 75 um
+==========================================  ===============  ===============
+Setup WNS at SS, placement                  +12.5 ps         +16.7 ps
+Setup WNS, tree stage                       +19.0 ps         +18.6 ps
+Hold WNS, tree stage                        -14.0 ps         -4.8 ps
+Overflow before repair, total               123,695          75,283
+Overflow before repair on M2                80,062           52,805
+Overflow after repair                       0                0
+Global-route wire                           1,231,731 um     1,178,729 um
+Global-route runtime                        7.5 minutes      2.2 minutes
+Setup WNS at global route                   -906.7 ps        -82.7 ps
+Setup TNS at global route                   -287,033 ps      -5,574 ps
+Hold WNS at global route                    -105.9 ps        -54.1 ps
+Hold TNS at global route                    -24,878 ps       -7,582 ps
+==========================================  ===============  ===============
+
+.. image:: rename_unit_spine_place.png
+   :width: 700
+
+The picture is the placement density of the top's own cells on the 75 um
+spine, drawn by ``make rename_unit-picture`` and saved under this name.
+
+The remaining slew misses at global route are on the scan enable's branches
+(730 ps against 320 at ``u_axi_regs`` scan inputs). No repair runs at global
+route yet, and detailed routing waits for one that brings setup near zero.
+
 Detailed route
 --------------
 

@@ -51,168 +51,168 @@ reason = "scan flops are swapped in and chains 16 to 21 are stitched after globa
 # The grid stage writes them and stops when these differ.
 [power]
 sources.VDD = [
-  ["M9", 23.080, 29.050],
-  ["M9", 23.080, 35.050],
-  ["M9", 23.080, 41.050],
-  ["M9", 31.080, 29.050],
-  ["M9", 31.080, 35.050],
-  ["M9", 31.080, 41.050],
-  ["M9", 127.080, 29.050],
-  ["M9", 127.080, 35.050],
-  ["M9", 127.080, 41.050],
-  ["M9", 135.080, 29.050],
-  ["M9", 135.080, 35.050],
-  ["M9", 135.080, 41.050],
-  ["M9", 223.080, 29.050],
-  ["M9", 223.080, 35.050],
-  ["M9", 223.080, 41.050],
-  ["M9", 231.080, 29.050],
-  ["M9", 231.080, 35.050],
-  ["M9", 231.080, 41.050],
-  ["M9", 327.080, 29.050],
-  ["M9", 327.080, 35.050],
-  ["M9", 327.080, 41.050],
-  ["M9", 335.080, 29.050],
-  ["M9", 335.080, 35.050],
-  ["M9", 335.080, 41.050],
-  ["M9", 423.080, 29.050],
-  ["M9", 423.080, 35.050],
-  ["M9", 423.080, 41.050],
-  ["M9", 431.080, 29.050],
-  ["M9", 431.080, 35.050],
-  ["M9", 431.080, 41.050],
-  ["M9", 79.080, 79.050],
-  ["M9", 79.080, 85.050],
-  ["M9", 79.080, 91.050],
-  ["M9", 87.080, 79.050],
-  ["M9", 87.080, 85.050],
-  ["M9", 87.080, 91.050],
-  ["M9", 175.080, 79.050],
-  ["M9", 175.080, 85.050],
-  ["M9", 175.080, 91.050],
-  ["M9", 183.080, 79.050],
-  ["M9", 183.080, 85.050],
-  ["M9", 183.080, 91.050],
-  ["M9", 279.080, 79.050],
-  ["M9", 279.080, 85.050],
-  ["M9", 279.080, 91.050],
-  ["M9", 287.080, 79.050],
-  ["M9", 287.080, 85.050],
-  ["M9", 287.080, 91.050],
-  ["M9", 375.080, 79.050],
-  ["M9", 375.080, 85.050],
-  ["M9", 375.080, 91.050],
-  ["M9", 383.080, 79.050],
-  ["M9", 383.080, 85.050],
-  ["M9", 383.080, 91.050],
-  ["M9", 23.080, 129.050],
-  ["M9", 23.080, 135.050],
-  ["M9", 23.080, 141.050],
-  ["M9", 31.080, 129.050],
-  ["M9", 31.080, 135.050],
-  ["M9", 31.080, 141.050],
-  ["M9", 127.080, 129.050],
-  ["M9", 127.080, 135.050],
-  ["M9", 127.080, 141.050],
-  ["M9", 135.080, 129.050],
-  ["M9", 135.080, 135.050],
-  ["M9", 135.080, 141.050],
-  ["M9", 223.080, 129.050],
-  ["M9", 223.080, 135.050],
-  ["M9", 223.080, 141.050],
-  ["M9", 231.080, 129.050],
-  ["M9", 231.080, 135.050],
-  ["M9", 231.080, 141.050],
-  ["M9", 327.080, 129.050],
-  ["M9", 327.080, 135.050],
-  ["M9", 327.080, 141.050],
-  ["M9", 335.080, 129.050],
-  ["M9", 335.080, 135.050],
-  ["M9", 335.080, 141.050],
-  ["M9", 423.080, 129.050],
-  ["M9", 423.080, 135.050],
-  ["M9", 423.080, 141.050],
-  ["M9", 431.080, 129.050],
-  ["M9", 431.080, 135.050],
-  ["M9", 431.080, 141.050],
+  ["M9", 23.080, 39.040],
+  ["M9", 23.080, 45.040],
+  ["M9", 23.080, 51.040],
+  ["M9", 31.080, 39.040],
+  ["M9", 31.080, 45.040],
+  ["M9", 31.080, 51.040],
+  ["M9", 127.080, 39.040],
+  ["M9", 127.080, 45.040],
+  ["M9", 127.080, 51.040],
+  ["M9", 135.080, 39.040],
+  ["M9", 135.080, 45.040],
+  ["M9", 135.080, 51.040],
+  ["M9", 223.080, 39.040],
+  ["M9", 223.080, 45.040],
+  ["M9", 223.080, 51.040],
+  ["M9", 231.080, 39.040],
+  ["M9", 231.080, 45.040],
+  ["M9", 231.080, 51.040],
+  ["M9", 327.080, 39.040],
+  ["M9", 327.080, 45.040],
+  ["M9", 327.080, 51.040],
+  ["M9", 335.080, 39.040],
+  ["M9", 335.080, 45.040],
+  ["M9", 335.080, 51.040],
+  ["M9", 423.080, 39.040],
+  ["M9", 423.080, 45.040],
+  ["M9", 423.080, 51.040],
+  ["M9", 431.080, 39.040],
+  ["M9", 431.080, 45.040],
+  ["M9", 431.080, 51.040],
+  ["M9", 79.080, 89.040],
+  ["M9", 79.080, 95.040],
+  ["M9", 79.080, 101.040],
+  ["M9", 87.080, 89.040],
+  ["M9", 87.080, 95.040],
+  ["M9", 87.080, 101.040],
+  ["M9", 175.080, 89.040],
+  ["M9", 175.080, 95.040],
+  ["M9", 175.080, 101.040],
+  ["M9", 183.080, 89.040],
+  ["M9", 183.080, 95.040],
+  ["M9", 183.080, 101.040],
+  ["M9", 279.080, 89.040],
+  ["M9", 279.080, 95.040],
+  ["M9", 279.080, 101.040],
+  ["M9", 287.080, 89.040],
+  ["M9", 287.080, 95.040],
+  ["M9", 287.080, 101.040],
+  ["M9", 375.080, 89.040],
+  ["M9", 375.080, 95.040],
+  ["M9", 375.080, 101.040],
+  ["M9", 383.080, 89.040],
+  ["M9", 383.080, 95.040],
+  ["M9", 383.080, 101.040],
+  ["M9", 23.080, 139.040],
+  ["M9", 23.080, 145.040],
+  ["M9", 23.080, 151.040],
+  ["M9", 31.080, 139.040],
+  ["M9", 31.080, 145.040],
+  ["M9", 31.080, 151.040],
+  ["M9", 127.080, 139.040],
+  ["M9", 127.080, 145.040],
+  ["M9", 127.080, 151.040],
+  ["M9", 135.080, 139.040],
+  ["M9", 135.080, 145.040],
+  ["M9", 135.080, 151.040],
+  ["M9", 223.080, 139.040],
+  ["M9", 223.080, 145.040],
+  ["M9", 223.080, 151.040],
+  ["M9", 231.080, 139.040],
+  ["M9", 231.080, 145.040],
+  ["M9", 231.080, 151.040],
+  ["M9", 327.080, 139.040],
+  ["M9", 327.080, 145.040],
+  ["M9", 327.080, 151.040],
+  ["M9", 335.080, 139.040],
+  ["M9", 335.080, 145.040],
+  ["M9", 335.080, 151.040],
+  ["M9", 423.080, 139.040],
+  ["M9", 423.080, 145.040],
+  ["M9", 423.080, 151.040],
+  ["M9", 431.080, 139.040],
+  ["M9", 431.080, 145.040],
+  ["M9", 431.080, 151.040],
 ]
 sources.VSS = [
-  ["M9", 75.080, 29.050],
-  ["M9", 75.080, 35.050],
-  ["M9", 75.080, 41.050],
-  ["M9", 83.080, 29.050],
-  ["M9", 83.080, 35.050],
-  ["M9", 83.080, 41.050],
-  ["M9", 179.080, 29.050],
-  ["M9", 179.080, 35.050],
-  ["M9", 179.080, 41.050],
-  ["M9", 187.080, 29.050],
-  ["M9", 187.080, 35.050],
-  ["M9", 187.080, 41.050],
-  ["M9", 275.080, 29.050],
-  ["M9", 275.080, 35.050],
-  ["M9", 275.080, 41.050],
-  ["M9", 283.080, 29.050],
-  ["M9", 283.080, 35.050],
-  ["M9", 283.080, 41.050],
-  ["M9", 379.080, 29.050],
-  ["M9", 379.080, 35.050],
-  ["M9", 379.080, 41.050],
-  ["M9", 387.080, 29.050],
-  ["M9", 387.080, 35.050],
-  ["M9", 387.080, 41.050],
-  ["M9", 27.080, 79.050],
-  ["M9", 27.080, 85.050],
-  ["M9", 27.080, 91.050],
-  ["M9", 35.080, 79.050],
-  ["M9", 35.080, 85.050],
-  ["M9", 35.080, 91.050],
-  ["M9", 123.080, 79.050],
-  ["M9", 123.080, 85.050],
-  ["M9", 123.080, 91.050],
-  ["M9", 131.080, 79.050],
-  ["M9", 131.080, 85.050],
-  ["M9", 131.080, 91.050],
-  ["M9", 227.080, 79.050],
-  ["M9", 227.080, 85.050],
-  ["M9", 227.080, 91.050],
-  ["M9", 235.080, 79.050],
-  ["M9", 235.080, 85.050],
-  ["M9", 235.080, 91.050],
-  ["M9", 323.080, 79.050],
-  ["M9", 323.080, 85.050],
-  ["M9", 323.080, 91.050],
-  ["M9", 331.080, 79.050],
-  ["M9", 331.080, 85.050],
-  ["M9", 331.080, 91.050],
-  ["M9", 427.080, 79.050],
-  ["M9", 427.080, 85.050],
-  ["M9", 427.080, 91.050],
-  ["M9", 435.080, 79.050],
-  ["M9", 435.080, 85.050],
-  ["M9", 435.080, 91.050],
-  ["M9", 75.080, 129.050],
-  ["M9", 75.080, 135.050],
-  ["M9", 75.080, 141.050],
-  ["M9", 83.080, 129.050],
-  ["M9", 83.080, 135.050],
-  ["M9", 83.080, 141.050],
-  ["M9", 179.080, 129.050],
-  ["M9", 179.080, 135.050],
-  ["M9", 179.080, 141.050],
-  ["M9", 187.080, 129.050],
-  ["M9", 187.080, 135.050],
-  ["M9", 187.080, 141.050],
-  ["M9", 275.080, 129.050],
-  ["M9", 275.080, 135.050],
-  ["M9", 275.080, 141.050],
-  ["M9", 283.080, 129.050],
-  ["M9", 283.080, 135.050],
-  ["M9", 283.080, 141.050],
-  ["M9", 379.080, 129.050],
-  ["M9", 379.080, 135.050],
-  ["M9", 379.080, 141.050],
-  ["M9", 387.080, 129.050],
-  ["M9", 387.080, 135.050],
-  ["M9", 387.080, 141.050],
+  ["M9", 75.080, 39.040],
+  ["M9", 75.080, 45.040],
+  ["M9", 75.080, 51.040],
+  ["M9", 83.080, 39.040],
+  ["M9", 83.080, 45.040],
+  ["M9", 83.080, 51.040],
+  ["M9", 179.080, 39.040],
+  ["M9", 179.080, 45.040],
+  ["M9", 179.080, 51.040],
+  ["M9", 187.080, 39.040],
+  ["M9", 187.080, 45.040],
+  ["M9", 187.080, 51.040],
+  ["M9", 275.080, 39.040],
+  ["M9", 275.080, 45.040],
+  ["M9", 275.080, 51.040],
+  ["M9", 283.080, 39.040],
+  ["M9", 283.080, 45.040],
+  ["M9", 283.080, 51.040],
+  ["M9", 379.080, 39.040],
+  ["M9", 379.080, 45.040],
+  ["M9", 379.080, 51.040],
+  ["M9", 387.080, 39.040],
+  ["M9", 387.080, 45.040],
+  ["M9", 387.080, 51.040],
+  ["M9", 27.080, 89.040],
+  ["M9", 27.080, 95.040],
+  ["M9", 27.080, 101.040],
+  ["M9", 35.080, 89.040],
+  ["M9", 35.080, 95.040],
+  ["M9", 35.080, 101.040],
+  ["M9", 123.080, 89.040],
+  ["M9", 123.080, 95.040],
+  ["M9", 123.080, 101.040],
+  ["M9", 131.080, 89.040],
+  ["M9", 131.080, 95.040],
+  ["M9", 131.080, 101.040],
+  ["M9", 227.080, 89.040],
+  ["M9", 227.080, 95.040],
+  ["M9", 227.080, 101.040],
+  ["M9", 235.080, 89.040],
+  ["M9", 235.080, 95.040],
+  ["M9", 235.080, 101.040],
+  ["M9", 323.080, 89.040],
+  ["M9", 323.080, 95.040],
+  ["M9", 323.080, 101.040],
+  ["M9", 331.080, 89.040],
+  ["M9", 331.080, 95.040],
+  ["M9", 331.080, 101.040],
+  ["M9", 427.080, 89.040],
+  ["M9", 427.080, 95.040],
+  ["M9", 427.080, 101.040],
+  ["M9", 435.080, 89.040],
+  ["M9", 435.080, 95.040],
+  ["M9", 435.080, 101.040],
+  ["M9", 75.080, 139.040],
+  ["M9", 75.080, 145.040],
+  ["M9", 75.080, 151.040],
+  ["M9", 83.080, 139.040],
+  ["M9", 83.080, 145.040],
+  ["M9", 83.080, 151.040],
+  ["M9", 179.080, 139.040],
+  ["M9", 179.080, 145.040],
+  ["M9", 179.080, 151.040],
+  ["M9", 187.080, 139.040],
+  ["M9", 187.080, 145.040],
+  ["M9", 187.080, 151.040],
+  ["M9", 275.080, 139.040],
+  ["M9", 275.080, 145.040],
+  ["M9", 275.080, 151.040],
+  ["M9", 283.080, 139.040],
+  ["M9", 283.080, 145.040],
+  ["M9", 283.080, 151.040],
+  ["M9", 379.080, 139.040],
+  ["M9", 379.080, 145.040],
+  ["M9", 379.080, 151.040],
+  ["M9", 387.080, 139.040],
+  ["M9", 387.080, 145.040],
+  ["M9", 387.080, 151.040],
 ]

@@ -21,10 +21,10 @@ read_libraries WC
 remove_buffers
 
 # OUTLINE
-# The die is 8520 sites by 630 rows, with a core four rows in from every edge.
+# The die is 8520 sites by 704 rows, with a core four rows in from every edge.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 460.08 170.1} \
-  -core_area {1.08 1.08 459.0 169.02}
+  -die_area {0 0 460.08 190.08} \
+  -core_area {1.08 1.08 459.0 189.0}
 source $platform_dir/openRoad/make_tracks.tcl
 
 set die [$block getDieArea]
@@ -52,7 +52,9 @@ set tile_height [$tile_master getHeight]
 set step_x [expr {round(0.432 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel_goal [expr {round(10.0 * $dbu)}]
-set spine_goal [expr {round(55.0 * $dbu)}]
+# A 55 um spine overflowed its horizontal capacity at the first global route
+# of the top, and repair detoured its buses onto M2 and M3.
+set spine_goal [expr {round(75.0 * $dbu)}]
 
 set tile_pitch [expr {round(double($tile_width + $channel_goal) / $step_x) * $step_x}]
 set row_width [expr {3 * $tile_pitch + $tile_width}]
