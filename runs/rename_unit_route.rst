@@ -158,6 +158,13 @@ Hold TNS at global route                    -24,878 ps       -7,582 ps
 The picture is the placement density of the top's own cells on the 75 um
 spine, drawn by ``make rename_unit-picture`` and saved under this name.
 
+A scratch session on the same tree-stage database (global route, then
+``repair_design -slew_margin 10`` and ``repair_timing -setup -setup_margin 5
+-skip_buffer_removal`` on the global route's parasitics, without
+legalization) took setup from -82.7 to +5.1 ps in under a minute, with 101
+buffers and 88 resized cells. Hold stayed at -54.1 ps. That repair is not yet
+a flow stage.
+
 The remaining slew misses at global route are on the scan enable's branches
 (730 ps against 320 at ``u_axi_regs`` scan inputs). No repair runs at global
 route yet, and detailed routing waits for one that brings setup near zero.
