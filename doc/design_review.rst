@@ -1,8 +1,10 @@
 Rename unit design review
 =========================
 
-The table below keeps the findings of the design review of the plan (1 to 11)
-and of a second review of the plan (a and b). Each row gives the failing case,
+The table below keeps the findings of the design review of the plan (1 to 11),
+of a second review of the plan (a and b), and of the review of a proposed
+change that gave each tile row its own copy of the broadcast by register class
+(c to h). Each row gives the failing case,
 its severity, the fix now in the plan, the interface or the constraints (or the
 reason for none), and the test or run that covers it. Bench runs are named by
 their ``+test`` argument. The status column says whether the covering run has
@@ -137,3 +139,52 @@ been run, and is updated as runs land.
        functional constraints.
      - Sign-off timing of the top
      - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); early sign-off passes; full sign-off timing not yet run
+   * - c
+     - The copies by class add about 450 bus bits to the spine, 82% of its usable
+       M4 and M6 tracks by the plan's count, and about 97% at the busiest cut
+       measured on the shared broadcast.
+     - serious
+     - Change withdrawn. Its global route detoured to -847.1 ps of setup with
+       slews of 2.6 ns at x = 240 um, against -82.7 ps with one shared copy.
+     - Global route and spine cuts of both netlists
+     - runs/rename_unit_class_broadcast.rst
+   * - d
+     - The change is not shown to reach 70% of full load in the integer-only
+       stream, since it also lowers full-load power.
+     - moderate
+     - Change withdrawn. The estimate at the tree stage read 76.6% with the
+       copies and 76.7% without: the copies saved 3.4 mW in the integer-only
+       run and 4.3 mW at full load.
+     - Power check on tree-stage databases of both netlists
+     - runs/rename_unit_class_broadcast.rst; the ratio stays open
+   * - e
+     - Reported: a tile's gated input register keeps the ownership bits of its
+       last group, so an untouched tile reads them again in the next valid
+       group, after a flush as well.
+     - rejected
+     - The tile's stage R valid bit is set only in a cycle that loads the input
+       register, and every read, map write and result of stage R is gated by
+       it, so stale ownership bits are never used.
+     - ``directed`` run (groups on disjoint tiles) and ``flush`` run
+     - passes (bench at commit 5b9816a)
+   * - f
+     - Reported: every tile's result register is clocked in each valid cycle,
+       since its enable follows the shared group valid bit.
+     - rejected
+     - The result register's gate follows the tile's own stage R valid bit and
+       the cycle after it, not the shared group valid bit.
+     - Power check, vector tiles in the integer-only run
+     - 2.6 mW with the copies against 1.6 mW in idle (runs/rename_unit_class_broadcast.rst)
+   * - g
+     - The gate after the retire register takes from the 253 ps that the
+       commit budget leaves for the spine.
+     - moderate
+     - Moot, as the change was withdrawn.
+     - none
+     - not run
+   * - h
+     - The top's cell estimate is not updated for the copies.
+     - minor
+     - Moot, as the change was withdrawn. The copies added 582 cells.
+     - Synthesis count
+     - runs/rename_unit_class_broadcast.rst
