@@ -23,11 +23,38 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# No repair runs here. The global route's parasitics gave -906.7 ps of setup
-# and slews of up to 2.2 ns at the merge columns, and repair_design on them
-# reported no progress on 50,536 nets in 13 minutes, with or without
-# incremental routing. The misses are repaired in the ECO stage on the
-# extracted parasitics of the routed wires.
+# The global route's parasitics on the 75 um spine read -82.7 ps of setup,
+# -54.1 ps of hold and slews of about 770 ps on the scan enable's branches
+# (make rename_unit-grt at the spine's widening). Repair runs in the order of
+# the stock flow: slew and capacitance, legalize, route the touched nets;
+# then setup and hold on the routes' parasitics, legalize, route again.
+# scan_en is free for the electrical repair, as in placement, since with its
+# case value set the repair skips its net. Hold keeps 10 ps in hand, since the
+# tiles' views read hold 4 to 6 ps better than flat timing. Setup keeps 10 ps,
+# since the second incremental route took 21 ps from a 5 ps margin, and is
+# repaired again after hold.
+free_scan_enable
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max -format end -group_path_count 10
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing, and it
