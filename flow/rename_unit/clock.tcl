@@ -299,3 +299,65 @@ proc trim_groups {clock} {
   utl::info FLW 32 [format "Clock %s: %d groups, from %.1f ps early to %.1f ps early and %.1f ps late of %.1f ps with %d delay buffers." \
     $clock [dict size $groups] $early $short $late $target $buffers]
 }
+
+# Tree nets between buffers whose loads see more than the limit of slew, with
+# the parasitics of the session.
+proc slow_tree_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {![is_repeater [[$net getFirstOutput] getInst]]} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] < 4} {
+      continue
+    }
+    set slews {}
+    foreach load $loads {
+      if {![is_repeater [$load getInst]]} {
+        set slews {}
+        break
+      }
+      lappend slews [get_property [get_pins [[$load getInst] getName]/A] slew_max_rise]
+    }
+    if {[llength $slews] > 0 && [tcl::mathfunc::max {*}$slews] > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Splits a tree net's loads at their median x into two halves, each behind a
+# buffer of the driver's size at its centroid, and moves the driver between
+# them. The registers below then see their clock earlier, by about 78 ps on
+# average in the one case met, and timing repair after the split takes up
+# the difference.
+proc split_tree_net {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$net getName]
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  set loads [net_loads $net]
+  set xs [lsort -real [lmap load $loads {lindex [pin_centre $load] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set halves [dict create west {} east {}]
+  foreach load $loads {
+    dict lappend halves [expr {[lindex [pin_centre $load] 0] < $middle ? "west" : "east"}] $load
+  }
+  set buffers {}
+  dict for {half members} $halves {
+    lassign [centroid [lmap load $members {$load getInst}]] x y
+    set output [clock_buffer ${name}_$half $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $net]
+    foreach load $members {
+      $load disconnect
+      $load connect $output
+    }
+    lappend buffers [$block findInst ${name}_${half}_buffer]
+  }
+  $driver setLocation {*}[centroid $buffers]
+  utl::info FLW 35 "Split $name: [llength $loads] loads behind two buffers."
+}

@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK TREE NETS
+# One buffer of the ungated registers' tree drove ten leaf buffers from the
+# east end of their 100 x 60 um spread, with 480 to 510 ps of slew at their
+# inputs at WC after global route and 140 ps between the arrivals at its
+# nearest and farthest registers. Split, the slews were 29 to 70 ps and the
+# arrivals within 28 ps, 78 ps earlier on average, which cost 8 ps of
+# setup and gave 1.4 ps of hold at global route before repair.
+foreach net [slow_tree_nets 250.0] {
+  split_tree_net $net
+}
+
 # CLOCK LEAVES
 # A few leaf buffers of the tree sit at one end of their registers (slot 5
 # of the retire register is driven from x = 257 um, its registers reach back
