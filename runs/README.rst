@@ -28,6 +28,10 @@ top, group-trimmed trees    rename_unit  route      not read     not read   not 
 top, spine of 75 um         rename_unit  place      +16.7        0          -8.0         not run   not run      rename_unit_route.rst
 top, spine of 75 um         rename_unit  cts        +18.6        0          -4.8         not run   not run      rename_unit_route.rst
 top, spine of 75 um         rename_unit  grt        -82.7        -5,574     -54.1        0         not run      rename_unit_route.rst
+top, repair at grt          rename_unit  grt        -9.1         -9.1       -0.2         0         not run      rename_unit_route.rst
+top, repair at grt          rename_unit  route      -83.0        -1,113.8   -3.0         0         0            rename_unit_route.rst
+top, class broadcast        rename_unit  cts        -13.9        not read   +4.9         not run   not run      rename_unit_class_broadcast.rst
+top, class broadcast        rename_unit  grt        -847.1       -283,202   -137.9       0         not run      rename_unit_class_broadcast.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

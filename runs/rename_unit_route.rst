@@ -169,8 +169,8 @@ The remaining slew misses at global route are on the scan enable's branches
 (730 ps against 320 at ``u_axi_regs`` scan inputs). No repair runs at global
 route yet, and detailed routing waits for one that brings setup near zero.
 
-Detailed route
---------------
+Detailed route on the 55 um spine
+---------------------------------
 
 The detailed router ran on eight threads. Its first pass left 36,708
 violations, 25,177 of them on M2 (13,584 end-of-line keep-outs, 3,728
@@ -189,8 +189,73 @@ was running when this record was written, 65 minutes into the stage. The tile ha
 passes and 81 after the fourth, so the top converges more slowly, and its
 route will take well over an hour on eight threads.
 
-Stages
-------
+Repair at global route on the 75 um spine
+-----------------------------------------
+
+The global-route stage now repairs on the global route's parasitics, in the
+order of the stock flow (``flow/rename_unit/grt.tcl``, commit 218d247): slew
+and capacitance with ``scan_en`` free, legalization and an incremental route,
+then setup with 10 ps in hand, hold with 10 ps, setup again, legalization and
+an incremental route. Two runs of the stage from the same tree-stage database
+(``make rename_unit-grt``, four threads) gave different results, so the stage
+does not repeat exactly at a fixed thread count:
+
+===========================================  ==============  ==============
+Figure, two corners in one session           First run       Second run
+===========================================  ==============  ==============
+Setup WNS / TNS before repair (ps)           -82.7 / -5,574  -82.7 / -5,432
+Hold WNS before repair (ps)                  -54.1           -54.1
+Slew repair, buffers on nets                 71 on 51        71 on 51
+Setup repair, buffers and resized cells      132 and 187     not read
+Hold repair, endpoints or buffers            1,875 found     1,519 inserted
+Setup WNS / TNS after repair (ps)            -9.1 / -9.1     -16.4 / -22.3
+Hold WNS after repair (ps)                   -0.2            +9.7
+===========================================  ==============  ==============
+
+The second run followed from a change to ``flow/rename_unit/clock.tcl``,
+which the tree stage reads, although the change added only procedures that
+the tree stage does not call. The whole stage took about 20 minutes, most of
+it in hold repair. Slew misses left after it are on the clock: one buffer of
+the ungated registers' tree (``clkbuf_1_0_0_clk_ungated``) drove ten leaf
+buffers from the east end of their 100 x 60 um spread, with up to 512 ps at
+their inputs at WC and 140 ps between its nearest and farthest registers.
+
+Detailed route on the 75 um spine
+---------------------------------
+
+On the first run's database the router converged in eight passes and 57
+minutes on eight threads, with 23 GB of memory:
+
+======  ==========  ============
+Pass    Violations  Wire (um)
+======  ==========  ============
+0       28,013      1,093,591
+1       7,321       1,093,367
+2       6,138       1,093,342
+3       325         1,093,795
+4       11          1,093,816
+5 to 6  1           1,093,816
+7       0           1,093,817
+======  ==========  ============
+
+The extracted wires read worse than the global route's estimate, unlike the
+tile's: setup -83.0 ps (TNS -1,113.8 ps) and hold -3.0 ps in the ECO's
+session, with 400 to 437 ps of slew at the inputs of six leaf buffers of the
+ungated tree and up to 372 ps at some logic inputs.
+
+A scratch run of the ECO on this database split the slow tree net into two
+halves, each behind its own buffer at its centroid, with the driver moved
+between them (now part of ``flow/rename_unit/eco.tcl``). In the session the
+split took setup to -59.4 ps at ``d_valid`` (44 endpoints), since the split
+registers see their clock earlier. Setup repair brought it to -11.4 ps, one
+endpoint left, hold repair took 387 buffers to +10.0 ps, and 427 changed
+cells put 1,908 nets up for routing again. The run was then killed for
+memory (25.6 GB) while the second run's detailed route used 23 GB beside it,
+so its routed result is not known. The top's ECO and route cannot run side
+by side on this machine.
+
+Stages on the 55 um spine
+-------------------------
 
 Setup is at WC and hold the worst of WC and BC in the stage's own session
 (placement reads WC alone). Area is the top's own cells with taps and fill
