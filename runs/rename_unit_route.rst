@@ -254,6 +254,15 @@ memory (25.6 GB) while the second run's detailed route used 23 GB beside it,
 so its routed result is not known. The top's ECO and route cannot run side
 by side on this machine.
 
+The second run's database, built by ``make rename_unit`` at commit dd4497f,
+routed in eight passes and 64.6 minutes (27,815, 7,554, 6,019, 214, 8, 1, 1
+and 0 violations, 1,092,651 um of wire, 25.0 GB at its peak). Its extracted
+wires read -39.2 ps of setup and -5.2 ps of hold in the ECO's session. The
+ECO split the same tree net, repaired 20 slew misses with 16 buffers, setup
+at 31 endpoints to +6.2 ps and hold at 331 endpoints with 363 buffers to
++10.0 ps, all on the routed parasitics, and put 393 changed cells and 1,799
+nets up for routing again.
+
 Stages on the 55 um spine
 -------------------------
 
