@@ -112,7 +112,13 @@ $(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_3_eco.odb flow/renam
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
-$(UNIT_RESULTS)/6_final.gds: $(UNIT_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/rename_tile.lef
+# ADDITIONAL_LEFS on make's command line replaces the platform's list, which
+# holds the SLVT cells' LEF, so it is named here with the tile's abstract.
+# Without it the SLVT cells streamed as empty dummies.
+UNIT_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(CURDIR)/$(TILE_VIEWS)/rename_tile.lef
+
+$(eval $(call stamp,$(UNIT_STAMPS)/gds,$(UNIT_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/rename_tile.lef,'ADDITIONAL_LEFS=$(UNIT_GDS_LEFS)'))
+$(UNIT_RESULTS)/6_final.gds: $(UNIT_STAMPS)/gds
 	rm -f $(UNIT_RESULTS)/6_1_merged.gds
 	timeout 30m $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rename_unit/config.mk \
@@ -121,10 +127,10 @@ $(UNIT_RESULTS)/6_final.gds: $(UNIT_RESULTS)/6_final.def $(TILE_RESULTS)/6_final
 	  LOG_DIR=$(CURDIR)/$(UNIT)/logs \
 	  REPORTS_DIR=$(CURDIR)/$(UNIT)/reports \
 	  OBJECTS_DIR=$(CURDIR)/$(UNIT)/objects \
-	  ADDITIONAL_LEFS=$(CURDIR)/$(TILE_VIEWS)/rename_tile.lef \
+	  ADDITIONAL_LEFS='$(UNIT_GDS_LEFS)' \
 	  ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds \
 	  do-gds > $(UNIT)/logs/6_gds.log 2>&1 || { tail -n 30 $(UNIT)/logs/6_gds.log; false; }
-	! grep -E '^\[ERROR' $(UNIT)/logs/6_gds.log
+	! grep -E '^\[ERROR|Macro not found in LEF' $(UNIT)/logs/6_gds.log
 
 # FINAL REPORTS
 # One corner a session, with the extracted parasitics: WC for setup, BC for
