@@ -78,7 +78,7 @@ been run, and is updated as runs land.
        now 75 um (about 1,900 tracks, 58% used), with the top about
        460 x 190 um.
      - Global route of the top with no overflow, congestion map in runs/
-     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); at 55 um the spine's horizontal capacity overflowed by 40,234 before repair and the repaired route gave -906.7 ps; at 75 um the global route has no overflow and -82.7 ps (runs/rename_unit_route.rst); no clean detailed route yet, open
+     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); at 55 um the spine's horizontal capacity overflowed by 40,234 before repair and the repaired route gave -906.7 ps; at 75 um the global route has no overflow and -82.7 ps before repair, and the detailed route and ECO end with no violations and setup met at every corner (runs/rename_unit_route.rst); closed
    * - 7
      - The registered ready needs 30 tags of a class at a cycle start. A ready
        queue of 20 never raises ``dec_ready``, and one of 30 refilled into the
@@ -121,7 +121,7 @@ been run, and is updated as runs land.
        sign-off holds those registers within 30 ps of the mean, so the
        insertion delay cancels.
      - Sign-off clocks and slack checks on the decode ports
-     - early sign-off of the top's constraints passes; full sign-off not yet run
+     - sign-off clocks check passes on the routed top (commit 8fb0689)
    * - a
      - A wrong-path group waits on the decode port with ``dec_ready`` low during
        a flush, is accepted after it and is renamed as right-path.
@@ -138,7 +138,7 @@ been run, and is updated as runs land.
        inter-clock setup and hold uncertainty in both directions in the top's
        functional constraints.
      - Sign-off timing of the top
-     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); early sign-off passes; full sign-off timing not yet run
+     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); on the routed top setup passes, and the hold misses that sign-off's reports list are retire port inputs within ``clk`` (worst -26.1 ps); the other misses were not listed, commit 8fb0689
    * - c
      - The copies by class add about 450 bus bits to the spine, 82% of its usable
        M4 and M6 tracks by the plan's count, and about 97% at the busiest cut

@@ -6,15 +6,14 @@ Top clock trees and routing
 
 The top is taken from its placed database through the clock trees, global
 and detailed routing, an ECO on the routed database and the finish by the
-stages in ``flow/rename_unit`` (``make rename_unit``). This run used the
-views of the routed tile and reached the detailed route within its time
-box. Timing is at SS (0.63 V, 100 C) for setup and at FF for
-hold, with the functional SDC, 30 ps of setup uncertainty and 5% derates
-early and late. Reports and logs are under ``build/rename_unit``. The picture
-shows the placement density of the top's own cells as a heat map. It was
-drawn by ``flow/rename_unit/picture.tcl`` from the global-routed database,
-since the ECO's database, which ``make rename_unit-final-picture`` draws with
-the clock wires over the map, did not exist yet.
+stages in ``flow/rename_unit`` (``make rename_unit``). The first pass, on a
+55 um spine, stopped in detailed routing. On the 75 um spine the top reached
+a final database and GDS and ran the whole sign-off (see Final database and
+sign-off). Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with
+the functional SDC, 30 ps of setup uncertainty and 5% derates early and late.
+Reports and logs are under ``build/rename_unit``. The picture is the routed
+top's placement density of its own cells with the clock wires over it, drawn
+by ``make rename_unit-final-picture`` from the ECO's database.
 
 Clock trees
 -----------
@@ -263,6 +262,89 @@ at 31 endpoints to +6.2 ps and hold at 331 endpoints with 363 buffers to
 +10.0 ps, all on the routed parasitics, and put 393 changed cells and 1,799
 nets up for routing again.
 
+Final database and sign-off
+---------------------------
+
+The ECO's detailed route of the second run converged in eight passes (5,589,
+879, 689 and then 1, 1 and 0 violations, about 45 minutes with 27 GB). The
+finish, the GDS and the final reports followed (``make rename_unit`` at
+commit dd4497f; the GDS streamed again at 8fb0689, see below). The final
+report gives, with one corner a session:
+
+=====================================  ==================  ==================
+Figure                                 WC                  BC
+=====================================  ==================  ==================
+Setup WNS / TNS                        +10.0 ps / 0        +148.0 ps / 0
+Hold WNS / TNS                         -25.3 / -198.8 ps   -21.5 / -244.4 ps
+Mean arrival, ``clk`` registers        422.8 ps            not read
+Tile registers (pin plus insertion)    390.9 to 407.9 ps   not read
+Worst clock-pin slew                   60.9 ps             not read
+=====================================  ==================  ==================
+
+The top holds 47,475 cells with tiles, taps and fill aside, 10,760 of them
+hold buffers, and 6,505.6 um\ :sup:`2` of cells (13.5% of the area outside
+the tiles).
+
+The first GDS lost every SLVT cell: ``ADDITIONAL_LEFS`` on make's command line
+replaced the platform's list, which names the SLVT LEF, and the stream step
+made empty dummies of 36 masters with a warning each. LVS then found 95,052
+cells that differ between the GDS and the database. The stage now names the
+SLVT LEF with the tile's abstract and stops on a missing macro, and the GDS
+was streamed again (commit 8fb0689).
+
+``signoff run signoff/rename_unit.toml --record`` on that database ran every
+check in 43 minutes. With the pending rows whose checks passed removed, it is
+OPEN on three checks:
+
+=============  ======  =====================================================
+Check          Result  Figure or note
+=============  ======  =====================================================
+slack          open    setup passes in both modes at every corner
+                       (+10.0 ps at SS); hold misses at 14 to 25 of 16,040
+                       endpoints, -26.1 ps worst (``retire_valid[0]`` to
+                       ``retire_valid_q[0]``, shift mode at SS) and -21.5 ps
+                       at FF (``retire_squash[2]`` to ``commit_valid[2]``)
+electrical     open    9 pins over 320 ps at SS (334.7 ps at the scan enable
+                       of two counter clock gates in ``u_axi_regs``); 88
+                       ports meet logic with no buffer between
+ir             open    VDD drop 13.97% against 1.6%, 97.8 mV at (384.7,
+                       58.6) um
+drc, lvs       pass    the GDS of 8fb0689
+clocks         pass    clock-pin slew, port registers near the mean
+routing, grid  pass
+others         pass    lock, size, design, structure, equiv, bench,
+                       coverage, crossings, rtl, gatesim, mutants,
+                       placement, power, macros, corners, parasitics,
+                       exceptions, constrained, sdc, levels, goals
+=============  ======  =====================================================
+
+The run wrote its figures to ``runs/signoff.csv``: power 72.985 mW, setup
+slack 9.969 ps, hold slack -26.1 ps, wire 1,092,920 um, 33,264 timed
+endpoints.
+
+The hold misses are input paths of the retire port. Their registers sit in
+the ungated tree, and ``retire_valid_q[0]`` is clocked about 76 ps after the
+``clk`` registers' mean at WC, so a zero minimum input delay from the mean
+leaves them short. The ECO's hold repair, after the split, ended at
++10.0 ps in its session on the parasitics of the route before it, so the
+ECO's own route of 1,799 nets moved them. Not traced further.
+
+The project's own checks on the final netlists (``make signoff-checks``):
+
+=================================  ==========================================
+Check                              Result
+=================================  ==========================================
+Scan shift                         pass, 22 chains, 26,336 scan flops
+Four-state reset                   pass
+SLVT share                         10.4% of cells, pass
+Flat timing, func, SS              -39.6 ps setup (``commit_valid[1]`` to
+                                   tile 7's speculative map), 38 endpoints
+Flat timing, func, FF              -31.6 ps hold, 79 endpoints
+Flat timing, shift, SS / FF        setup passes / -18.0 ps hold
+Power, routed (mW at TT)           workload 74.930, idle 6.564 (8.8%),
+                                   integer-only 57.965 (77.4%), fail
+=================================  ==========================================
+
 Stages on the 55 um spine
 -------------------------
 
@@ -319,34 +401,19 @@ rewires them, which equiv would otherwise compare.
 Open and unchecked
 ------------------
 
-* The detailed route was still running when this record was written, and
-  the ECO, the finish, the GDS, the final reports and the sign-off of the
-  layout and timing have not run. ``make rename_unit`` continues from the
-  routed database.
-* Detailed routing started with -906.7 ps of setup at global route. The
-  repair is left to the ECO on extracted wires, which has not run.
-* Most routing violations are on M2 (36,708, 12,469 and 11,378 after the
-  first three passes). Whether they converge, and in how many passes, is not
-  known yet. If they do not, M2 has to carry fewer of the spine's wires.
-* Hold took 10,158 buffers, a fifth of the top's cells. A scan order that
-  follows the clock gates would likely take most of them away. Not tried.
-* Clock-pin slew at TC reached 134.7 ps (retire slot 5) with placement
-  parasitics, against sign-off's 60 ps. The ECO moves such leaf buffers to
-  their registers' centroid. On the tree-stage database this moved three
-  buffers. The result on routed wires is not known.
-* Hold buffers left slews of up to 646 ps at tile inputs and scan outputs.
-  The ECO runs ``repair_design`` again after hold. The tree stage does not,
-  so that its database stands.
-* ``axi_clk`` arrives 18.5 ps before ``clk`` at BC, and hold on the
-  crossings is left to repair.
-* ``check_setup`` lists ``rst_n`` and ``axi_rst_n`` without an input delay
-  and the first stages of their synchronizers as unconstrained. Both are
-  bounded by ``set_max_delay``. Early sign-off passed ``constrained`` at
-  placement, and the whole run has not judged it.
-* The flow's own drop analysis (``analyze_power_grid -source_type BUMPS``)
-  gave 13.7% on VDD and 0.6% on VSS on the tree-stage database at TC. Its
-  bump pattern is not the sign-off sources, so it is not part of the final
-  report, and the drop is unmeasured.
-* The tile's placed views give a min and max clock-tree path of 0 and
-  469.6 ps, so the top's tree and timing against them mean little. The
-  stages follow the views' content, and this run used the routed tile's.
+* Hold misses of up to 26 ps on the retire port's inputs, nine slew misses
+  of up to 335 ps and 88 unbuffered ports at the top. A second ECO round on
+  the routed database has not been run.
+* The top's static drop is 13.97% on VDD against 1.6%, at the spine's south
+  edge near its east end. The grid's path from the bumps to the spine's
+  rails has not been traced. The flow's own bump analysis had read 13.7% at
+  the tree stage on the 55 um spine.
+* Flat timing misses setup by 39.6 ps on a commit path into tile 7 and hold
+  by 31.6 ps at FF: the tile's commit budget and the top's arrival at the
+  tile pins do not add up, which neither level sees alone.
+* Integer-only power is 77.4% of full load on the routed design
+  (``runs/rename_unit_class_broadcast.rst`` gives the cause).
+* The global-route stage does not repeat exactly at four threads, so a
+  rebuild lands on other figures than these.
+* Hold took 10,760 buffers at the top, most on scan paths. A scan order that
+  follows the clock gates was not tried.
