@@ -308,7 +308,7 @@ electrical     open    9 pins over 320 ps at SS (334.7 ps at the scan enable
                        of two counter clock gates in ``u_axi_regs``); 88
                        ports meet logic with no buffer between
 ir             open    VDD drop 13.97% against 1.6%, 97.8 mV at (384.7,
-                       58.6) um
+                       58.6) um, in the two spine rows next to the tiles
 drc, lvs       pass    the GDS of 8fb0689
 clocks         pass    clock-pin slew, port registers near the mean
 routing, grid  pass
@@ -404,10 +404,14 @@ Open and unchecked
 * Hold misses of up to 26 ps on the retire port's inputs, nine slew misses
   of up to 335 ps and 88 unbuffered ports at the top. A second ECO round on
   the routed database has not been run.
-* The top's static drop is 13.97% on VDD against 1.6%, at the spine's south
-  edge near its east end. The grid's path from the bumps to the spine's
-  rails has not been traced. The flow's own bump analysis had read 13.7% at
-  the tree stage on the 55 um spine.
+* The top's static drop is 13.97% on VDD against 1.6%. In sign-off's
+  ``ir/VDD.voltage.csv`` only two cell rows read below 0.69 V: the spine's
+  bottom row at y = 58.59 um (2,357 pins, 97.8 mV worst) and its top row at
+  y = 131.49 um (2,256 pins, 70.3 mV), the rows that touch the tile rows.
+  Every other pin is within 10 mV. The likely cause is that the tiles' halo
+  leaves those rows' VDD rails without vias up to the M5 straps, so their
+  current runs along M1 and M2 for hundreds of microns. This has not been
+  confirmed in the layout. VSS passes.
 * Flat timing misses setup by 39.6 ps on a commit path into tile 7 and hold
   by 31.6 ps at FF: the tile's commit budget and the top's arrival at the
   tile pins do not add up, which neither level sees alone.
