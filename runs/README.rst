@@ -30,6 +30,8 @@ top, spine of 75 um         rename_unit  cts        +18.6        0          -4.8
 top, spine of 75 um         rename_unit  grt        -82.7        -5,574     -54.1        0         not run      rename_unit_route.rst
 top, repair at grt          rename_unit  grt        -9.1         -9.1       -0.2         0         not run      rename_unit_route.rst
 top, repair at grt          rename_unit  route      -83.0        -1,113.8   -3.0         0         0            rename_unit_route.rst
+top, ECO and finish         rename_unit  final      +10.0        0          -26.1 (SS)   0         0 (sign-off  6,505.6, rename_unit_route.rst
+                                                                                                   DRC clean)
 top, class broadcast        rename_unit  cts        -13.9        not read   +4.9         not run   not run      rename_unit_class_broadcast.rst
 top, class broadcast        rename_unit  grt        -847.1       -283,202   -137.9       0         not run      rename_unit_class_broadcast.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
