@@ -402,8 +402,10 @@ Open and unchecked
 ------------------
 
 * Hold misses of up to 26 ps on the retire port's inputs, nine slew misses
-  of up to 335 ps and 88 unbuffered ports at the top. A second ECO round on
-  the routed database has not been run.
+  of up to 335 ps and 88 unbuffered ports at the top. The top's placement
+  runs no ``buffer_ports``, and those 88 outputs (``dispatch_*``) come
+  straight from the queue's output gates (``dispatch_dst_tag[37]`` from a
+  ``NAND2x1``). A second ECO round on the routed database has not been run.
 * The top's static drop is 13.97% on VDD against 1.6%. In sign-off's
   ``ir/VDD.voltage.csv`` only two cell rows read below 0.69 V: the spine's
   bottom row at y = 58.59 um (2,357 pins, 97.8 mV worst) and its top row at
