@@ -31,49 +31,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# CLOCK TREE NETS
-# One buffer of the ungated registers' tree drove ten leaf buffers from the
-# east end of their 100 x 60 um spread, with 480 to 510 ps of slew at their
-# inputs at WC after global route and 140 ps between the arrivals at its
-# nearest and farthest registers. Split, the slews were 29 to 70 ps and the
-# arrivals within 28 ps, 78 ps earlier on average, which cost 8 ps of
-# setup and gave 1.4 ps of hold at global route before repair.
-foreach net [slow_tree_nets 250.0] {
-  split_tree_net $net
-}
-
-# CLOCK LEAVES
-# A few leaf buffers of the tree sit at one end of their registers (slot 5
-# of the retire register is driven from x = 257 um, its registers reach back
-# to 199 um), which gave 135 ps of clock slew at TC with placement
-# parasitics, against sign-off's 60 ps. A buffer whose registers see more
-# than 60 ps at WC moves to their centroid.
-set slow {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > 60.0} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-      dict set slow [$driver getName] $driver
-    }
-  }
-}
-foreach driver [dict values $slow] {
-  set loads [lmap iterm [net_loads [[$driver findITerm Y] getNet]] {$iterm getInst}]
-  $driver setLocation {*}[centroid $loads]
-}
-utl::info FLW 34 "Moved [dict size $slow] clock buffers to their registers' centroid."
-
 # REPAIR
 # Buffer removal crashes the resizer on extracted parasitics, so setup repair
 # runs without it. Hold buffers that drive long nets to the tiles and to the
 # scan outputs broke the slew limit after the tree stage, so the electrical
 # repair runs again after hold.
+# scan_en is free for the electrical repairs, since with its case value set
+# they skip its net, and the counter clock gates' scan enable pins in
+# u_axi_regs read 335 ps of slew after the first detailed route. Hold keeps
+# 20 ps in hand, since flat timing read the retire inputs' hold 10 ps worse
+# than sign-off did.
 limit_tile_inputs
+free_scan_enable
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin 20 -setup_margin 0
+free_scan_enable
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Cells that the edits left alone are locked while the new and resized ones
 # are legalized, so that their wires stay.

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/rename_unit/corners.tcl
+source flow/rename_unit/clock.tcl
 
 set ::clock_tree_built 1
 open_corners $::env(BUILD)/results/4_cts.odb flow/rename_unit/func.sdc
@@ -22,6 +23,45 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
+# CLOCK TREE NETS
+# These edits ran in the ECO at first, where the new nets had no extracted
+# parasitics, so that its hold repair saw the split registers' clock without
+# wire and sign-off then read -25.3 ps at the retire inputs. They now run on
+# the global route's parasitics, ahead of every repair, inside the first
+# incremental route so that their nets are routed again with the repair's.
+# One buffer of the ungated registers' tree drove ten leaf buffers from the
+# east end of their 100 x 60 um spread, with 480 to 510 ps of slew at their
+# inputs at WC after global route and 140 ps between the arrivals at its
+# nearest and farthest registers. Split, the slews were 29 to 70 ps and the
+# arrivals within 28 ps, 78 ps earlier on average, which cost 8 ps of
+# setup and gave 1.4 ps of hold at global route before repair.
+global_route -start_incremental
+foreach net [slow_tree_nets 250.0] {
+  split_tree_net $net
+}
+
+# CLOCK LEAVES
+# A few leaf buffers of the tree sit at one end of their registers (slot 5
+# of the retire register is driven from x = 257 um, its registers reach back
+# to 199 um), which gave 135 ps of clock slew at TC with placement
+# parasitics, against sign-off's 60 ps. A buffer whose registers see more
+# than 60 ps at WC moves to their centroid.
+set slow {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > 60.0} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      dict set slow [$driver getName] $driver
+    }
+  }
+}
+foreach driver [dict values $slow] {
+  set loads [lmap iterm [net_loads [[$driver findITerm Y] getNet]] {$iterm getInst}]
+  $driver setLocation {*}[centroid $loads]
+}
+utl::info FLW 34 "Moved [dict size $slow] clock buffers to their registers' centroid."
+
 # REPAIR
 # The global route's parasitics on the 75 um spine read -82.7 ps of setup,
 # -54.1 ps of hold and slews of about 770 ps on the scan enable's branches
@@ -36,7 +76,6 @@ report_check_types -max_slew -max_capacitance -violators
 free_scan_enable
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing

@@ -36,8 +36,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILE GRID
+# The placement halo is four rows, so a halo of the same 1.08 um here ends
+# exactly on the first free row's rail, and pdngen then drops that rail's vias
+# up to M5 (37 of 256 remained on the VDD rail at y 58.59 um, which read a
+# 97.8 mV drop at sign-off). Ending it half a row short keeps the rail whole.
 define_pdn_grid -name tiles -macro -cells rename_tile -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.945 1.08 0.945}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

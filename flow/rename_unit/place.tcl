@@ -84,6 +84,12 @@ global_placement -skip_initial_place -timing_driven -density $density
 source flow/rename_unit/stitch.tcl
 write_stage $::env(BUILD)/results/3_1_place_global.odb
 
+# PORT BUFFERS
+# Every switching port meets a buffer first, so that its load outside is
+# kept apart from the logic. The queue's dispatch outputs came straight from
+# its output gates without one.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # Synthesis leaves one tie cell of each kind for the whole block, and the tile
 # numbers are tied off far apart, so every tied pin gets a tie cell of its own.

@@ -75,7 +75,7 @@ $(UNIT_RESULTS)/4_cts.odb: $(UNIT_STAMPS)/cts
 # GLOBAL ROUTE
 rename_unit-grt: $(UNIT_RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp,$(UNIT_STAMPS)/grt,$(UNIT_RESULTS)/4_cts.odb flow/rename_unit/grt.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(eval $(call stamp,$(UNIT_STAMPS)/grt,$(UNIT_RESULTS)/4_cts.odb flow/rename_unit/grt.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
 $(UNIT_RESULTS)/5_1_grt.odb: $(UNIT_STAMPS)/grt
 	$(call run_openroad,flow/rename_unit/grt.tcl,$(UNIT)/logs/5_1_grt.log,$(UNIT_RUN))
 
