@@ -188,6 +188,32 @@ rename_unit-power:
 	  --tile-netlist $(POWER_TILE_RESULTS)/6_final.v --tile-spef $(POWER_TILE_RESULTS)/6_final.spef \
 	  --work $(POWER) | tee $(POWER)/power_ratio.txt
 
+# The routed power of each bench run by place (top, integer tiles, vector
+# tiles) and kind of cell, from the activity that rename_unit-power left.
+POWER_GROUP_RUNS := workload idle intonly
+POWER_LIBERTY = $(foreach flavor,L SL,$(foreach family,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(CHECK_LIBERTY)/asap7sc7p5t_$(family)_$(flavor)VT_TT_nldm_*.lib*)))
+
+.PHONY: rename_unit-power-groups
+rename_unit-power-groups:
+	@for run in $(POWER_GROUP_RUNS); do \
+	  test -f $(POWER)/$$run.vcd || { echo "error: $(POWER)/$$run.vcd is missing; run make rename_unit-power first"; exit 1; }; \
+	done
+	pids=""; for run in $(POWER_GROUP_RUNS); do \
+	  LIBERTY_FILES="$(strip $(POWER_LIBERTY))" STUBS=$(POWER)/physical_cells.v \
+	  TOP_NETLIST=$(POWER_UNIT_RESULTS)/6_final.v TOP_SPEF=$(POWER_UNIT_RESULTS)/6_final.spef \
+	  TILE_NETLIST=$(POWER_TILE_RESULTS)/6_final.v TILE_SPEF=$(POWER_TILE_RESULTS)/6_final.spef \
+	  TILES="$(foreach number,0 1 2 3 4 5 6 7,u_tile_$(number))" SDC=flow/rename_unit/func.sdc \
+	  SCOPE=power_window/bench/dut VCD=$(POWER)/$$run.vcd \
+	  timeout 1h sta -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl \
+	    > $(POWER)/groups_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	for run in $(POWER_GROUP_RUNS); do \
+	  grep -q '^total ' $(POWER)/groups_$$run.log || { tail -n 5 $(POWER)/groups_$$run.log; exit 1; }; \
+	  echo "$$run"; sed -n '/^place /,/^total /p' $(POWER)/groups_$$run.log; \
+	done | tee $(POWER)/groups.txt
+
 # The estimate reads the databases of one earlier stage of both levels, with
 # Steiner-tree wires, for use before the top is routed. Its figures are
 # marked as such. Clocks are ideal until the trees are built.
