@@ -330,6 +330,42 @@ def simulate(args, binary, work):
     return figures
 
 
+# OpenSTA's VCD reader takes any token that starts with # for a time stamp,
+# so a vector or real change to an identifier such as "#)[" stops it with
+# "stoll". Such identifiers are renamed to unused ones without the #.
+def safe_identifiers(header):
+    used = set()
+    for line in header:
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] == "$var":
+            used.add(fields[3])
+    renamed = {}
+    for identifier in sorted(used):
+        if not identifier.startswith("#"):
+            continue
+        candidates = (prefix + identifier[1:] + suffix for suffix in ("", "~", "~~")
+                      for prefix in map(chr, range(33, 127)) if prefix != "#")
+        candidate = next((name for name in candidates if name not in used), None)
+        if candidate is None:
+            raise CheckError(f"no free identifier for the trace's {identifier}")
+        used.add(candidate)
+        renamed[identifier] = candidate
+    return renamed
+
+
+def rename_identifier(line, renamed):
+    if line[:1] in "bBrR":
+        value, _, identifier = line.rstrip("\n").partition(" ")
+        if identifier in renamed:
+            return f"{value} {renamed[identifier]}\n"
+        return line
+    if line[:1] in "01xzXZ" and line[1:2] == "#":
+        identifier = line[1:].rstrip("\n")
+        if identifier in renamed:
+            return f"{line[0]}{renamed[identifier]}\n"
+    return line
+
+
 # Verilator keeps writing the trace after $dumpvars until the bench ends, so
 # the trace is cut at the window's end and closed with a last time stamp.
 def cut_vcd(source, target, to_ns):
@@ -349,7 +385,13 @@ def cut_vcd(source, target, to_ns):
                     scale = int(match.group(1)) * units[match.group(2)]
         if scale is None:
             raise CheckError(f"{source} has no time scale")
-        out.writelines(header)
+        renamed = safe_identifiers(header)
+        for line in header:
+            fields = line.split()
+            if len(fields) >= 4 and fields[0] == "$var" and fields[3] in renamed:
+                fields[3] = renamed[fields[3]]
+                line = " ".join(fields) + "\n"
+            out.write(line)
         end = round(to_ns / scale)
         last = None
         for line in handle:
@@ -358,6 +400,8 @@ def cut_vcd(source, target, to_ns):
                 if stamp > end:
                     break
                 last = stamp
+            elif renamed:
+                line = rename_identifier(line, renamed)
             out.write(line)
         if last is None:
             raise CheckError(f"{source} holds no time stamp")

@@ -3,7 +3,11 @@ source flow/rename_unit/corners.tcl
 source flow/rename_unit/clock.tcl
 
 set ::clock_tree_built 1
-open_corners $::env(BUILD)/results/5_route.odb flow/rename_unit/func.sdc
+# Each round reads the routed database that the round before left, with
+# its extracted parasitics, and writes the next.
+set input $::env(BUILD)/results/$::env(ECO_INPUT)
+set output $::env(BUILD)/results/$::env(ECO_OUTPUT)
+open_corners $input.odb flow/rename_unit/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -14,7 +18,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The routed wires' parasitics come from a session of their own, so that the
 # repair below starts from the same figures as sign-off.
 foreach corner {WC BC} {
-  read_spef -corner $corner $::env(BUILD)/results/5_route.spef
+  read_spef -corner $corner $input.spef
 }
 report_worst_slack -max
 report_tns -max
@@ -38,17 +42,24 @@ global_route -start_incremental
 # repair runs again after hold.
 # scan_en is free for the electrical repairs, since with its case value set
 # they skip its net, and the counter clock gates' scan enable pins in
-# u_axi_regs read 335 ps of slew after the first detailed route. Hold keeps
-# 20 ps in hand, since flat timing read the retire inputs' hold 10 ps worse
-# than sign-off did.
+# u_axi_regs read 335 ps of slew after the first detailed route. The first
+# round keeps 20 ps of hold in hand, since flat timing read the retire
+# inputs' hold 10 ps worse than sign-off did. Its new buffers have no wires
+# while it repairs, and the retire inputs lost 24 ps of hold at BC once they
+# were routed, so a second round repairs what is left on the routed wires.
+# The second round keeps 30 ps of setup in hand, because flat timing read
+# paths into the tiles' pins 13 to 21 ps worse than the tiles' views did
+# after the first round.
+# It also keeps 15% of slew in hand, since the first round's detailed route
+# left 24 scan enable and logic pins up to 347 ps against 320 ps.
 limit_tile_inputs
 free_scan_enable
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 20 -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 free_scan_enable
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 # Cells that the edits left alone are locked while the new and resized ones
@@ -117,11 +128,11 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 8 "Changed [llength $changed] cells, routing [dict size $touched] nets again."
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/$::env(ECO_OUTPUT)_congestion.rpt
+detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 check_antennas
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
 }
 
-write_stage $::env(BUILD)/results/5_3_eco.odb
+write_stage $output.odb

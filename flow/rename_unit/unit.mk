@@ -91,24 +91,37 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_3_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_4_eco.odb
 
 $(eval $(call stamp,$(UNIT_STAMPS)/extract_route,$(UNIT_RESULTS)/5_route.odb flow/rename_unit/extract.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/5_route.spef: $(UNIT_STAMPS)/extract_route
 	$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/5_route_extract.log,$(UNIT_RUN) \
 	  DATABASE=$(UNIT_RESULTS)/5_route.odb SPEF=$@)
 
-$(eval $(call stamp,$(UNIT_STAMPS)/eco,$(UNIT_RESULTS)/5_route.odb $(UNIT_RESULTS)/5_route.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=0
+$(eval $(call stamp,$(UNIT_STAMPS)/eco,$(UNIT_RESULTS)/5_route.odb $(UNIT_RESULTS)/5_route.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(UNIT_ECO_ROUND_1)))
 $(UNIT_RESULTS)/5_3_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
 $(UNIT_RESULTS)/5_3_eco.odb: $(UNIT_STAMPS)/eco
-	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_3_eco.log,$(UNIT_RUN))
+	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_3_eco.log,$(UNIT_RUN) $(UNIT_ECO_ROUND_1))
+
+# A second round on the first round's routed wires.
+$(eval $(call stamp,$(UNIT_STAMPS)/extract_eco,$(UNIT_RESULTS)/5_3_eco.odb flow/rename_unit/extract.tcl flow/common/open.tcl))
+$(UNIT_RESULTS)/5_3_eco.spef: $(UNIT_STAMPS)/extract_eco
+	$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/5_3_eco_extract.log,$(UNIT_RUN) \
+	  DATABASE=$(UNIT_RESULTS)/5_3_eco.odb SPEF=$@)
+
+UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=15
+$(eval $(call stamp,$(UNIT_STAMPS)/eco_2,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(UNIT_ECO_ROUND_2)))
+$(UNIT_RESULTS)/5_4_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/5_4_eco.odb: $(UNIT_STAMPS)/eco_2
+	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_4_eco.log,$(UNIT_RUN) $(UNIT_ECO_ROUND_2))
 
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_3_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_4_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -167,7 +180,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_3_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_4_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \

@@ -118,5 +118,32 @@ class PowerRatio(unittest.TestCase):
         self.assertIn("POWER FAIL", output)
 
 
+class TraceIdentifiers(unittest.TestCase):
+
+    # A real change to "#a" and a scalar change to "#" would read as time
+    # stamps in OpenSTA, so both are renamed, in the header and the changes.
+    def test_hash_identifiers_renamed(self):
+        sys.path.insert(0, os.path.join(ROOT, "scripts"))
+        import power_ratio
+        work = os.path.join(WORK, "power_trace_identifiers")
+        shutil.rmtree(work, ignore_errors=True)
+        os.makedirs(work)
+        source = os.path.join(work, "full.vcd")
+        target = os.path.join(work, "cut.vcd")
+        with open(source, "w") as handle:
+            handle.write("$timescale 1ps $end\n$scope module top $end\n"
+                         "$var real 64 #a period $end\n$var wire 1 # clk $end\n$var wire 1 ! a $end\n"
+                         "$upscope $end\n$enddefinitions $end\n#0\nr1.5 #a\n0#\n0!\n#1000\n1#\n#5000\n0#\n")
+        power_ratio.cut_vcd(source, target, 2.0)
+        with open(target) as handle:
+            lines = handle.read().splitlines()
+        changes = [line for line in lines if not line.startswith(("$", "#"))]
+        self.assertEqual([line.split()[-1] for line in changes if line.startswith("r")], ["!a"])
+        self.assertNotIn("#", "".join(changes))
+        self.assertEqual([line for line in lines if line.startswith("#")], ["#0", "#1000", "#2000"])
+        self.assertTrue(any(line.startswith("$var wire 1 ") and line.endswith(" clk $end") and "#" not in line
+                            for line in lines))
+
+
 if __name__ == "__main__":
     unittest.main()
