@@ -138,7 +138,7 @@ been run, and is updated as runs land.
        inter-clock setup and hold uncertainty in both directions in the top's
        functional constraints.
      - Sign-off timing of the top
-     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); on the routed top setup passes, and the hold misses that sign-off's reports list are retire port inputs within ``clk`` (worst -26.1 ps); the other misses were not listed, commit 8fb0689
+     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); on the routed top of commit 6dc1439 (first ECO round) the worst hold miss is a retire port input within ``clk`` (-3.8 ps at FF) and setup misses by 8.7 ps on paths within ``clk``; crossings passes
    * - c
      - The copies by class add about 450 bus bits to the spine, 82% of its usable
        M4 and M6 tracks by the plan's count, and about 97% at the busiest cut

@@ -345,6 +345,91 @@ Power, routed (mW at TT)           workload 74.930, idle 6.564 (8.8%),
                                    integer-only 57.965 (77.4%), fail
 =================================  ==========================================
 
+Rebuild from the grid
+---------------------
+
+The sign-off above left four causes that need the top built again from its
+grid. All were fixed in one rebuild (commit 6dc1439, ``make rename_unit``):
+
+* VDD drop. The tiles' macro grid had a halo of 1.08 um, four rows, the same
+  as the placement halo, so it ended exactly on the rail of the first free
+  row beside each tile row. pdngen kept that rail but dropped its vias up to
+  M5: the VDD rail at y = 58.59 um had 37 via stacks against 256 on every
+  other rail (read from ``2_3_pdn.odb``). The halo now ends half a row
+  short (0.945 um), and the rail has 256.
+* Unbuffered ports. The top's placement now runs ``buffer_ports``: 417 input
+  and 590 output buffers.
+* Clock edits in the ECO. The tree net split and the leaf moves ran in the
+  ECO, where the new nets had no extracted wires, so the ECO's hold repair
+  saw the split registers' clock early. They now run at global route, on the
+  global route's parasitics and inside its first incremental route. On this
+  placement no tree net reached 250 ps there and no leaf buffer moved.
+* Tile setup arcs. ``write_timing_model`` leaves out the tile's own derates
+  (a view written with them in its SDC was identical to one without), and at
+  the routed top the views read setup at the commit pins 57.6 to 65.2 ps
+  better than flat timing. The top's SDC now takes the tiles' setup checks
+  18% longer (``set_timing_derate -cell_check -late 1.18``). A trial at 1.15
+  on the old database read -37.0 and -29.6 ps at the commit pins of tiles 7
+  and 4, against -39.6 and -38.9 ps flat, so 1.18 was taken. The
+  derate cannot serve pins whose setup arc is negative, where the tile's
+  clock arrives later than its data, and there it makes the view more
+  optimistic. Sign-off's sdc, exceptions and constrained checks pass with it.
+
+The ECO also frees ``scan_en`` for its electrical repair and keeps 20 ps of
+hold. The stages of the rebuild (WC, two corners a session up to the ECO):
+
+==============  =========  =========  =========  =================================
+Stage           WNS (ps)   TNS (ps)   Hold (ps)  Note
+==============  =========  =========  =========  =================================
+place           +3.6       0          +11.0
+grt, repaired   -32.1      -120.0     +9.9       ``stall_event`` and tile commit
+                                                 pins; 466 ps on retire SE pins
+route           -57.3      -224.3     -6.1       0 violations after the route
+ECO round 1     +5.1       not read   +20.0      in the ECO's session; 4,120 hold
+                                                 buffers, 15,204 nets routed again
+final, round 1  -8.7       -17.4      -3.8 (BC)  one corner a session
+==============  =========  =========  =========  =================================
+
+The hold margin of 20 ps put 4,120 buffers on endpoints between 0 and 20 ps,
+and the ECO stage took about 50 minutes. At BC, the retire inputs lost 24 ps of
+hold between the ECO's session and the final report.
+
+The full sign-off of that database (``signoff run signoff/rename_unit.toml
+--record``, 34 minutes) passed ir (VDD and VSS within the limit), drc, lvs,
+routing, grid and 20 other checks. It failed or left open:
+
+=============  ======  =====================================================
+Check          Result  Figure or note
+=============  ======  =====================================================
+slack          open    setup -8.7 ps at SS (``g_retire[9].free_q[4]`` to a
+                       ``u_vec_free`` clock gate enable, and ``dec_ready``);
+                       hold -3.8 ps at FF and -4.1 ps in shift at FF
+                       (``retire_tag[39]`` to ``g_retire[4].entry_q[3]``)
+electrical     open    24 pins over 320 ps at SS, worst 347.1 ps at the scan
+                       enable of ``commit_valid[3]``; every port buffered
+clocks         fail    port registers of ``clk`` up to 60.4 ps from the mean
+                       against 55.55 ps, 22 of 4,034 at SS
+                       (``u_int_free.g_column[2].count[1]`` at 459.3 ps,
+                       mean 398.9 ps)
+=============  ======  =====================================================
+
+The port skew comes from the ungated registers' tree, whose registers spread
+over the whole spine (x = 135 to 416 um) and arrive from 390 to 461 ps at WC
+on the earlier database (a probe of every clock pin's arrival). The latest
+ones are the retire, commit and free-list count registers at the spine's
+south edge. The previous database passed this check.
+
+Flat timing on the round-1 netlists: func setup -21.1 ps at SS
+(``scan_in[6]`` to a scan input in tile 3, then ``d_dst_reg[29]`` into
+tile 7 at -13.3 ps), func hold -5.9 ps at FF on the retire inputs, shift
+passes at both corners. Before the rebuild these were -39.6, -31.6 and
+-18.0 ps.
+
+The power check could not read its traces: OpenSTA's VCD reader takes any
+token that starts with ``#`` for a time stamp, and the new netlist's trace
+gave a real and some vector signals identifiers such as ``#)[``. The check
+now renames those identifiers when it cuts the trace (commit 1dea8b2).
+
 Stages on the 55 um spine
 -------------------------
 
@@ -401,25 +486,22 @@ rewires them, which equiv would otherwise compare.
 Open and unchecked
 ------------------
 
-* Hold misses of up to 26 ps on the retire port's inputs, nine slew misses
-  of up to 335 ps and 88 unbuffered ports at the top. The top's placement
-  runs no ``buffer_ports``, and those 88 outputs (``dispatch_*``) come
-  straight from the queue's output gates (``dispatch_dst_tag[37]`` from a
-  ``NAND2x1``). A second ECO round on the routed database has not been run.
-* The top's static drop is 13.97% on VDD against 1.6%. In sign-off's
-  ``ir/VDD.voltage.csv`` only two cell rows read below 0.69 V: the spine's
-  bottom row at y = 58.59 um (2,357 pins, 97.8 mV worst) and its top row at
-  y = 131.49 um (2,256 pins, 70.3 mV), the rows that touch the tile rows.
-  Every other pin is within 10 mV. The likely cause is that the tiles' halo
-  leaves those rows' VDD rails without vias up to the M5 straps, so their
-  current runs along M1 and M2 for hundreds of microns. This has not been
-  confirmed in the layout. VSS passes.
-* Flat timing misses setup by 39.6 ps on a commit path into tile 7 and hold
-  by 31.6 ps at FF: the tile's commit budget and the top's arrival at the
-  tile pins do not add up, which neither level sees alone.
-* Integer-only power is 77.4% of full load on the routed design
-  (``runs/rename_unit_class_broadcast.rst`` gives the cause).
+* The second ECO round (commit 1dea8b2), with 30 ps of setup, 10 ps of hold
+  and 15% of slew in hand on the first round's routed wires, had not
+  finished for these figures. Its session read hold at least 16.9 ps better
+  on the retire inputs than the one-corner report did, and found no hold to
+  repair, so the hold misses at FF are likely to remain. A hold round with
+  the fast corner alone has not been written.
+* Port register skew at the late end of the ungated tree (60.4 ps against
+  55.55 ps). The tree stage balances the groups by their mean arrival, and
+  this group spans the whole spine. Splitting it by place at the tree stage
+  has not been tried.
+* Flat timing misses setup by 21.1 ps on paths into the tiles whose view
+  arcs are negative, which the check derate cannot cover.
+* Integer-only power is 77.4% of full load on the routed top of 8fb0689
+  (``runs/rename_unit_power_breakdown.rst``). The power check has not read
+  the rebuilt top: its first attempt stopped on the trace identifiers.
 * The global-route stage does not repeat exactly at four threads, so a
   rebuild lands on other figures than these.
-* Hold took 10,760 buffers at the top, most on scan paths. A scan order that
-  follows the clock gates was not tried.
+* Hold took 13,876 buffers at the top after the first ECO round, 4,120 of
+  them from its 20 ps margin.
