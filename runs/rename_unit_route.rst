@@ -430,6 +430,38 @@ token that starts with ``#`` for a time stamp, and the new netlist's trace
 gave a real and some vector signals identifiers such as ``#)[``. The check
 now renames those identifiers when it cuts the trace (commit 1dea8b2).
 
+Second ECO round
+~~~~~~~~~~~~~~~~
+
+The second round (commit 1dea8b2) reads the first round's routed database
+with its own extraction and keeps 30 ps of setup, 10 ps of hold and 15% of
+slew in hand. In its two-corner session it began at -17.0 ps of setup and
++13.1 ps of hold, put 78 buffers on 76 nets for slew, repaired 239 setup
+endpoints to +22.5 ps (58 resized cells, seven load splits), found no hold to
+repair, and routed 592 nets again (7,239, 788, 557, 6, 0 violations). The one
+corner reports and the sign-off of the result:
+
+=====================  ==================  ==================  ==================
+Figure                 First round         Second round        Sign-off item
+=====================  ==================  ==================  ==================
+Setup at SS            -8.7 ps, 2 ends     -5.7 ps, 1 end      slack (open)
+Hold at FF             -3.8 ps             -4.0 ps, 2 ends     slack (open)
+Slews over 320 ps, SS  24, 347.1 ps        20, 362.6 ps        electrical (open)
+Port register skew     60.4 ps, 22 regs    61.7 ps, 28 regs    clocks (open)
+Flat setup, func SS    -21.1 ps            -15.3 ps            own check
+Flat hold, func FF     -5.9 ps             -5.4 ps             own check
+Top's own cells        51,457              51,542
+=====================  ==================  ==================  ==================
+
+The setup that the session repaired to +22.5 ps came back at -5.7 ps on the
+``dec_ready`` output once routed, where the resizer could not buffer the
+flop's output net (RSZ-0075). The hold misses are the same retire inputs,
+which the session reads at least 16.9 ps better than the fast corner alone.
+The worst slews are scan enable pins of the retire and commit registers,
+which each round's repair fixes in its session and its route breaks again.
+Every other check of ``signoff run signoff/rename_unit.toml --record`` passes,
+ir included.
+
 Stages on the 55 um spine
 -------------------------
 
@@ -486,21 +518,21 @@ rewires them, which equiv would otherwise compare.
 Open and unchecked
 ------------------
 
-* The second ECO round (commit 1dea8b2), with 30 ps of setup, 10 ps of hold
-  and 15% of slew in hand on the first round's routed wires, had not
-  finished for these figures. Its session read hold at least 16.9 ps better
-  on the retire inputs than the one-corner report did, and found no hold to
-  repair, so the hold misses at FF are likely to remain. A hold round with
-  the fast corner alone has not been written.
-* Port register skew at the late end of the ungated tree (60.4 ps against
+* Hold on two retire inputs (-4.0 ps at FF). The ECO sessions load both
+  corners, where these paths read at least 16.9 ps better than with the
+  fast corner alone. A hold round with the fast corner alone has not been
+  written.
+* 20 slews up to 362.6 ps on scan enable pins near the retire registers,
+  and setup -5.7 ps on ``dec_ready``.
+* Port register skew at the late end of the ungated tree (61.7 ps against
   55.55 ps). The tree stage balances the groups by their mean arrival, and
   this group spans the whole spine. Splitting it by place at the tree stage
   has not been tried.
-* Flat timing misses setup by 21.1 ps on paths into the tiles whose view
-  arcs are negative, which the check derate cannot cover.
-* Integer-only power is 77.4% of full load on the routed top of 8fb0689
-  (``runs/rename_unit_power_breakdown.rst``). The power check has not read
-  the rebuilt top: its first attempt stopped on the trace identifiers.
+* Flat timing misses setup by 15.3 ps on a path into tile 7 whose view arc
+  is negative, which the check derate cannot cover.
+* Integer-only power is 77.5% of full load on the routed top of 1dea8b2
+  (workload 75.215 mW, idle 6.585 mW or 8.8%, integer-only 58.282 mW), and
+  77.4% on 8fb0689 (``runs/rename_unit_power_breakdown.rst``).
 * The global-route stage does not repeat exactly at four threads, so a
   rebuild lands on other figures than these.
 * Hold took 13,876 buffers at the top after the first ECO round, 4,120 of
