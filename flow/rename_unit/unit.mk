@@ -91,37 +91,58 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_4_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_6_eco.odb
 
-$(eval $(call stamp,$(UNIT_STAMPS)/extract_route,$(UNIT_RESULTS)/5_route.odb flow/rename_unit/extract.tcl flow/common/open.tcl))
-$(UNIT_RESULTS)/5_route.spef: $(UNIT_STAMPS)/extract_route
-	$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/5_route_extract.log,$(UNIT_RUN) \
-	  DATABASE=$(UNIT_RESULTS)/5_route.odb SPEF=$@)
+# $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
+# session of its own.
+define unit_extract
+$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb flow/rename_unit/extract.tcl flow/common/open.tcl))
+$(UNIT_RESULTS)/$(2).spef: $(UNIT_STAMPS)/$(1)
+	$$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/$(2)_extract.log,$(UNIT_RUN) \
+	  DATABASE=$(UNIT_RESULTS)/$(2).odb SPEF=$$@)
+endef
 
-UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=0
-$(eval $(call stamp,$(UNIT_STAMPS)/eco,$(UNIT_RESULTS)/5_route.odb $(UNIT_RESULTS)/5_route.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(UNIT_ECO_ROUND_1)))
-$(UNIT_RESULTS)/5_3_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
-$(UNIT_RESULTS)/5_3_eco.odb: $(UNIT_STAMPS)/eco
-	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_3_eco.log,$(UNIT_RUN) $(UNIT_ECO_ROUND_1))
+# $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS) is one ECO round from a
+# routed stage and its parasitics to the next routed stage.
+define unit_eco
+$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
+$(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/$(3).odb: $(UNIT_STAMPS)/$(1)
+	$$(call run_openroad,flow/rename_unit/$(4),$(UNIT)/logs/$(3).log,$(UNIT_RUN) $(5))
+endef
+
+UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)
+
+# The first round repairs on the detailed route's wires.
+UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=0 ECO_SPEF_FIRST=0
+$(eval $(call unit_extract,extract_route,5_route))
+$(eval $(call unit_eco,eco,5_route,5_3_eco,eco.tcl,$(UNIT_ECO_ROUND_1)))
 
 # A second round on the first round's routed wires.
-$(eval $(call stamp,$(UNIT_STAMPS)/extract_eco,$(UNIT_RESULTS)/5_3_eco.odb flow/rename_unit/extract.tcl flow/common/open.tcl))
-$(UNIT_RESULTS)/5_3_eco.spef: $(UNIT_STAMPS)/extract_eco
-	$(call run_openroad,flow/rename_unit/extract.tcl,$(UNIT)/logs/5_3_eco_extract.log,$(UNIT_RUN) \
-	  DATABASE=$(UNIT_RESULTS)/5_3_eco.odb SPEF=$@)
+UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=15 ECO_SPEF_FIRST=0
+$(eval $(call unit_extract,extract_eco,5_3_eco))
+$(eval $(call unit_eco,eco_2,5_3_eco,5_4_eco,eco.tcl,$(UNIT_ECO_ROUND_2)))
 
-UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=15
-$(eval $(call stamp,$(UNIT_STAMPS)/eco_2,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef flow/rename_unit/eco.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(UNIT_ECO_ROUND_2)))
-$(UNIT_RESULTS)/5_4_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
-$(UNIT_RESULTS)/5_4_eco.odb: $(UNIT_STAMPS)/eco_2
-	$(call run_openroad,flow/rename_unit/eco.tcl,$(UNIT)/logs/5_4_eco.log,$(UNIT_RUN) $(UNIT_ECO_ROUND_2))
+# A third round edits by place what the resizer leaves on routed wires: nets
+# with slow far loads, long wires on outputs that miss setup and slow clock
+# tree nets (eco_edit.tcl).
+UNIT_ECO_ROUND_3 := ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_SLEW_MARGIN=15 ECO_OUTPUT_MARGIN=10 ECO_TREE_SLEW=150
+$(eval $(call unit_extract,extract_eco_2,5_4_eco))
+$(eval $(call unit_eco,eco_3,5_4_eco,5_5_eco,eco_edit.tcl,$(UNIT_ECO_ROUND_3)))
+
+# A fourth round repairs setup and hold on the third round's routed wires,
+# with the parasitics read before the SDC, as sign-off reads them, and
+# without the electrical repair.
+UNIT_ECO_ROUND_4 := ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
+$(eval $(call unit_extract,extract_eco_3,5_5_eco))
+$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco.tcl,$(UNIT_ECO_ROUND_4)))
 
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_4_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_6_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -180,7 +201,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_4_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_6_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \

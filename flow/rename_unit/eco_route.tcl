@@ -1,0 +1,141 @@
+# Steps that every ECO round on the routed top shares: opening the routed
+# database with its parasitics, recording the cells before the edits,
+# legalizing what the edits added, moved or resized, and routing their nets
+# again.
+
+# Opens a routed database with its extracted parasitics at each corner named,
+# the tile's own view in each. The parasitics are read before the SDC,
+# because the SDC measures the port budgets from the registers' mean clock
+# arrival while it is read: read first, the SDC picked a reference register
+# from arrivals without wires, 17 ps later at FF than the one that sign-off
+# picks, and the retire inputs' hold read 17 ps better than sign-off's.
+proc open_routed {database spef corners sdc} {
+  read_db $database
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set pvt [dict get {WC SS BC FF TC TT} $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [[ord::get_db] getLibs] {
+      if {![regexp {^asap7sc7p5t_28_([A-Z]+)_} [$lib getName] -> flavor]} {
+        continue
+      }
+      foreach family {AO INVBUF OA SIMPLE SEQ} {
+        foreach file [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${pvt}_nldm_*.lib*] {
+          read_liberty {*}$scope $file
+        }
+      }
+    }
+    read_liberty {*}$scope [tile_view $corner]
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $spef
+  }
+  set_wire_parasitics
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# The placement, size and orientation of every cell, so that the cells that
+# the edits add, resize or move can be found afterwards.
+proc eco_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $before
+}
+
+proc eco_changed {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Cells that the edits left alone are locked while the new and resized ones
+# are legalized, so that their wires stay.
+proc eco_legalize {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+}
+
+# Every net on a cell that was added, resized or moved loses its wires, so
+# that the detailed router connects it afresh. The nets of the cells beside
+# them go too, because with their old wires kept the router can find no
+# access point on a neighbour's pin next to a new buffer (DRT-1231). The
+# caller has started an incremental global route before the edits.
+proc eco_route {before output reports} {
+  set block [ord::get_db_block]
+  set changed [eco_changed $before]
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set areas {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  }
+  set nearby {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend nearby $inst
+        break
+      }
+    }
+  }
+  set touched {}
+  foreach inst $nearby {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set name [file tail $output]
+  utl::info FLW 8 "Changed [llength $changed] cells, routing [dict size $touched] nets again."
+  # The incremental route may leave overflow where new cells crowd a full
+  # region, as 26 hold buffers among the retire registers once did; the
+  # detailed router works it out, and the check below and sign-off's routing
+  # check stop a round that it cannot.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion.rpt
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+  check_antennas
+  if {![design_is_routed]} {
+    error "the top has unrouted nets after the ECO"
+  }
+  write_stage $output.odb
+}
