@@ -39,6 +39,9 @@ top, first ECO round        rename_unit  final      -8.7         -17.4      -3.8
                                                                                                    DRC clean)
 top, second ECO round       rename_unit  final      -5.7         -5.7       -4.0 (FF)    0         0 (sign-off  6,797.4, rename_unit_route.rst
                                                                                                    DRC clean)
+top, third ECO round        rename_unit  route      +4.2         0          -6.1         0         0            rename_unit_route.rst
+top, fourth ECO round       rename_unit  final      +10.1        0          +6.0 (FF)    0         0 (sign-off  6,805.6, rename_unit_route.rst
+                                                                                                   DRC clean)
 top, class broadcast        rename_unit  cts        -13.9        not read   +4.9         not run   not run      rename_unit_class_broadcast.rst
 top, class broadcast        rename_unit  grt        -847.1       -283,202   -137.9       0         not run      rename_unit_class_broadcast.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================

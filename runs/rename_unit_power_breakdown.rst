@@ -66,10 +66,21 @@ the integer-only run. The copies by class that were tried earlier
 which lowered full load as well, and their second trunk detoured the global
 route. Neither change has been made.
 
+On the fourth ECO round
+-----------------------
+
+``make rename_unit-power-groups`` on the routed top of flow commit e98d013
+(fourth ECO round; tile unchanged) gives the same split within 0.2 mW at
+each place: full load 75.212 mW, idle 6.559 mW, integer-only 58.273 mW. The
+top and the integer tiles draw 51.743 mW in the integer-only run, 68.8% of
+full load, and with the vector tiles at their idle 1.741 mW the ratio would
+be 71.1%. The top's hold buffers (13,935 cells) draw 1.770 mW at full load
+and its own logic 16.264 mW.
+
 Not checked
 -----------
 
 * The split by kind goes by instance names. A clock buffer whose name
   matches none of the tree's patterns counts as logic, and the number of
   such buffers was not counted.
-* The figures are for the routed design of commit 8fb0689 only.
+* The figures are for the routed designs of commits 8fb0689 and e98d013 only.

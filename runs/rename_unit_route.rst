@@ -456,11 +456,106 @@ Top's own cells        51,457              51,542
 The setup that the session repaired to +22.5 ps came back at -5.7 ps on the
 ``dec_ready`` output once routed, where the resizer could not buffer the
 flop's output net (RSZ-0075). The hold misses are the same retire inputs,
-which the session reads at least 16.9 ps better than the fast corner alone.
+which the session read 16.9 ps better than sign-off, from the order in which
+it read the SDC and the parasitics (see the next section).
 The worst slews are scan enable pins of the retire and commit registers,
 which each round's repair fixes in its session and its route breaks again.
 Every other check of ``signoff run signoff/rename_unit.toml --record`` passes,
 ir included.
+
+Third and fourth ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two causes behind the second round's misses were found on its final
+database (probe sessions on ``6_final`` of 1dea8b2, not committed):
+
+* The port budgets' reference register. The SDC measures the input and
+  output delays from the register nearest the mean clock arrival while it is
+  read (``at_mean_arrival``). The ECO sessions read the SDC before the
+  extracted parasitics, so the register was picked from arrivals without
+  wires. At FF that session picked ``u_queue.g_entry[2].stored[124]`` (early
+  arrival 258.1 ps) and read hold at ``g_retire[4].entry_q[3]`` as +12.9 ps;
+  with the parasitics read first it picked
+  ``u_vec_free.g_bank[2].free_bits[14]`` (241.2 ps), as sign-off does, and
+  read -4.03 ps, sign-off's figure. With both corners loaded and the
+  parasitics first it read -4.23 ps. The 16.9 ps that the earlier record put
+  on loading two corners came from the read order.
+* The resizer on extracted parasitics. A net that it creates has no wire:
+  for the scan enable net of 14 pins it put a buffer next to the driver, 70
+  um from the far pin, and read 24.7 ps of slew where the routed net gives
+  the same 363 ps as before. On a routed net it buffers by its own wire
+  estimate, which kept the 32-pin net ``net20982`` (336 ps at its far pins)
+  unbuffered.
+
+The third round (``flow/rename_unit/eco_edit.tcl``) makes three kinds of
+edit by place, all found from the extracted parasitics at WC before any is
+made: every net with a pin over 272 ps (320 ps less 15%) has its loads cut
+into groups of at most eight within 40 um, each behind a buffer at its
+centre (6 nets, 28 buffers); the stages of an output that misses setup by
+less than 10 ps, back to its register, get a buffer halfway where the load
+is more than 60 um from its driver (3 buffers on ``dec_ready``); and the
+leaf buffers of a clock tree net that see more than 150 ps of slew go behind
+one new buffer at their centroid (7 of the 10 loads of
+``clknet_1_0_0_clk_ungated``). Its first version split that tree net in two
+as global route does, moving the driver between the halves. That made the
+east half's registers 30 to 40 ps later at BC (``retire_valid_q[7]`` 337.8
+ps), so the fourth round opened at -67.0 ps of hold, stopped at -12.6 ps
+with 26 buffers, and its incremental global route ended with congestion
+(GRT-0116). Both versions were compared on the second round's database with
+placement parasitics (``estimate_parasitics -placement``, a probe):
+
+================================  ================  ================  ================
+A register below, WC / BC (ps)    Second round      Net split         Far leaves
+                                                                      behind a buffer
+================================  ================  ================  ================
+West leaf buffer 0                440.6 / 301.9     414.4 / 269.1     434.9 / 284.9
+West leaf buffer 3                443.7 / 304.3     417.5 / 271.6     437.9 / 287.3
+East leaf buffer 13               382.2 / 245.8     435.1 / 284.3     379.2 / 243.7
+East leaf buffer 14               389.4 / 251.9     436.5 / 284.8     386.3 / 249.9
+Worst hold, WC / BC (ps)          10.4 / 4.0        -22.2 / -27.7     -7.2 / -1.3
+================================  ================  ================  ================
+
+The third round with the far-loads buffer routed 186 nets again to no
+violations. Timed on its extraction, it read no pin over 320 ps at WC, setup
++4.2 ps and hold -6.1 ps (the retire inputs, both corners, parasitics
+first). The fourth round (``eco.tcl`` with ``ECO_SPEF_FIRST=1`` and no
+electrical repair) keeps 10 ps of setup and 8 ps of hold in hand.
+
+The fourth round began at +4.2 ps of setup and -6.1 ps of hold (TNS -10.9
+ps), repaired setup to +12.3 ps with one threshold swap and hold on 57
+endpoints to +8.0 ps with 59 buffers, and routed 251 nets again (414, 209,
+198, 0 violations). The third round's route took 40 minutes and the
+fourth's 37, each at a peak of 28 GB.
+
+The whole ``signoff run signoff/rename_unit.toml --record`` on the result
+(flow commit e98d013, RTL of 289d923) passed slack, electrical and clocks,
+which had been open, with every other check as before; its first run failed
+only on the three pending rows that nothing failed under any more, and the
+rows were removed for the run that the record and the README quote.
+
+=====================  ==================  ==================  ==================
+Figure                 Second round        Fourth round        Sign-off item
+=====================  ==================  ==================  ==================
+Setup at SS            -5.7 ps, 1 end      +10.1 ps            slack (pass)
+Hold at FF             -4.0 ps, 2 ends     +9.0 ps, +6.0 ps    slack (pass)
+                                           in shift
+Slews over 320 ps, SS  20, 362.6 ps        0, worst 281.3 ps   electrical (pass)
+Port register skew     61.7 ps, 28 regs    53.6 ps, 0 regs     clocks (pass)
+Flat setup, func SS    -15.3 ps            -13.9 ps, 1 end     own check (fail)
+Flat hold, func FF     -5.4 ps             +7.8 ps             own check (pass)
+Top's cell area        6,797.4 um2         6,805.6 um2
+=====================  ==================  ==================  ==================
+
+The worst setup is now the ``dec_ready`` output, the worst port register the
+``u_axi_regs`` stall counters (452.7 ps against a mean of 399.1 ps at SS,
+1.9 ps inside the limit), and the worst slew a clock gate's scan enable.
+Sign-off's own power figure for the top's cells is 73.25 mW.
+
+The flat setup miss is the path from ``d_dst_reg[29]`` into tile 7's
+``r_dst_entry[40]``, where the tile's view gives a negative setup arc that
+the check derate cannot lengthen. The power check on these netlists read
+75.213 mW at full load, 6.558 mW idle (8.7%) and 58.278 mW integer-only
+(77.5%).
 
 Stages on the 55 um spine
 -------------------------
@@ -518,22 +613,17 @@ rewires them, which equiv would otherwise compare.
 Open and unchecked
 ------------------
 
-* Hold on two retire inputs (-4.0 ps at FF). The ECO sessions load both
-  corners, where these paths read at least 16.9 ps better than with the
-  fast corner alone. A hold round with the fast corner alone has not been
-  written.
-* 20 slews up to 362.6 ps on scan enable pins near the retire registers,
-  and setup -5.7 ps on ``dec_ready``.
-* Port register skew at the late end of the ungated tree (61.7 ps against
-  55.55 ps). The tree stage balances the groups by their mean arrival, and
-  this group spans the whole spine. Splitting it by place at the tree stage
-  has not been tried.
-* Flat timing misses setup by 15.3 ps on a path into tile 7 whose view arc
+* Flat timing misses setup by 13.9 ps on one path into tile 7 whose view arc
   is negative, which the check derate cannot cover.
-* Integer-only power is 77.5% of full load on the routed top of 1dea8b2
-  (workload 75.215 mW, idle 6.585 mW or 8.8%, integer-only 58.282 mW), and
-  77.4% on 8fb0689 (``runs/rename_unit_power_breakdown.rst``).
+* Integer-only power is 77.5% of full load on the routed top after the
+  fourth ECO round (workload 75.213 mW, idle 6.558 mW or 8.7%, integer-only
+  58.278 mW), and 77.4% on 8fb0689 (``runs/rename_unit_power_breakdown.rst``).
+* The tree and global-route stages read the SDC before their parasitics
+  exist, so their port budgets count from another reference register than
+  sign-off's, as the first two ECO rounds did; only the fourth round reads
+  them first. The stages before it have not been changed, since that would
+  rebuild the top from its tree.
 * The global-route stage does not repeat exactly at four threads, so a
   rebuild lands on other figures than these.
 * Hold took 13,876 buffers at the top after the first ECO round, 4,120 of
-  them from its 20 ps margin.
+  them from its 20 ps margin; the fourth round added 59.
