@@ -91,7 +91,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_6_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_7_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -137,12 +137,35 @@ UNIT_ECO_ROUND_4 := ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=10 ECO
 $(eval $(call unit_extract,extract_eco_3,5_5_eco))
 $(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco.tcl,$(UNIT_ECO_ROUND_4)))
 
+# A fifth round times the routed top flat, with the tile's netlist and
+# parasitics in its eight places, and moves the top's cells on paths into the
+# tiles that miss setup there to their SLVT twins (eco_flat.tcl). The tile's
+# view reads those paths better than they are where its setup arc is
+# negative. A swap keeps the footprint and the pins, so nothing is routed
+# again.
+UNIT_ECO_FLAT := BUILD=$(UNIT) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+  ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco ECO_NETLIST=$(UNIT_RESULTS)/5_6_eco.v ECO_SPEF=$(UNIT_RESULTS)/5_6_eco.spef \
+  ECO_SWAPS=$(UNIT)/reports/5_7_eco_swaps.txt ECO_FLAT_SETUP_MARGIN=8 ECO_FLAT_HOLD_MARGIN=5
+UNIT_FLAT_STA := timeout 1h sta -no_init -threads 4 -exit
+$(eval $(call unit_extract,extract_eco_4,5_6_eco))
+$(eval $(call stamp,$(UNIT_STAMPS)/eco_5,$(UNIT_RESULTS)/5_6_eco.odb $(UNIT_RESULTS)/5_6_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
+$(UNIT_RESULTS)/5_7_eco.odb: $(UNIT_STAMPS)/eco_5
+	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco_netlist.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=netlist)
+	mkdir -p $(UNIT)/reports
+	$(UNIT_ECO_FLAT) ECO_CORNER=SS $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_7_eco_setup.log 2>&1 \
+	  || { tail -n 30 $(UNIT)/logs/5_7_eco_setup.log; false; }
+	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_setup.log
+	$(UNIT_ECO_FLAT) ECO_CORNER=FF $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_7_eco_hold.log 2>&1 \
+	  || { tail -n 30 $(UNIT)/logs/5_7_eco_hold.log; false; }
+	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_hold.log
+	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
+
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_6_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_7_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -201,7 +224,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_6_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_7_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
