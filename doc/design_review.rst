@@ -138,7 +138,7 @@ been run, and is updated as runs land.
        inter-clock setup and hold uncertainty in both directions in the top's
        functional constraints.
      - Sign-off timing of the top
-     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); on the routed top of flow commit e98d013 (fourth ECO round) sign-off's slack and crossings checks pass in both modes (runs/rename_unit_route.rst)
+     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); on the routed top of flow commit da54dcb (fifth ECO round) sign-off's slack and crossings checks pass in both modes (runs/rename_unit_route.rst)
    * - c
      - The copies by class add about 450 bus bits to the spine, 82% of its usable
        M4 and M6 tracks by the plan's count, and about 97% at the busiest cut

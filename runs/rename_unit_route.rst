@@ -557,6 +557,57 @@ the check derate cannot lengthen. The power check on these netlists read
 75.213 mW at full load, 6.558 mW idle (8.7%) and 58.278 mW integer-only
 (77.5%).
 
+Fifth ECO round: flat setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the fourth round's netlists missed setup by 13.9 ps on one
+path, ``d_dst_reg[29]`` into tile 7's ``r_dst_entry[40]``. The path runs
+through four buffers, the tag select and two more buffers at the top, then
+five hold buffers inside the tile (200 ps). The tile's view gives that pin a
+negative setup arc, which the SDC's 18% check derate makes shorter instead
+of longer, so the top's own sessions saw the path with margin and no round
+could repair it.
+
+The fifth round (``flow/rename_unit/eco_flat.tcl``, ``make rename_unit-eco``)
+times the routed top flat in OpenSTA, with the tile's final netlist and
+parasitics in each of its eight places, the top's netlist written from the
+fourth round's database and its own extraction. At SS it walks each path
+that misses 8 ps of setup and moves the top's LVT cells on it, in path
+order, to their SLVT twins with ``replace_cell``, keeping a swap only where
+the endpoint gains. A session at FF then applies the list and reports hold.
+An SLVT cell has the LVT cell's footprint and pins, so OpenROAD swaps the
+masters in the database and nothing is routed again.
+
+::
+
+  swap place21558 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL: u_tile_7/r_dst_entry[40]$_DFF_P_/D -13.92 -> -6.04 ps
+  swap place21555 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL: u_tile_7/r_dst_entry[40]$_DFF_P_/D -6.04 -> 10.80 ps
+  swap rebuffer33261 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL: u_tile_7/r_dst_entry[91]$_DFF_P_/D 5.81 -> 10.82 ps
+  worst hold through the swapped cells: 38.26 ps
+  worst hold: 7.76 ps
+
+The whole ``signoff run signoff/rename_unit.toml --record`` on the result
+(flow commit da54dcb, RTL of 289d923, 41 minutes) gave SIGNOFF PASS with 29
+checks and the fourth round's figures: setup +10.1 ps at SS, hold +6.0 ps
+(FF, shift) and +9.0 ps (FF, func), worst slew 281.3 ps, port skew 53.6 ps,
+cell area 6,805.6 um2, and 73.25 mW for the top's cells. ``make -k
+signoff-checks`` on the final netlists:
+
+=====================  ==================  ==================
+Own check              Fourth round        Fifth round
+=====================  ==================  ==================
+Flat setup, func SS    -13.9 ps, 1 end     +10.8 ps
+Flat hold, func FF     +7.8 ps             +7.8 ps
+Flat, shift SS / FF    pass / pass         pass / +9.0 ps
+Scan shift             22 of 22 chains     22 of 22 chains
+Four-state reset       pass                pass
+SLVT share             10.3%               10.3%
+Power, integer-only    77.5% (fail)        77.5% (fail)
+=====================  ==================  ==================
+
+The power check read 75.213 mW at full load, 6.559 mW idle (8.7%) and
+58.278 mW integer-only.
+
 Stages on the 55 um spine
 -------------------------
 
@@ -613,11 +664,12 @@ rewires them, which equiv would otherwise compare.
 Open and unchecked
 ------------------
 
-* Flat timing misses setup by 13.9 ps on one path into tile 7 whose view arc
-  is negative, which the check derate cannot cover.
 * Integer-only power is 77.5% of full load on the routed top after the
-  fourth ECO round (workload 75.213 mW, idle 6.558 mW or 8.7%, integer-only
+  fifth ECO round (workload 75.213 mW, idle 6.559 mW or 8.7%, integer-only
   58.278 mW), and 77.4% on 8fb0689 (``runs/rename_unit_power_breakdown.rst``).
+* The fifth round fixes flat setup by threshold swaps alone. A flat miss
+  that the top's LVT cells cannot recover on their own would need the
+  path rebuffered, which this round does not do.
 * The tree and global-route stages read the SDC before their parasitics
   exist, so their port budgets count from another reference register than
   sign-off's, as the first two ECO rounds did; only the fourth round reads

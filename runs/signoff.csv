@@ -23,7 +23,7 @@ rename_unit,exceptions,10
 rename_unit,hold_slack_ns,0.005978
 rename_unit,max_delays_ns,1.111
 rename_unit,period_ns,1.111
-rename_unit,power_mw,73.2491
+rename_unit,power_mw,73.2495
 rename_unit,setup_slack_ns,0.010092
 rename_unit,synth_cells,32371
 rename_unit,timed_endpoints,33264
