@@ -186,12 +186,19 @@ module rename_unit
   assign allocate = d_valid && d_checkpoint && !flush_valid;
 
   // BROADCAST TO THE TILES
+  // The fields that come from logic are kept as nets, so that synthesis
+  // leaves one copy on the spine for the tiles' hold gates to share. A keep
+  // on a field that is a register output would rename the register and take
+  // it out of the D register's placement guide.
   logic                       grp_valid;
   logic                       grp_load;
+  (* keep *)
   logic [SRC_PORTS-1:0]       grp_src_valid;
   logic [SRC_PORTS*REG_W-1:0] grp_src_reg;
+  (* keep *)
   logic [SLOTS-1:0]           grp_dst_valid;
   logic [SLOTS*REG_W-1:0]     grp_dst_reg;
+  (* keep *)
   logic [SLOTS*ENTRY_W-1:0]   grp_dst_entry;
   logic                       grp_checkpoint;
   logic [CKPT_W-1:0]          grp_checkpoint_id;
@@ -378,6 +385,89 @@ module rename_unit
     m_checkpoint_id <= r_checkpoint_id;
   end
 
+  // ROW HOLD
+  // A row's group fields are held at zero while the group in D has no
+  // register of the row's class, and its commit fields while the retire
+  // register has no commit of that class. A held tile owns nothing, so it
+  // neither loads nor writes, and checkpoint capture stays on the shared
+  // grp_checkpoint. The enables are registered, because the broadcast has
+  // no room for the class OR in front of the tile pins.
+  localparam int ROWS = 2;                 // row = register class
+  localparam int ROW_TILES = TILES / ROWS;
+
+  logic [ROWS-1:0]            group_has_class;
+  logic [ROWS-1:0]            retire_has_class;
+  logic [SRC_PORTS-1:0]       tile_src_valid [TILES];
+  logic [SRC_PORTS*REG_W-1:0] tile_src_reg [TILES];
+  logic [SLOTS-1:0]           tile_dst_valid [TILES];
+  logic [SLOTS*REG_W-1:0]     tile_dst_reg [TILES];
+  logic [SLOTS*ENTRY_W-1:0]   tile_dst_entry [TILES];
+  logic [SLOTS-1:0]           tile_commit_valid [TILES];
+  logic [SLOTS*REG_W-1:0]     tile_commit_reg [TILES];
+  logic [SLOTS*ENTRY_W-1:0]   tile_commit_entry [TILES];
+
+  // class presence
+  // Slot valids are left out to keep the decode inputs' paths short. An
+  // invalid slot that still carries a valid source of a class only costs power.
+  for (genvar c = 0; c < ROWS; c++) begin : g_class
+    logic [SRC_PORTS-1:0] src_match;
+    logic [SLOTS-1:0]     dst_match;
+    logic [SLOTS-1:0]     commit_match;
+
+    for (genvar s = 0; s < SRC_PORTS; s++) begin : g_src
+      assign src_match[s] = dec_src_valid[s] && dec_src_reg[s*REG_W + REG_W - 1] == 1'(c);
+    end
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign dst_match[i] = dec_dst_valid[i] && dec_dst_reg[i*REG_W + REG_W - 1] == 1'(c);
+      assign commit_match[i] = retire_valid[i] && !retire_squash[i] && retire_reg[i*REG_W + REG_W - 1] == 1'(c);
+    end
+
+    assign group_has_class[c] = |src_match || |dst_match;
+    assign retire_has_class[c] = |commit_match;
+  end
+
+  // group hold
+  // Every tile has an enable flop of its own, marked keep, because synthesis
+  // would otherwise merge the four of a row and feed one gated copy of the
+  // broadcast to the whole row. The block carries the D register's prefix so
+  // that the flops start placement in its guide, since the decode inputs
+  // leave little time to reach the tiles.
+  for (genvar t = 0; t < TILES; t++) begin : d_group_hold
+    logic enable;
+
+    (* keep *)
+    always_ff @(posedge d_clk) begin
+      enable <= group_has_class[t / ROW_TILES];
+    end
+
+    assign tile_src_valid[t] = grp_src_valid & {SRC_PORTS{enable}};
+    assign tile_src_reg[t] = grp_src_reg & {SRC_PORTS*REG_W{enable}};
+    assign tile_dst_valid[t] = grp_dst_valid & {SLOTS{enable}};
+    assign tile_dst_reg[t] = grp_dst_reg & {SLOTS*REG_W{enable}};
+    assign tile_dst_entry[t] = grp_dst_entry & {SLOTS*ENTRY_W{enable}};
+  end
+
+  // commit hold
+  // The enable holds through cycles without a retire, as the retire register
+  // does, so that the held commit fields stay still then.
+  for (genvar t = 0; t < TILES; t++) begin : g_commit_hold
+    logic enable;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+      end else if (|retire_valid) begin
+        enable <= retire_has_class[t / ROW_TILES];
+      end
+    end
+
+    assign tile_commit_valid[t] = commit_valid & {SLOTS{enable}};
+    assign tile_commit_reg[t] = commit_reg & {SLOTS*REG_W{enable}};
+    assign tile_commit_entry[t] = commit_entry & {SLOTS*ENTRY_W{enable}};
+  end
+
   // TILES
   logic [SRC_PORTS*ENTRY_W-1:0] res_src_entry [TILES];
   logic [SLOTS*TAG_W-1:0]       res_old_tag [TILES];
@@ -386,6 +476,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd0),
+    .grp_src_valid (tile_src_valid[0]),
+    .grp_src_reg   (tile_src_reg[0]),
+    .grp_dst_valid (tile_dst_valid[0]),
+    .grp_dst_reg   (tile_dst_reg[0]),
+    .grp_dst_entry (tile_dst_entry[0]),
+    .commit_valid  (tile_commit_valid[0]),
+    .commit_reg    (tile_commit_reg[0]),
+    .commit_entry  (tile_commit_entry[0]),
     .res_src_entry (res_src_entry[0]),
     .res_old_tag   (res_old_tag[0]),
     .scan_in       (scan_in[1:0]),
@@ -396,6 +494,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd1),
+    .grp_src_valid (tile_src_valid[1]),
+    .grp_src_reg   (tile_src_reg[1]),
+    .grp_dst_valid (tile_dst_valid[1]),
+    .grp_dst_reg   (tile_dst_reg[1]),
+    .grp_dst_entry (tile_dst_entry[1]),
+    .commit_valid  (tile_commit_valid[1]),
+    .commit_reg    (tile_commit_reg[1]),
+    .commit_entry  (tile_commit_entry[1]),
     .res_src_entry (res_src_entry[1]),
     .res_old_tag   (res_old_tag[1]),
     .scan_in       (scan_in[3:2]),
@@ -406,6 +512,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd2),
+    .grp_src_valid (tile_src_valid[2]),
+    .grp_src_reg   (tile_src_reg[2]),
+    .grp_dst_valid (tile_dst_valid[2]),
+    .grp_dst_reg   (tile_dst_reg[2]),
+    .grp_dst_entry (tile_dst_entry[2]),
+    .commit_valid  (tile_commit_valid[2]),
+    .commit_reg    (tile_commit_reg[2]),
+    .commit_entry  (tile_commit_entry[2]),
     .res_src_entry (res_src_entry[2]),
     .res_old_tag   (res_old_tag[2]),
     .scan_in       (scan_in[5:4]),
@@ -416,6 +530,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd3),
+    .grp_src_valid (tile_src_valid[3]),
+    .grp_src_reg   (tile_src_reg[3]),
+    .grp_dst_valid (tile_dst_valid[3]),
+    .grp_dst_reg   (tile_dst_reg[3]),
+    .grp_dst_entry (tile_dst_entry[3]),
+    .commit_valid  (tile_commit_valid[3]),
+    .commit_reg    (tile_commit_reg[3]),
+    .commit_entry  (tile_commit_entry[3]),
     .res_src_entry (res_src_entry[3]),
     .res_old_tag   (res_old_tag[3]),
     .scan_in       (scan_in[7:6]),
@@ -426,6 +548,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd4),
+    .grp_src_valid (tile_src_valid[4]),
+    .grp_src_reg   (tile_src_reg[4]),
+    .grp_dst_valid (tile_dst_valid[4]),
+    .grp_dst_reg   (tile_dst_reg[4]),
+    .grp_dst_entry (tile_dst_entry[4]),
+    .commit_valid  (tile_commit_valid[4]),
+    .commit_reg    (tile_commit_reg[4]),
+    .commit_entry  (tile_commit_entry[4]),
     .res_src_entry (res_src_entry[4]),
     .res_old_tag   (res_old_tag[4]),
     .scan_in       (scan_in[9:8]),
@@ -436,6 +566,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd5),
+    .grp_src_valid (tile_src_valid[5]),
+    .grp_src_reg   (tile_src_reg[5]),
+    .grp_dst_valid (tile_dst_valid[5]),
+    .grp_dst_reg   (tile_dst_reg[5]),
+    .grp_dst_entry (tile_dst_entry[5]),
+    .commit_valid  (tile_commit_valid[5]),
+    .commit_reg    (tile_commit_reg[5]),
+    .commit_entry  (tile_commit_entry[5]),
     .res_src_entry (res_src_entry[5]),
     .res_old_tag   (res_old_tag[5]),
     .scan_in       (scan_in[11:10]),
@@ -446,6 +584,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd6),
+    .grp_src_valid (tile_src_valid[6]),
+    .grp_src_reg   (tile_src_reg[6]),
+    .grp_dst_valid (tile_dst_valid[6]),
+    .grp_dst_reg   (tile_dst_reg[6]),
+    .grp_dst_entry (tile_dst_entry[6]),
+    .commit_valid  (tile_commit_valid[6]),
+    .commit_reg    (tile_commit_reg[6]),
+    .commit_entry  (tile_commit_entry[6]),
     .res_src_entry (res_src_entry[6]),
     .res_old_tag   (res_old_tag[6]),
     .scan_in       (scan_in[13:12]),
@@ -456,6 +602,14 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd7),
+    .grp_src_valid (tile_src_valid[7]),
+    .grp_src_reg   (tile_src_reg[7]),
+    .grp_dst_valid (tile_dst_valid[7]),
+    .grp_dst_reg   (tile_dst_reg[7]),
+    .grp_dst_entry (tile_dst_entry[7]),
+    .commit_valid  (tile_commit_valid[7]),
+    .commit_reg    (tile_commit_reg[7]),
+    .commit_entry  (tile_commit_entry[7]),
     .res_src_entry (res_src_entry[7]),
     .res_old_tag   (res_old_tag[7]),
     .scan_in       (scan_in[15:14]),
