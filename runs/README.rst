@@ -44,6 +44,8 @@ top, fourth ECO round       rename_unit  final      +10.1        0          +6.0
                                                                                                    DRC clean)
 top, class broadcast        rename_unit  cts        -13.9        not read   +4.9         not run   not run      rename_unit_class_broadcast.rst
 top, class broadcast        rename_unit  grt        -847.1       -283,202   -137.9       0         not run      rename_unit_class_broadcast.rst
+top, row hold               rename_unit  place      -0.42        -1.08      +10.98       not run   not run      rename_unit_row_hold.rst
+top, row hold               rename_unit  cts        -32.0        -216.4     -36.7        not run   not run      rename_unit_row_hold.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
