@@ -92,7 +92,8 @@ A tile contains:
 * The youngest-writer select, which leaves the highest writing slot's entry in
   each speculative entry.
 * Capture, which loads the addressed checkpoint row with the map's next-state
-  value in the group's R cycle.
+  value in the group's R cycle. A row that already holds the map is not
+  loaded again (see below).
 * Restore, which loads the speculative map from a checkpoint row or from the
   committed map's next-state value.
 
@@ -101,6 +102,18 @@ for slots without a valid group, so the top can OR the eight results. The
 result register is clocked once more after the last valid group so that it
 loads zeros. A restore takes priority over a group in R, for the map and for the
 checkpoint rows.
+
+Every group carries a checkpoint in the full-load and integer-only streams, so
+each tile would write one row in every cycle even when its map has not
+changed. A tile therefore keeps one bit per row that marks the row as equal to
+the speculative map. Reset sets every bit, since the rows and the map both
+reset to ``{1, 0}``. A capture sets the bit of its row. A group in R that
+touches the tile clears every other bit, and a restore clears them all. These
+are early conditions, so a group that touches the tile without writing it, or
+a restore that leaves the map as it was, only costs a later capture. A capture
+into a row whose bit is set is skipped while there is no group in R for the
+tile and no restore, because it would write the value that the row already
+holds.
 
 Free lists
 ----------
@@ -283,7 +296,11 @@ Tile checkpoint ID         ``grp_load`` and ``grp_checkpoint``
 Tile result register       A valid group in R, and the cycle after it
 Speculative map entry      Written by the group in R, or a restore
 Committed map entry        A commit to the entry
-Checkpoint row             Capture into the row
+Checkpoint row             Capture into the row, unless the row already holds
+                           the map and neither a group in R nor a restore can
+                           change it
+Checkpoint row marks       A group in R for the tile, a restore, or a capture
+                           into a row not yet marked
 Free-vector bank           A refill takes its offer, or a free lands in it
 Ready queue column         A pop from the column or a refill
 D register                 ``dec_ready`` (a flop), since ``dec_valid`` is late
@@ -294,8 +311,8 @@ AXI read data              An accepted read
 Stall counter              A stalled cycle of its cause, registered first
 =========================  ===================================================
 
-In the integer-only stream the vector tiles see no reads or writes, so only
-their checkpoint rows and checkpoint ID register are clocked, once per
+In the integer-only stream the vector tiles see no reads or writes. Their rows
+all hold the reset map, so only the checkpoint ID register is clocked, once per
 checkpoint.
 
 Modes and scan
@@ -464,7 +481,7 @@ top, against full load:
 Idle power is mostly the clock tree up to the gates and the ungated flops.
 In idle every gated register is stopped except the D register, whose gate
 follows ``dec_ready``. In the integer-only stream the
-vector tiles are stopped except for checkpoint capture. The ratios are measured
+vector tiles are stopped except for their checkpoint ID register. The ratios are measured
 by the project's own script from the workload, idle and intonly runs, and have
 not been measured yet.
 
@@ -540,8 +557,8 @@ Whole block                 about 129,000 to      about 26,100
 
 The flop counts are derived from the package, with ``NUM_CHECKPOINTS`` at 22:
 
-* Tile: speculative and committed maps 160, checkpoint rows 1,760, input
-  register about 270 (ownership bits and three-bit indexes of the 40 reads, ten
+* Tile: speculative and committed maps 160, checkpoint rows 1,760 and their
+  22 marks, input register about 270 (ownership bits and three-bit indexes of the 40 reads, ten
   destination entries and the checkpoint ID), result register 390.
 * Top: free vectors 1,024, ready queues with their counts and bank pointers
   about 790, D register and ready about 320, the R and M copies of the dispatch

@@ -298,13 +298,47 @@ module rename_tile
     end
   end
 
+  // CAPTURE SKIP
+  // row_current[k] is set while row k holds exactly the speculative map, and
+  // a capture into such a row is skipped while the map cannot change. The
+  // bits are cleared on r_active and restore_valid, which are early, rather
+  // than on the map's own write enables, which are not.
+  logic [NUM_CHECKPOINTS-1:0] row_current;
+  logic [NUM_CHECKPOINTS-1:0] row_capture;
+  logic                       current_clock;
+
+  for (genvar row = 0; row < NUM_CHECKPOINTS; row++) begin : g_capture
+    assign row_capture[row] = capture && r_checkpoint_id == CKPT_W'(row) && (r_active || !row_current[row]);
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (r_active || restore_valid || |row_capture || reset),
+    .test_enable (scan_en),
+    .gated_clk   (current_clock)
+  );
+
+  // A group in R may change the map, so only the row it captures into is
+  // left current.
+  always_ff @(posedge current_clock) begin
+    if (reset) begin
+      row_current <= '1;
+    end else if (restore_valid) begin
+      row_current <= '0;
+    end else if (r_active) begin
+      row_current <= row_capture;
+    end else begin
+      row_current <= row_current | row_capture;
+    end
+  end
+
   for (genvar row = 0; row < NUM_CHECKPOINTS; row++) begin : g_checkpoint
     logic row_clock;
     map_t stored;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((capture && r_checkpoint_id == CKPT_W'(row)) || reset),
+      .enable      (row_capture[row] || reset),
       .test_enable (scan_en),
       .gated_clk   (row_clock)
     );
