@@ -128,7 +128,9 @@ Ranking the slots by prefix position instead put about 880 ps between the D
 register and the tile pins (estimate), against the 667 ps budget. Each bank
 moves its lowest free tag into an offer register of its own, and column k is
 refilled from the offer of bank (start + k), where the start rotates by one bank
-every cycle, so the banks drain evenly.
+in every cycle in which a column needs a tag, so the banks drain evenly. While
+every column of a class is full the start holds, and the lane selects of the
+idle class stay still.
 
 Retirement frees up to ten tags a cycle, commits and squashes alike, by setting
 their bits in the free vector. Every bit therefore compares against ten freed

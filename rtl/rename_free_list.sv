@@ -112,11 +112,13 @@ module rename_free_list
   end
 
   // LANES
-  // Column k is refilled from bank start + k. The start moves by one bank a
-  // cycle, so every bank serves every column in turn and the banks drain
-  // evenly, which keeps ten of them with a free tag while the class is far
-  // from empty. The start is kept one-hot, so each lane select is a rotation
-  // of it and needs no decoder.
+  // Column k is refilled from bank start + k. The start moves by one bank in
+  // every cycle in which a column needs a tag, so every bank serves every
+  // column in turn and the banks drain evenly, which keeps ten of them with a
+  // free tag while the class is far from empty. The start holds while every
+  // column is full, so that the lanes of an idle class stay still. It is
+  // kept one-hot, so each lane select is a rotation of it and needs no
+  // decoder.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       lane_valid[k] = 1'b0;
@@ -146,7 +148,7 @@ module rename_free_list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_bank <= FREE_BANKS'(1);
-    end else begin
+    end else if (|column_need) begin
       start_bank <= {start_bank[FREE_BANKS-2:0], start_bank[FREE_BANKS-1]};
     end
   end
