@@ -78,7 +78,28 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# GROUP ENABLES
+# The group enable flops are held where the first pass left them, at the east
+# side of the D register's guide. The timing-driven pass otherwise pulls each
+# toward its 550 gates at the tile pins, up to 150 um from the class OR at the
+# decode pins, and their inputs, which arrive 720 ps into the cycle, then miss
+# setup. The path from the flops to the far tiles has slack to spare.
+set group_enables {}
+foreach inst [$block getInsts] {
+  if {[string match {d_group_hold*} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend group_enables $inst
+  }
+}
+utl::info FLW 21 "Holding [llength $group_enables] group enable flops."
+
 global_placement -skip_initial_place -timing_driven -density $density
+
+# Legalization may still move them by a site or a row.
+foreach inst $group_enables {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 source flow/rename_unit/stitch.tcl
@@ -133,7 +154,7 @@ utl::redirectFileEnd
 
 # Where the guided flops ended, as x in um: least, mean and greatest.
 set places [open $::env(BUILD)/reports/3_place_groups.rpt w]
-foreach {label pattern} {stage_d d_* free_lists u_*_free.* dispatch_queue u_queue.*} {
+foreach {label pattern} {stage_d d_* group_enables d_group_hold* free_lists u_*_free.* dispatch_queue u_queue.*} {
   set xs {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
