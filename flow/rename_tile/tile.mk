@@ -129,12 +129,18 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
 # sees the routed tile's clock latency and hold. TILE_VIEW_STAGE=place writes
 # them from the placed database instead, with estimated wires and an ideal
 # clock, so that CI and an early top need not route the tile.
-# rename_tile-abstract-early writes the abstract from the floorplan.
+# TILE_VIEW_STAGE=cts writes them from the clock tree's database, with
+# estimated wires and the built tree, for a top that is taken only as far as
+# its own tree. rename_tile-abstract-early writes the abstract from the
+# floorplan.
 TILE_VIEW_STAGE ?= final
 TILE_LIBS := $(addprefix $(TILE_VIEWS)/rename_tile_,slow.lib fast.lib typical.lib)
 ifeq ($(TILE_VIEW_STAGE),place)
 TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/3_place.odb
 TILE_VIEW_INPUTS := $(TILE_RESULTS)/3_place.odb
+else ifeq ($(TILE_VIEW_STAGE),cts)
+TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/4_cts.odb CLOCK_TREE=1
+TILE_VIEW_INPUTS := $(TILE_RESULTS)/4_cts.odb
 else
 TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef
 TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef

@@ -16,7 +16,8 @@ if {$::env(VIEW) eq "lef"} {
 # TIMING MODEL
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output. A routed database brings its extracted parasitics
-# and its built tree, so that the arcs carry the tree's insertion delay.
+# and its built tree, so that the arcs carry the tree's insertion delay. The
+# clock tree's database brings the tree alone, on estimated wires.
 set corner [dict get {slow WC fast BC typical TC} $::env(VIEW)]
 read_libraries $corner
 read_sdc flow/rename_tile/views.sdc
@@ -24,6 +25,9 @@ if {[info exists ::env(SPEF)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
+  if {[info exists ::env(CLOCK_TREE)]} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_parasitics
   estimate_parasitics -placement
 }
