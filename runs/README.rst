@@ -46,6 +46,11 @@ top, class broadcast        rename_unit  cts        -13.9        not read   +4.9
 top, class broadcast        rename_unit  grt        -847.1       -283,202   -137.9       0         not run      rename_unit_class_broadcast.rst
 top, row hold               rename_unit  place      -0.42        -1.08      +10.98       not run   not run      rename_unit_row_hold.rst
 top, row hold               rename_unit  cts        -32.0        -216.4     -36.7        not run   not run      rename_unit_row_hold.rst
+tile, capture skip          rename_tile  place      +110.8       0          +11.4        not run   not run      2,332.1,
+                                                                                                                rename_unit_capture_skip.rst
+tile, capture skip          rename_tile  cts        +66.9        0          +15.2        not run   not run      rename_unit_capture_skip.rst
+top, capture skip           rename_unit  place      +1.01        0          +10.95       not run   not run      rename_unit_capture_skip.rst
+top, capture skip           rename_unit  cts        +10.84       0          +0.75        not run   not run      rename_unit_capture_skip.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
