@@ -31,7 +31,10 @@ idle                Clocks running, no valid group
 intonly             Ten-wide integer-only groups, a checkpoint every group
 directed            Dependent groups, same-register writers, idioms, disjoint tiles,
                     latency, and the four case files below
-flush               Flushes in every stage and with a full queue, committed flushes with
+flush               Flushes to the first checkpoint after reset and to the first
+                    checkpoint that writes tile 0 after the tile sat out a wrap of
+                    the IDs, at every ID, then flushes in every stage and with a full
+                    queue, committed flushes with
                     same-cycle commits and release, back-to-back flushes, IDs not live
                     or out of range, a flush during each stall cause with a held
                     wrong-path group withdrawn, a flush to every checkpoint ID
@@ -55,6 +58,18 @@ bench does not cover the stall counters wrapping at 2\ :sup:`32` or shift mode
 with ``scan_en`` high. Shift is covered by the project's own scan shift check
 on the netlists instead.
 
+The flush run begins with 22 flushes aimed at checkpoint rows that a tile
+may have left unwritten because they already held its map. In each, one group
+writes all eight registers of tile 0 and takes a checkpoint, and a younger
+group writes a register of every tile and takes the next one. The run then
+flushes to the older checkpoint and reads every register. The first of these
+comes straight after reset. Before each of the other 21, groups that leave
+tile 0 alone take and release 24 checkpoints, so the next writer's ID is
+three past the previous one and the 22 writers take every ID once. The run
+fails if they do not, or if the checkpoints live before and after the flush
+are not the two and the one expected. These flushes add about 6,100 cycles,
+and the flush run now takes 18,167 cycles and under a second.
+
 Mutants
 ~~~~~~~
 
@@ -67,6 +82,42 @@ touches no register of the tile. The loaded fields are then never used,
 because ``r_src_owned`` and ``r_dst_owned`` load as zero, so the mutant
 changes only the gate's activity and no port shows it. A test that catches it
 must observe the clock gate, which the bench does not do.
+
+On the capture skip branch, the tile's mutant 21 inverts ``r_active`` in the
+skip condition of row 21 alone. It survived every run until the flushes to
+fresh rows were added to the flush run, which now catches it. The same
+flushes catch mutant 95 of the top, which captures into row 20 of tile 5 on
+every checkpoint. An earlier version of the new flushes, which changed only
+the random sequence of the flushes after them, let mutant 95 survive, while
+the version before that caught it, so the random flushes reached that row by
+chance. The runs below use the bench of the commit that added these flushes,
+with ``-j 4``.
+
+=====================  ============  ============  ===========================================
+Run                    All           Control       Survivors
+=====================  ============  ============  ===========================================
+Tile, before           29 of 30      19 of 20      21, 108
+Tile, after            30 of 30      19 of 20      108
+Top, before            not run       not run       not run
+Top, after             30 of 30      19 of 20      105
+=====================  ============  ============  ===========================================
+
+The tile's run before the change is the one given in *Capture skip in the
+tile*, section Function and mutants. Survivor 108 is mutant 104 above under a
+new number. Survivor 105 holds ``|column_need`` at 1 in the vector free list,
+so the start bank turns every cycle as it did before the start bank hold.
+That changes which free tag a column gives out, which the interface note
+leaves to the unit. We know of no other effect at the ports, but that rests on
+reasoning and not on a proof. Sign-off did not prove it equivalent, and it
+stays a listed survivor.
+
+A scratch copy of the tile with ``r_active`` inverted in the skip condition
+of every row fails the flush run at the first flush after reset, one with it
+inverted in row 21 alone fails at the writer that takes ID 21, and one that
+captures into row 20 of tile 5 on every checkpoint fails with wrong source
+tags in tile 5. With 23 idle checkpoints between writers instead of 24, the
+writers take 11 of the 22 IDs and the run fails on that count. The copies
+are not kept.
 
 Reference model and cases
 -------------------------

@@ -499,6 +499,7 @@ module rename_unit_tb;
   bit     flush_force_release = 1'b0;
   bit     flush_back_to_back = 1'b0;
   bit     flush_youngest = 1'b0;
+  bit     flush_oldest = 1'b0;
   bit     release_extra = 1'b0;              // one release with no checkpoint live
   int     flush_done = 0;
 
@@ -1077,6 +1078,7 @@ module rename_unit_tb;
         candidates.push_back(q);
     if (candidates.size() == 0) return -1;
     if (flush_youngest) return candidates[candidates.size()-1];
+    if (flush_oldest) return candidates[0];
     return candidates[random_below(candidates.size())];
   endfunction
 
@@ -1953,10 +1955,110 @@ module rename_unit_tb;
     end
   endtask
 
+  // FLUSH TO THE FIRST CAPTURE
+  bit first_capture_ids [NUM_CHECKPOINTS];
+
+  // Group that writes every register of tile 0 and one register each of an
+  // integer and a vector tile elsewhere.
+  function automatic group_t tile_zero_writer(int round);
+    group_t g;
+    g = '0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < REGS_PER_TILE; i++) begin
+      g = with_source(g, i, 0, REG_W'((i + 1) % REGS_PER_TILE));
+      g = with_dest(g, i, REG_W'(i), 1'b0, 1'b0);
+    end
+    g = with_dest(g, 8, {1'b0, 5'(REGS_PER_TILE + round % 24)}, 1'b0, 1'b0);
+    g = with_dest(g, 9, {1'b1, 5'(round * 7 % 32)}, 1'b0, 1'b0);
+    return g;
+  endfunction
+
+  // Group that writes one register of every tile and two more of tile 0.
+  function automatic group_t every_tile_writer(int round);
+    group_t g;
+    g = '0;
+    /* verilator unroll_disable */
+    for (int tile = 0; tile < TILES; tile++)
+      g = with_dest(g, tile, {1'(tile / 4), 5'(REGS_PER_TILE * (tile % 4) + round % REGS_PER_TILE)}, 1'b0, 1'b0);
+    g = with_dest(g, 8, REG_W'((round + 1) % REGS_PER_TILE), 1'b0, 1'b0);
+    g = with_dest(g, 9, REG_W'((round + 2) % REGS_PER_TILE), 1'b0, 1'b0);
+    return g;
+  endfunction
+
+  // A younger group writes every tile and takes the next checkpoint, and the
+  // flush goes to the older one, so the restore must bring back the first
+  // group's map in every tile. Retirement is held until the flush, so that
+  // both checkpoints are live and no other is.
+  task automatic flush_to_first_capture(int round, string label);
+    group_t g;
+    be_delay_min = 200;
+    be_delay_max = 200;
+    be_release_on = 1'b0;
+    g = tile_zero_writer(round);
+    g.checkpoint = 1'b1;
+    directed_q.push_back(g);
+    g = every_tile_writer(round);
+    g.checkpoint = 1'b1;
+    directed_q.push_back(g);
+    run_directed(100);
+    if (live_q.size() != 2 || checkpoint_id_of(live_q[0]) < 0)
+      fail($sformatf("bench: %s: %0d live checkpoints before the flush, expected 2", label, live_q.size()));
+    else
+      first_capture_ids[checkpoint_id_of(live_q[0])] = 1'b1;
+    flush_oldest = 1'b1;
+    flush_now(FLUSH_CHECKPOINT);
+    flush_oldest = 1'b0;
+    if (live_q.size() != 1)
+      fail($sformatf("bench: %s: the flush did not name the older checkpoint", label));
+    expect_status_live(1);
+    probe_map();
+    drain(2000);
+  endtask
+
+  task automatic test_flush_first_capture();
+    group_t g;
+    int covered;
+
+    // first checkpoint after reset
+    flush_to_first_capture(0, "first checkpoint after reset");
+
+    // Tile 0 sits out NUM_CHECKPOINTS + 2 checkpoints before each writer, so
+    // that every row has been captured with the tile idle. The writer then
+    // takes the ID three after the previous writer's, which reaches every ID
+    // in NUM_CHECKPOINTS rounds.
+    /* verilator unroll_disable */
+    for (int round = 1; round < NUM_CHECKPOINTS; round++) begin
+      be_delay_min = 0;
+      be_delay_max = 4;
+      /* verilator unroll_disable */
+      for (int k = 0; k < NUM_CHECKPOINTS + 2; k++) begin
+        g = '0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < SLOTS; i++) begin
+          g = with_source(g, i, 0, REG_W'(REGS_PER_TILE + random_below(REGS - REGS_PER_TILE)));
+          g = with_dest(g, i, REG_W'(REGS_PER_TILE + random_below(REGS - REGS_PER_TILE)), 1'b0, 1'b0);
+        end
+        g.checkpoint = 1'b1;
+        directed_q.push_back(g);
+      end
+      run_directed(400);
+      drain(2000);
+      flush_to_first_capture(round, $sformatf("writer %0d after a wrap with tile 0 idle", round));
+    end
+
+    covered = 0;
+    foreach (first_capture_ids[id]) covered += int'(first_capture_ids[id]);
+    if (covered != NUM_CHECKPOINTS)
+      fail($sformatf("bench: first captures of tile 0 took %0d of %0d checkpoint IDs", covered, NUM_CHECKPOINTS));
+  endtask
+
   task automatic test_flush();
     int withdrawn;
     logic [REG_W-1:0] shared;
     group_t g;
+
+    // before any other traffic
+    test_flush_first_capture();
 
     generator_kind = GEN_RANDOM;
     gen_checkpoint_pct = 40;
