@@ -353,7 +353,11 @@ Not checked
   tile must come first, as in the full flow. The repair that those paths will
   then need also adds a little power at both loads, which this estimate does
   not hold.
-* Survivor 21 stays until the testbench gains the flush case above.
+* Survivor 21 was killed afterwards by the flush run's sweep of every
+  checkpoint ID (commit 3e9a22b): the tile's mutants then read 30 of 30 and
+  19 of 20, with survivor 108 alone, and the top's 30 of 30 and 19 of 20,
+  with survivor 105 (``|column_need`` stuck at 1 in the vector free list,
+  which changes only which free tag a column gives out).
 * The top's coverage and mutants were not run, so the start bank hold has no
   mutant result. Its ``|column_need`` stuck at 1 would change only power.
 * The merge check of the held pins was not run on this synthesis, whose row
