@@ -36,8 +36,10 @@ report_check_types -max_slew -max_capacitance -violators
 # arrivals within 28 ps, 78 ps earlier on average, which cost 8 ps of
 # setup and gave 1.4 ps of hold at global route before repair.
 global_route -start_incremental
+set edited 0
 foreach net [slow_tree_nets 250.0] {
   split_tree_net $net
+  incr edited
 }
 
 # CLOCK LEAVES
@@ -59,8 +61,21 @@ foreach pin [all_registers -clock_pins] {
 foreach driver [dict values $slow] {
   set loads [lmap iterm [net_loads [[$driver findITerm Y] getNet]] {$iterm getInst}]
   $driver setLocation {*}[centroid $loads]
+  incr edited
 }
 utl::info FLW 34 "Moved [dict size $slow] clock buffers to their registers' centroid."
+
+# After these edits the electrical repair stopped with inconsistent
+# parasitics (EST-0104) on the incremental route's parasitics, even with the
+# edited nets legalized and routed. A full route from the legalized
+# placement cleared it, so an edit is followed by one.
+if {$edited} {
+  detailed_placement
+  global_route -end_incremental
+  global_route
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 
 # REPAIR
 # The global route's parasitics on the 75 um spine read -82.7 ps of setup,
