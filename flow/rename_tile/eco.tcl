@@ -15,6 +15,13 @@ set_global_routing_layer_adjustment M2-M6 0.25
 foreach corner {WC BC} {
   read_spef -corner $corner $::env(BUILD)/results/5_route.spef
 }
+
+# The SDC picks the port budgets' reference register from the clock arrivals
+# while it is read, so it is read again with the parasitics in place, as
+# sign-off reads it. On the top, reading it first moved a port's slack by
+# 17 ps against sign-off's.
+read_sdc flow/rename_tile/func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -43,6 +50,9 @@ $enable_gate setLocation {*}[$buffer getLocation]
 # REPAIR
 # Buffer removal crashes the resizer on extracted parasitics, so setup repair
 # runs without it.
+# Slew is repaired at both corners, since the repair's clones left nine pins
+# at FF over the limit (340 ps against 320).
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0
 
