@@ -365,3 +365,33 @@ Not checked
   sign-off were not run on this build.
 * The start bank hold and the placement change were measured together, so the
   top's share of each is not known apart.
+
+Rebuild of both levels
+----------------------
+
+The tile was then built to GDS from this branch (``make rename_tile``, views
+from the routed database) and signed off in the worktree's build folder.
+Its first ECO round began at -69.8 ps of setup at WC (main's tile began
+nearer zero) and ended with sign-off failing on three checks:
+
+========== ==================================================================
+Check      Figure
+========== ==================================================================
+slack      setup -1.9 ps at SS, ``rst_n`` to ``g_speculative[6].u_gate.u_icg/ENA``
+electrical 9 pins over 320 ps at FF (worst ``clone7460/A``, 340.5 ps), 1 at TT
+record     follows from the two above
+========== ==================================================================
+
+Every other check passed, DRC, LVS, IR and the bench among them. The tile's
+ECO now reads the SDC again after the extracted parasitics, as the top's
+fourth round does, and repairs slew before timing (commit ec518c0).
+
+The top's global-route stage on the new placement split one tree net and
+moved nine leaf buffers, which no earlier build had done, and the electrical
+repair after them stopped with ``[ERROR EST-0104] inconsistent parasitics
+state``. In a probe session on that placement the repair ran on placement
+parasitics, and after a full global route of the legalized design it ran on
+the route's parasitics as well, so the stage now legalizes and routes the
+whole top again after such edits (commit 8c5bc2c). The second probe came
+after a repair on placement parasitics had already run, so the stage itself
+has not yet been seen to pass with the change.
