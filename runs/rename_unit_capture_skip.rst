@@ -371,8 +371,8 @@ Rebuild of both levels
 
 The tile was then built to GDS from this branch (``make rename_tile``, views
 from the routed database) and signed off in the worktree's build folder.
-Its first ECO round began at -69.8 ps of setup at WC (main's tile began
-nearer zero) and ended with sign-off failing on three checks:
+Its first ECO round began at -69.8 ps of setup at WC and ended with
+sign-off failing on three checks:
 
 ========== ==================================================================
 Check      Figure
