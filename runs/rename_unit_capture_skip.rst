@@ -395,3 +395,12 @@ the route's parasitics as well, so the stage now legalizes and routes the
 whole top again after such edits (commit 8c5bc2c). The second probe came
 after a repair on placement parasitics had already run, so the stage itself
 has not yet been seen to pass with the change.
+
+The tile's ECO with that change was run once (``make rename_tile``). Its
+repair made few edits (2 slew buffers, 6 resized cells, 1 clone, 2 hold
+buffers, from -64.5 ps at WC), but its detailed route opened at 11,061
+violations and stopped at 241 after its optimization passes, where the
+tile's first ECO had ended clean. That run shared the build folder with two
+killed ECO sessions of the same stage, and the finish stage did not run
+after it, so the result is not trusted: the stage must be run again on its
+own before the change is judged, and sign-off has not read it.
