@@ -401,6 +401,11 @@ repair made few edits (2 slew buffers, 6 resized cells, 1 clone, 2 hold
 buffers, from -64.5 ps at WC), but its detailed route opened at 11,061
 violations and stopped at 241 after its optimization passes, where the
 tile's first ECO had ended clean. That run shared the build folder with two
-killed ECO sessions of the same stage, and the finish stage did not run
-after it, so the result is not trusted: the stage must be run again on its
-own before the change is judged, and sign-off has not read it.
+killed ECO sessions of the same stage, so the stage was run again on its own.
+It followed the same course (11,061, 2,478 and 2,345 violations after the
+first three passes) and was stopped. Both runs rerouted ``net2284`` after
+the router found no access point on ``res_src_entry[100]``'s scan enable
+(DRT-1231), and the route opened with thousands of violations after that
+retry, so the cause is more likely in the retry than in the few edits. The
+tile with this change has no finished database, and sign-off has not read
+it.
