@@ -132,6 +132,17 @@ in every cycle in which a column needs a tag, so the banks drain evenly. While
 every column of a class is full the start holds, and the lane selects of the
 idle class stay still.
 
+Each list has a clock gate ahead of its bank and column gates, its offer
+valids, its start and its column counts. It opens for a free of the class, a
+possible pop, a column that needs a tag, a nonempty bank without an offer, or
+reset, since nothing in the list can change without one of them. The possible
+pop is a valid group in D with a slot that needs a tag of the class, taken
+before the flush kill to keep ``flush_valid`` off the gate. A class that is
+not in use, such as the vector class in an integer-only stream, therefore
+has its whole list stopped once its columns are full. The freed tags reach
+each list's bank decoders masked by that list's free valids, so the decoders
+of one class stay still while the other class retires.
+
 Retirement frees up to ten tags a cycle, commits and squashes alike, by setting
 their bits in the free vector. Every bit therefore compares against ten freed
 tags, which makes the set logic one of the larger parts of the top (about 5,100
@@ -303,6 +314,9 @@ Checkpoint row             Capture into the row, unless the row already holds
                            change it
 Checkpoint row marks       A group in R for the tile, a restore, or a capture
                            into a row not yet marked
+Free list (whole)          A free or possible pop of the class, a column
+                           that needs a tag, or a nonempty bank without an
+                           offer
 Free-vector bank           A refill takes its offer, or a free lands in it
 Ready queue column         A pop from the column or a refill
 D register                 ``dec_ready`` (a flop), since ``dec_valid`` is late

@@ -12,6 +12,7 @@ module rename_free_list
 
   // ALLOCATION IN STAGE A
   input  logic [SLOTS-1:0]         pop,          // slot k takes the head of column k
+  input  logic                     pop_request,  // a pop is possible, ahead of the flush kill
   output logic [SLOTS*TAG_W-1:0]   head_tag,
   output logic                     reserve_ok    // every column can serve three more groups
 );
@@ -35,6 +36,35 @@ module rename_free_list
   logic [SLOTS-1:0]             push;
   logic [SLOTS-1:0]             column_reserve;
 
+  // FREES
+  // A lane without a free of this class passes a zero tag, so that the bank
+  // decoders stay still while the retires go to the other class. The keep
+  // holds the masking ahead of the decoders.
+  (* keep *)
+  logic [SLOTS*TAG_W-1:0]       valid_tag;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_free
+    assign valid_tag[k*TAG_W +: TAG_W] = free_tag[k*TAG_W +: TAG_W] & {TAG_W{free_valid[k]}};
+  end
+
+  // LIST CLOCK
+  // A class that frees nothing, may pop nothing, has every column full and
+  // every nonempty bank offering has nothing that can change, so the whole
+  // list stops. The pop request is taken ahead of the flush kill to keep the
+  // flush pin off this gate.
+  logic [FREE_BANKS-1:0]        bank_filled;
+  logic                         list_enable;
+  logic                         list_clk;
+
+  assign list_enable = (|free_valid) | pop_request | (|column_need) | (|(~offer_valid & bank_filled)) | !rst_n;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
   // FREE VECTOR BANKS
   // Each bank moves its lowest free tag into an offer register, so the
   // refill works from flops and never sees a tag that is still in the vector.
@@ -54,8 +84,8 @@ module rename_free_list
     always_comb begin
       set_bits = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        if (free_valid[k] && free_tag[k*TAG_W + INDEX_W +: BANK_SEL_W] == BANK_SEL_W'(b)) begin
-          set_bits[free_tag[k*TAG_W +: INDEX_W]] = 1'b1;
+        if (free_valid[k] && valid_tag[k*TAG_W + INDEX_W +: BANK_SEL_W] == BANK_SEL_W'(b)) begin
+          set_bits[valid_tag[k*TAG_W +: INDEX_W]] = 1'b1;
         end
       end
     end
@@ -80,10 +110,11 @@ module rename_free_list
     end
 
     // offer register
-    assign load = (!offer_valid[b] || bank_taken[b]) && (|free_bits);
+    assign bank_filled[b] = |free_bits;
+    assign load = (!offer_valid[b] || bank_taken[b]) && bank_filled[b];
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (list_clk),
       .enable      (load | (|set_bits) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
@@ -100,11 +131,11 @@ module rename_free_list
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (!rst_n) begin
         offer_valid[b] <= 1'b0;
       end else begin
-        offer_valid[b] <= (offer_valid[b] && !bank_taken[b]) || (|free_bits);
+        offer_valid[b] <= (offer_valid[b] && !bank_taken[b]) || bank_filled[b];
       end
     end
 
@@ -145,7 +176,7 @@ module rename_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n) begin
       start_bank <= FREE_BANKS'(1);
     end else if (|column_need) begin
@@ -168,7 +199,7 @@ module rename_free_list
     assign head_tag[k*TAG_W +: TAG_W] = entry[0];
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (list_clk),
       .enable      (pop[k] | push[k] | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
@@ -192,7 +223,7 @@ module rename_free_list
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (!rst_n) begin
         count <= '0;
       end else begin

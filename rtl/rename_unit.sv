@@ -157,6 +157,8 @@ module rename_unit
   logic [SLOTS*TAG_W-1:0]     new_tag;
   logic [SLOTS-1:0]           int_pop;
   logic [SLOTS-1:0]           vec_pop;
+  logic                       int_pop_request;
+  logic                       vec_pop_request;
   logic                       allocate;
   logic [CKPT_W-1:0]          alloc_id;
 
@@ -182,6 +184,8 @@ module rename_unit
   // The flush pin kills allocation for the group in D, which is dropped.
   assign int_pop = need_int & {SLOTS{d_valid && !flush_valid}};
   assign vec_pop = need_vec & {SLOTS{d_valid && !flush_valid}};
+  assign int_pop_request = |need_int && d_valid;
+  assign vec_pop_request = |need_vec && d_valid;
 
   assign allocate = d_valid && d_checkpoint && !flush_valid;
 
@@ -298,25 +302,27 @@ module rename_unit
   logic vec_reserve_ok;
 
   rename_free_list u_int_free (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .free_valid (int_free_valid),
-    .free_tag   (free_tag_q),
-    .pop        (int_pop),
-    .head_tag   (int_head),
-    .reserve_ok (int_reserve_ok)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .free_valid  (int_free_valid),
+    .free_tag    (free_tag_q),
+    .pop         (int_pop),
+    .pop_request (int_pop_request),
+    .head_tag    (int_head),
+    .reserve_ok  (int_reserve_ok)
   );
 
   rename_free_list u_vec_free (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .free_valid (vec_free_valid),
-    .free_tag   (free_tag_q),
-    .pop        (vec_pop),
-    .head_tag   (vec_head),
-    .reserve_ok (vec_reserve_ok)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .free_valid  (vec_free_valid),
+    .free_tag    (free_tag_q),
+    .pop         (vec_pop),
+    .pop_request (vec_pop_request),
+    .head_tag    (vec_head),
+    .reserve_ok  (vec_reserve_ok)
   );
 
   // TOP PIPELINE
