@@ -112,6 +112,22 @@ foreach inst $nearby {
     }
   }
 }
+# Pins on which an earlier run of this stage found no access point
+# (DRT-1231, below) add their nets.
+set access_file $::env(BUILD)/results/5_3_eco.access
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach pin [split [string trim [read $file]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "5_3_eco.access names $pin, which is not a connected pin"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $file
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -122,34 +138,37 @@ utl::info FLW 8 "Routing [dict size $touched] nets again."
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the edits did not touch. That net loses its wires too and the route
-# starts again, at most five times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
+# that the edits did not touch, since only the pins of nets without wires get
+# access points when the route starts. A second detailed_route in the same
+# session then reopened the whole tile (11,061 violations in its first pass),
+# so the stage names the pins in 5_3_eco.access and stops, and make runs it
+# again from the start, with those pins' nets among the nets that lose their
+# wires above.
+if {[catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1} message]} {
   # The error carries only its ID, so the pin is read from the stage's log.
   set log [open $::env(BUILD)/logs/5_3_eco.log]
   set text [read $log]
   close $log
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt == 5 || $message ne "DRT-1231" || [llength $pins] == 0} {
-    error $message
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
   }
-  set pin [lindex $pins end]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 names $pin, which is not a connected pin"
+  set known {}
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    set known [split [string trim [read $file]] \n]
+    close $file
   }
-  set net [$iterm getNet]
-  utl::info FLW 11 "Routing [$net getName] again for the access point of $pin."
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set pins [lmap pin [lsort -unique $pins] {expr {$pin in $known ? [continue] : $pin}}]
+  if {$message eq "DRT-1231" && [llength $pins] > 0} {
+    set file [open $access_file a]
+    foreach pin $pins {
+      puts $file $pin
+      utl::info FLW 11 "DRT-1231 at $pin: its net is routed again in the next run."
+    }
+    close $file
   }
-  global_route -end_incremental
+  error $message
 }
 check_antennas
 

@@ -99,8 +99,21 @@ $(TILE_RESULTS)/5_route.spef: $(TILE_STAMPS)/extract_route
 
 $(eval $(call stamp,$(TILE_STAMPS)/eco,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.spef flow/rename_tile/eco.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
 $(TILE_RESULTS)/5_3_eco.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+# A run that stops on a pin without an access point (DRT-1231) adds the pin
+# to 5_3_eco.access and is run again, at most five times; each run's log is
+# kept.
 $(TILE_RESULTS)/5_3_eco.odb: $(TILE_STAMPS)/eco
-	$(call run_openroad,flow/rename_tile/eco.tcl,$(TILE)/logs/5_3_eco.log,$(TILE_RUN))
+	rm -f $(TILE)/logs/5_3_eco_run*.log
+	: > $(TILE_RESULTS)/5_3_eco.access
+	for run in 1 2 3 4 5; do \
+	  lines=$$(wc -l < $(TILE_RESULTS)/5_3_eco.access); \
+	  if $(TILE_RUN) $(OPENROAD) flow/rename_tile/eco.tcl > $(TILE)/logs/5_3_eco.log 2>&1; then break; fi; \
+	  cp $(TILE)/logs/5_3_eco.log $(TILE)/logs/5_3_eco_run$$run.log; \
+	  tail -n 30 $(TILE)/logs/5_3_eco.log; \
+	  test $$run -lt 5 || exit 1; \
+	  test "$$(wc -l < $(TILE_RESULTS)/5_3_eco.access)" -gt "$$lines" || exit 1; \
+	done
+	grep -E '^\[INFO FLW|^\[ERROR' $(TILE)/logs/5_3_eco.log || true
 
 # FINISH
 # Fill, the final database with its DEF, netlist and parasitics, and the GDS,
