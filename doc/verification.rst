@@ -4,8 +4,9 @@ Verification of the rename unit
 We verify ``rename_unit`` with the tiles in RTL, from the *Rename unit
 interface* note. The self-checking testbench (``tb/rename_unit_tb.sv``) drives
 every port from its own decoder, back end and AXI4-Lite master and checks the
-unit from the ports alone, with a scoreboard in SystemVerilog that keeps the
-rules of the note. A Python reference model, written from the same note, holds
+unit from the ports, with a scoreboard in SystemVerilog that keeps the rules
+of the note. Only the free list clock gates are read from inside (see
+Testbench). A Python reference model, written from the same note, holds
 those rules in executable form, checks the directed decode cases that the
 bench replays, and has its own tests. The bench does not call the model, since
 the sign-off bench runs in Verilator without DPI.
@@ -22,6 +23,35 @@ both reset windows and the stall counters. After a drain it uses up the tags of
 each class with frees held and compares the free count with the count measured
 after reset, which checks tag conservation from the ports.
 
+Two checks go beyond the interface note and hold the free lists to the power
+intent of the plan (section Free lists).
+
+* The directed run begins with twelve groups that each take one vector tag in
+  slot 0, decoded apart, so that column 0 is refilled once after each group
+  while every vector column is full in between. The start bank must move one
+  bank per group, so from the fifth group on each tag given out must come
+  from the bank after that of the tag before. The upper four bits of a tag
+  name its bank, which makes this a check from the ports.
+* The list clock enables reach no port, and sign-off keeps the bench itself
+  from reaching into the design. An extra bench in the sign-off configuration
+  therefore builds the bench with ``tb/free_list_gates.sv`` and
+  ``FREE_LIST_GATES``. The file binds a probe into every instance of the
+  kit's clock gate cell, and the probe picks out the two list gates by its
+  instance path, which holds the same names in the flattened copy that the
+  mutant runs use. In the workload, idle and intonly runs of that bench, a
+  list gate must be closed in every cycle once its class has had no free, no
+  group with a destination of the class and no core reset for six cycles.
+  The reset sets that bound with one cycle of offer loads and four refills,
+  while a free closes the gate by the fourth cycle. The bench's own runs,
+  the netlist runs and the power flow build the bench without the probe and
+  print a note that the gates were not checked.
+
+In the intonly run the vector list clock stops for good once the columns are
+full after reset, so its start bank cannot move there whatever its enable.
+A start that turns without a column to refill shows only while the list
+clock runs with every column full, which is why the start bank check is a
+directed step and not part of the intonly run.
+
 ==================  =====================================================================
 Run                 Content
 ==================  =====================================================================
@@ -29,8 +59,8 @@ workload            Ten-wide mixed groups, a checkpoint every group, no backpres
                     prints ``FIGURE group_rate_pct`` and gives the power activity
 idle                Clocks running, no valid group
 intonly             Ten-wide integer-only groups, a checkpoint every group
-directed            Dependent groups, same-register writers, idioms, disjoint tiles,
-                    latency, and the four case files below
+directed            Start bank hold, dependent groups, same-register writers, idioms,
+                    disjoint tiles, latency, and the four case files below
 flush               Flushes to the first checkpoint after reset and to the first
                     checkpoint that writes tile 0 after the tile sat out a wrap of
                     the IDs, at every ID, then flushes in every stage and with a full
@@ -110,6 +140,36 @@ That changes which free tag a column gives out, which the interface note
 leaves to the unit. We know of no other effect at the ports, but that rests on
 reasoning and not on a proof. Sign-off did not prove it equivalent, and it
 stays a listed survivor.
+
+The clock gate for the whole free list and the start bank hold left two
+survivors in the top's run. Mutant 97 holds the free, pop and refill terms of
+the integer list's enable at 1, so that list's clock never stops, and mutant
+105 is survivor 105 above. Mutant 97 changes no port, and mutant 105 changes
+only which free tags are given out. With the two checks of the testbench
+section, ``signoff run signoff/rename_unit.toml --only
+lock,design,bench,coverage,mutants -j 3`` catches 30 of 30 and 20 of 20. The
+idle run of the extra bench catches mutant 97, with the integer list gate
+open in all 1,416 quiet cycles, and the directed run catches mutant 105, whose
+start moves three banks for each lone group. Sign-off does not count the
+extra bench at a release, and by the bench alone the control draw is 19 of
+20, with mutant 97 left.
+
+=====================  ============  ============  ===========================================
+Run                    All           Control       Survivors
+=====================  ============  ============  ===========================================
+List clock, before     30 of 30      18 of 20      97, 105
+List clock, after      30 of 30      20 of 20      none (97 by the bench alone)
+=====================  ============  ============  ===========================================
+
+Scratch copies of ``rename_free_list.sv`` were built with Verilator as
+sign-off builds the bench, with the clock gate model from ``tests/models``.
+With ``list_enable`` tied to 1, the workload, idle and intonly runs of the
+extra bench fail for both lists at the first quiet cycle, six cycles after
+reset. With the start bank turning on every edge of ``clk``, the directed run
+fails at the first refill it compares, and so it does with the condition of
+the turn held at 1 as in mutant 105. The intonly run passes with both start
+bank copies, as expected from the stopped list clock. The copies are not part
+of the repository.
 
 A scratch copy of the tile with ``r_active`` inverted in the skip condition
 of every row fails the flush run at the first flush after reset, one with it

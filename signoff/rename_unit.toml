@@ -36,6 +36,17 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous AXI reset from outside, taken into axi_clk by the two flops of u_axi_reset"
 
+# FREE LIST CLOCK GATES
+# The list clock enables reach no port, so this build of the bench binds a
+# probe into the kit's clock gate cells and checks the list gates in the
+# three power runs. The bench's own runs, the netlist runs and the power flow
+# build it without the probe.
+[[extra_bench]]
+top = "rename_unit_tb"
+files = ["tb/free_list_gates.sv", "tb/rename_unit_tb.sv"]
+defines = ["FREE_LIST_GATES"]
+plusargs = ["+test=workload", "+test=idle", "+test=intonly"]
+
 # SCAN
 # The placement stage swaps every flop of the top for SDFH and stitches its
 # own chains 16 to 21 by location, so those six scan outputs, which the RTL

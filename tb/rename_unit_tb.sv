@@ -1450,6 +1450,75 @@ module rename_unit_tb;
     s_axi_rready <= !(read_expect_q.size() > 0 && read_expect_q[0].hold > 0);
   endtask
 
+  // LIST CLOCK GATES
+  // In the power runs, a free list whose class has had no free, no group with
+  // a destination of the class and no core reset for LIST_SETTLE cycles must
+  // have stopped its own clock. The reset is the longest case, since the
+  // offers then load in one cycle and each column takes its four refills one
+  // a cycle, while a free closes the gate by the fourth cycle. The enables
+  // are read through tb/free_list_gates.sv, which binds into the design and
+  // is built only in the extra bench of the sign-off configuration
+  // (FREE_LIST_GATES). Other builds print a note instead.
+  localparam int LIST_SETTLE = 1 + READY_DEPTH / SLOTS + 1;
+
+  bit list_check_on = 1'b0;
+  int list_active_edge [CLASSES] = '{0, 0};
+  int list_quiet_cycles [CLASSES] = '{0, 0};
+  int list_open_cycles [CLASSES] = '{0, 0};
+
+  function automatic string class_name(int tag_class);
+    return tag_class == 0 ? "integer" : "vector";
+  endfunction
+
+`ifdef FREE_LIST_GATES
+  function automatic void check_list_gates(int at_edge);
+    for (int c = 0; c < CLASSES; c++) begin
+      bit active;
+      active = core_pin_low() || core_in_reset(at_edge);
+      for (int i = 0; i < SLOTS; i++) begin
+        if (retire_valid[i] && retire_reg[i*REG_W + REG_W - 1] == c[0]) active = 1'b1;
+        if (dec_valid && dec_ready && dec_slot_valid[i] && dec_dst_valid[i]
+            && dec_dst_reg[i*REG_W + REG_W - 1] == c[0])
+          active = 1'b1;
+      end
+      if (active) begin
+        list_active_edge[c] = at_edge;
+      end else if (at_edge - list_active_edge[c] >= LIST_SETTLE) begin
+        list_quiet_cycles[c]++;
+        if (free_list_probe::list_enable[c] !== 1'b0) begin
+          if (list_open_cycles[c] == 0)
+            fail($sformatf("%s free list clock gate open %0d cycles after the last free, group or reset of its class",
+                           class_name(c), at_edge - list_active_edge[c]));
+          list_open_cycles[c]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void report_list_gates();
+    for (int c = 0; c < CLASSES; c++) begin
+      if (free_list_probe::list_gates[c] != 1)
+        fail($sformatf("%0d clock gates named u_%s_free.u_list_gate found, one expected",
+                       free_list_probe::list_gates[c], c == 0 ? "int" : "vec"));
+      else if (list_quiet_cycles[c] == 0)
+        fail($sformatf("the %s class was never quiet for %0d cycles, so its list gate went unchecked",
+                       class_name(c), LIST_SETTLE));
+      else if (list_open_cycles[c] > 0)
+        fail($sformatf("%s free list clock gate open in %0d of %0d quiet cycles", class_name(c),
+                       list_open_cycles[c], list_quiet_cycles[c]));
+      else
+        $display("%s free list clock gate closed in all %0d quiet cycles", class_name(c), list_quiet_cycles[c]);
+    end
+  endfunction
+`else
+  function automatic void check_list_gates(int at_edge);
+  endfunction
+
+  function automatic void report_list_gates();
+    note("free list clock gates not checked, since this build has no FREE_LIST_GATES probe");
+  endfunction
+`endif
+
   // CYCLE PROCESS
   // Everything is sampled on the rising edge of clk before any flop updates,
   // and the bench drives its inputs with nonblocking assignments.
@@ -1459,6 +1528,7 @@ module rename_unit_tb;
     at_edge = edge_count;
     if (axi_clk) axi_cycle(at_edge);
     core_cycle(at_edge);
+    if (list_check_on) check_list_gates(at_edge);
     decoder_drive(at_edge);
     back_end_drive(at_edge);
 
@@ -1792,10 +1862,48 @@ module rename_unit_tb;
     cases_replayed = {cases_replayed, " ", name};
   endtask
 
+  // START BANK
+  // Lone groups that each take one vector tag in slot 0 pop column 0 once and
+  // refill it once, and the vector columns are full between them. The start
+  // therefore moves one bank per group, and each refill comes from the bank
+  // after the one before. Column 0 gives out the four tags it held first, so
+  // the refills reach the port from the fifth group on. The tag's upper bits
+  // name its bank.
+  task automatic check_start_bank();
+    localparam int LONE_GROUPS = 12;
+    localparam int COLUMN_DEPTH = READY_DEPTH / SLOTS;
+    logic [REG_W-1:0] register [LONE_GROUPS];
+    int bank [LONE_GROUPS];
+    int moved;
+    string banks;
+
+    /* verilator unroll_disable */
+    for (int k = 0; k < LONE_GROUPS; k++) begin
+      register[k] = REG_W'(REGS / 2 + k);
+      directed_q.push_back(with_dest('0, 0, register[k], 1'b0, 1'b0));
+      run_directed(40);
+      step(4);
+      bank[k] = int'(spec_map[register[k]][TAG_W-1:0]) / BANK_W;
+    end
+    banks = "";
+    /* verilator unroll_disable */
+    for (int k = COLUMN_DEPTH; k < LONE_GROUPS; k++) banks = {banks, $sformatf(" %0d", bank[k])};
+    $display("vector column 0 refilled from banks%s", banks);
+    /* verilator unroll_disable */
+    for (int k = COLUMN_DEPTH + 1; k < LONE_GROUPS; k++) begin
+      moved = (bank[k] - bank[k-1] + FREE_BANKS) % FREE_BANKS;
+      if (moved != 1)
+        fail($sformatf("lone group %0d took vector tag %0d from bank %0d after bank %0d, so the start moved %0d banks for one refill",
+                       k, spec_map[register[k]][TAG_W-1:0], bank[k], bank[k-1], moved));
+    end
+  endtask
+
   task automatic test_directed();
     group_t g;
     int first;
     logic [REG_W-1:0] chain [SLOTS];
+
+    check_start_bank();
 
     // latency with an empty queue
     first = exact_latency_groups;
@@ -2896,6 +3004,7 @@ module rename_unit_tb;
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(random32());
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    list_check_on = test_name inside {"workload", "idle", "intonly"};
 
     power_up();
     case (test_name)
@@ -2918,6 +3027,7 @@ module rename_unit_tb;
 
     $display("groups accepted %0d, dispatched %0d, squashed %0d, dropped %0d, flushes %0d, core resets %0d",
              accepted_groups, dispatched_groups, squashed_groups, dropped_groups, flushes_seen, core_resets_seen);
+    if (list_check_on) report_list_gates();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
