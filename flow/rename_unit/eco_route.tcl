@@ -119,6 +119,24 @@ proc eco_route {before output reports} {
       }
     }
   }
+  # Pins on which an earlier run of this round found no access point
+  # (DRT-1231, below) add their nets.
+  set access_file $output.access
+  set known {}
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    set known [split [string trim [read $file]] \n]
+    close $file
+  }
+  foreach pin $known {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[file tail $access_file] names $pin, which is not a connected pin"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -132,7 +150,32 @@ proc eco_route {before output reports} {
   # detailed router works it out, and the check below and sign-off's routing
   # check stop a round that it cannot.
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion.rpt
-  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the edits did not touch, since only the pins of nets without
+  # wires get access points when the route starts. A second detailed_route
+  # in the same session reopened the whole design on the tile, so the round
+  # names the pins in its access file and stops, and make runs it again from
+  # the start with those pins' nets among the nets above.
+  if {[catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]} {
+    set log [open $::env(BUILD)/logs/$name.log]
+    set text [read $log]
+    close $log
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      if {$pin ni $known && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    if {$message eq "DRT-1231" && [llength $pins] > 0} {
+      set file [open $access_file a]
+      foreach pin $pins {
+        puts $file $pin
+        utl::info FLW 11 "DRT-1231 at $pin: its net is routed again in the next run."
+      }
+      close $file
+    }
+    error $message
+  }
   check_antennas
   if {![design_is_routed]} {
     error "the top has unrouted nets after the ECO"

@@ -103,12 +103,25 @@ $(UNIT_RESULTS)/$(2).spef: $(UNIT_STAMPS)/$(1)
 endef
 
 # $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS) is one ECO round from a
-# routed stage and its parasitics to the next routed stage.
+# routed stage and its parasitics to the next routed stage. A round that
+# stops on a pin without an access point (DRT-1231) adds the pin to its
+# access file and is run again, at most five times; each run's log is kept.
 define unit_eco
 $(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
 $(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
 $(UNIT_RESULTS)/$(3).odb: $(UNIT_STAMPS)/$(1)
-	$$(call run_openroad,flow/rename_unit/$(4),$(UNIT)/logs/$(3).log,$(UNIT_RUN) $(5))
+	mkdir -p $(UNIT)/logs
+	rm -f $(UNIT)/logs/$(3)_run*.log
+	: > $(UNIT_RESULTS)/$(3).access
+	for run in 1 2 3 4 5; do \
+	  lines=$$$$(wc -l < $(UNIT_RESULTS)/$(3).access); \
+	  if $(UNIT_RUN) $(5) $$(OPENROAD) flow/rename_unit/$(4) > $(UNIT)/logs/$(3).log 2>&1; then break; fi; \
+	  cp $(UNIT)/logs/$(3).log $(UNIT)/logs/$(3)_run$$$$run.log; \
+	  tail -n 30 $(UNIT)/logs/$(3).log; \
+	  test $$$$run -lt 5 || exit 1; \
+	  test "$$$$(wc -l < $(UNIT_RESULTS)/$(3).access)" -gt "$$$$lines" || exit 1; \
+	done
+	grep -E '^\[INFO FLW|^\[ERROR' $(UNIT)/logs/$(3).log || true
 endef
 
 UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)
