@@ -1,0 +1,130 @@
+Free list clock gate and the rebuild
+====================================
+
+The capture skip left the integer-only estimate 0.4 points inside its budget,
+which is less than routed figures have read above their estimates. We split
+the top's own power in that estimate by the registers and tile pins that each
+cell feeds, with a scratch script that is not kept. Almost all of the top's
+integer-only power is work that the stream needs, at the same rate as the
+workload. The vector free list was the clear exception. With no vector frees,
+pops or refills, it still drew 0.96 mW (0.55 mW idle), mostly in clock
+buffers that reach only that list (0.33 mW in every run) and in bank decoders
+that follow the integer tags going to the other list (0.19 mW).
+
+Changes
+-------
+
+* Each free list has a clock gate ahead of its bank and column gates, its
+  offer valids, its start and its column counts (``u_list_gate``). It opens
+  for a free of the class, a possible pop, a column that needs a tag, a
+  nonempty bank without an offer, or reset. The possible pop is taken from the
+  D register before the flush kill, so ``flush_valid`` stays off the gate
+  (``rtl/rename_free_list.sv``, ``rtl/rename_unit.sv``, commit bc3dbd5).
+* The freed tags reach each list's bank decoders masked by that list's free
+  valids, through a kept net (``valid_tag``), so one class's decoders stay
+  still while the other class retires.
+* The bench checks both from the plan. A directed step requires the start
+  bank to move one bank per refill while the vector columns are full, and an
+  extra sign-off bench binds a probe into the clock gate cells and requires
+  each list gate closed once its class has been quiet for six cycles
+  (commit 2f6eed4, see the verification note).
+
+Before the free tag masking, the worst path into a free-vector bank's clock
+gate read +27.1 ps on main's routed top (``u_vec_free.g_bank[14]``, one WC
+session with the routed parasitics), so the mask's AND gate has room.
+
+Tile ECO
+--------
+
+The tile's ECO with the SDC read again after the parasitics stopped on
+DRT-1231 at ``res_src_entry\[100\]$_SDFF_PN0_/SE``, a scan enable pin on a
+net that the edits did not touch. Only pins of nets without wires get access
+points when the route starts, and a second ``detailed_route`` in the same
+session reopened the whole tile (11,061 violations in its first pass). The
+stage now writes the pin to ``5_3_eco.access`` and stops, and make runs it
+again from the start with that pin's net among the nets that lose their wires
+(commit 69f9537). The second run routed 65 nets again:
+
+==============  =======================
+Pass            Violations
+==============  =======================
+0               945
+1               379
+2               350
+3               10
+4               0
+==============  =======================
+
+The repair made 2 slew buffers, 6 resized cells, 1 clone and 2 hold buffers,
+from -64.5 ps of setup at WC in the ECO's own session.
+
+``signoff run signoff/rename_tile.toml --record`` on the result:
+SIGNOFF PASS rename_tile, 26 checks, setup +25.8 ps, hold +9.8 ps,
+5.79 mW, 2,822 um2 of cells. The tile's function run was repeated with the
+new bench (lock, design and bench pass).
+
+Top to its tree
+---------------
+
+======================  ==================  ==================
+Figure                  capture skip        list gate
+======================  ==================  ==================
+Top's cells, synthesis  37,732              37,989
+Top's clock gates       74                  76
+Placement WNS (ps)      +1.01               -7.45
+Trees, after repair     +10.84 / hold +0.75 +7.56 / hold -6.13
+Hold buffers at trees   9,608               5,177
+Tile views              tile's tree         routed tile
+======================  ==================  ==================
+
+The placement miss is on ``scan_out[14]`` from tile 7, through a 193 ps wire
+buffer with a 380 ps slew, which the tree stage repaired. The capture skip
+build was timed with the tile's tree views, which ask up to 40 ps more hold,
+and that accounts for most of the hold buffers it had over this build.
+
+The global-route stage again moved clock buffers after the tree (4 this
+time), and with commit 8c5bc2c it routed the whole top again and its repair
+ran to the end: slew 48 nets, setup from -80.8 to -40.7 ps (TNS -137.6 ps),
+hold +7.2 ps. The misses left are the tiles' ``rst_n`` pins (-40.7 to
+-14.2 ps) and four group enable flops (-3.1 ps), for the ECO rounds. Main's
+build ended this stage at -32.1 ps and -120.0 ps.
+
+Power estimate
+--------------
+
+``make rename_unit-power-estimate POWER_ESTIMATE_STAGE=4_cts``, mW at TT over
+945 cycles, with the tile's and the top's tree databases:
+
+=========================  ==============  ==============
+Run                        capture skip    list gate
+=========================  ==============  ==============
+workload                   70.108          69.346
+idle                       5.528           4.542
+intonly                    48.806          47.682
+idle ratio                 7.9%            6.6%
+intonly ratio              69.6%           68.8%
+=========================  ==============  ==============
+
+=========  =========================  =========================
+Place      capture skip               list gate
+           workload / idle / intonly  workload / idle / intonly
+=========  =========================  =========================
+Top        25.618 / 2.466 / 22.156    24.854 / 1.480 / 20.995
+Tiles 0-3  22.272 / 1.531 / 24.866    22.295 / 1.531 / 24.904
+Tiles 4-7  22.218 / 1.531 / 1.784     22.198 / 1.531 / 1.783
+=========  =========================  =========================
+
+The top fell by 1.16 mW integer-only, 0.76 mW at full load and 0.99 mW idle.
+The two builds differ also in their hold buffers (5,177 against 9,608), so
+the share of the list gate alone is not measured apart. The budget at this
+full load is 48.542 mW, and the estimate is 0.86 mW, or 1.2 points, inside
+it.
+
+Not checked
+-----------
+
+* The figures above are estimates at the tree stage. The routed top, its ECO
+  rounds, its sign-off and its routed power follow below when they have run.
+* Sign-off does not count the extra bench at a release. By the bench alone
+  the top's control mutants read 19 of 20, with mutant 97 (the list enable
+  stuck at 1) left.
