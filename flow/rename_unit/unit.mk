@@ -91,7 +91,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_7_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_8_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -173,12 +173,21 @@ $(UNIT_RESULTS)/5_7_eco.odb: $(UNIT_STAMPS)/eco_5
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_hold.log
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
 
+# A sixth round clocks a top register that launches into a tile pin and
+# misses setup there from one level up its clock tree (eco_skew.tcl). The
+# tile's reset input, which opens every checkpoint row gate inside the tile,
+# asks for its value early enough that the reset synchronizer missed it at
+# the farthest tiles after the other rounds.
+UNIT_ECO_ROUND_6 := ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_SKEW_SETUP_MARGIN=10 ECO_SKEW_HOLD_MARGIN=10
+$(eval $(call unit_extract,extract_eco_5,5_7_eco))
+$(eval $(call unit_eco,eco_6,5_7_eco,5_8_eco,eco_skew.tcl,$(UNIT_ECO_ROUND_6)))
+
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_7_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_8_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -237,7 +246,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_7_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_8_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
