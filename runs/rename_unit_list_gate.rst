@@ -89,6 +89,49 @@ hold +7.2 ps. The misses left are the tiles' ``rst_n`` pins (-40.7 to
 -14.2 ps) and four group enable flops (-3.1 ps), for the ECO rounds. Main's
 build ended this stage at -32.1 ps and -120.0 ps.
 
+Route and ECO rounds
+--------------------
+
+The detailed route (``make rename_unit``) closed in five passes, from 26,041
+violations to 0 (main's read 27,277 after its first pass). The rounds then
+read, in their own sessions:
+
+=======================  ===================  ===================  ========================
+Round                    Start WNS / TNS      Start hold (ps)      Edits, nets routed again
+=======================  ===================  ===================  ========================
+1, routed wires          -51.20 / -466.82     -12.76               4,247 hold buffers,
+                                                                   66 resized, 16,191 nets
+2                        -22.05 / -131.36     +9.13                382 resized, 51 slew
+                                                                   buffers, 1,401 nets
+3, edits by place        -32.63               not read             31 buffers, 124 nets
+=======================  ===================  ===================  ========================
+
+Main's rounds started at -57.30, -17.03 and -5.72 ps. Here the second round's
+repair stopped at -22.05 ps on ``u_tile_4/rst_n``, and the resizer could not
+buffer the reset net (RSZ-0075 on its drivers). In a WC session of the second
+round's database the path reads::
+
+  458.32  clock network delay (propagated)
+  530.26 ^ u_core_reset.rst_n_sync$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+  ...
+  725.46 v u_tile_4/rst_n (rename_tile)
+  -565.64  704.45   library setup time
+  -21.01   slack (VIOLATED)
+
+The tile's slow view asks for ``rst_n`` 464.6 to 479.4 ps ahead of its clock
+pin, against 333.6 to 355.4 ps in main's view, because the capture skip opens
+every checkpoint row gate in reset. The other tiles read from -4.8 to
++33.3 ps. The path from the synchronizer's clock pin to the pin is 267 ps, so
+we clock the register earlier instead. A sixth round (``eco_skew.tcl``,
+commit f02bf14) moves the clock pin of a top register that launches into a
+tile pin with less than 10 ps of setup to the net one level up its clock
+tree, if setup into it and hold out of it keep 10 ps with the earlier clock.
+A probe of its selection on the second round's database chose only the
+synchronizer: 35.8 ps earlier at WC and 19.6 ps at BC, with 41.6 ps of hold
+out of it at BC (a scan input) and 959.9 ps of setup into it. The fix in the
+tile would keep reset off the row gate enables, which needs both levels
+built again.
+
 Power estimate
 --------------
 
@@ -123,8 +166,9 @@ it.
 Not checked
 -----------
 
-* The figures above are estimates at the tree stage. The routed top, its ECO
-  rounds, its sign-off and its routed power follow below when they have run.
+* The power figures are estimates at the tree stage. The top's rounds 3 to 6,
+  its finish, its sign-off and its routed power had not run when this record
+  was written, so the sixth round is not yet seen to close the reset path.
 * Sign-off does not count the extra bench at a release. By the bench alone
   the top's control mutants read 19 of 20, with mutant 97 (the list enable
   stuck at 1) left.
