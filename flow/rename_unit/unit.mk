@@ -102,12 +102,13 @@ $(UNIT_RESULTS)/$(2).spef: $(UNIT_STAMPS)/$(1)
 	  DATABASE=$(UNIT_RESULTS)/$(2).odb SPEF=$$@)
 endef
 
-# $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS) is one ECO round from a
-# routed stage and its parasitics to the next routed stage. A round that
+# $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS[,SOURCED]) is one ECO
+# round from a routed stage and its parasitics to the next routed stage.
+# SOURCED lists scripts that SCRIPT sources beyond the shared ones. A round that
 # stops on a pin without an access point (DRT-1231) adds the pin to its
 # access file and is run again, at most five times; each run's log is kept.
 define unit_eco
-$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
+$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(6) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
 $(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
 $(UNIT_RESULTS)/$(3).odb: $(UNIT_STAMPS)/$(1)
 	mkdir -p $(UNIT)/logs
@@ -145,10 +146,12 @@ $(eval $(call unit_eco,eco_3,5_4_eco,5_5_eco,eco_edit.tcl,$(UNIT_ECO_ROUND_3)))
 
 # A fourth round repairs setup and hold on the third round's routed wires,
 # with the parasitics read before the SDC, as sign-off reads them, and
-# without the electrical repair.
+# without the electrical repair. It runs eco.tcl through eco_fallback.tcl,
+# which repeats a setup repair without buffering when the resizer cannot
+# build a net's tree from the global routes.
 UNIT_ECO_ROUND_4 := ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
 $(eval $(call unit_extract,extract_eco_3,5_5_eco))
-$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco.tcl,$(UNIT_ECO_ROUND_4)))
+$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_4),flow/rename_unit/eco.tcl))
 
 # A fifth round times the routed top flat, with the tile's netlist and
 # parasitics in its eight places, and moves the top's cells on paths into the
