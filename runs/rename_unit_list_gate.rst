@@ -106,6 +106,17 @@ Round                    Start WNS / TNS      Start hold (ps)      Edits, nets r
 3, edits by place        -32.63               not read             31 buffers, 124 nets
 =======================  ===================  ===================  ========================
 
+The fourth round started at -20.96 ps (TNS -33.19 ps) and hold -9.44 ps
+(TNS -24.35 ps), and its setup repair stopped with ``[ERROR RSZ-0074] Failed
+to build tree from global routes for pin 'rebuffer36001/Y' and net
+'net35993' ... found route to 1 pins, expected 3``. The net runs from
+``rebuffer36001`` to a NAND2 beside it and to two buffers that the second
+round added 70 um east, so its global route in that session reached only the
+near pin. Rebuffering builds its trees from those routes, so the round now
+runs ``eco.tcl`` through ``eco_fallback.tcl``, which repeats a setup repair
+that stops so without buffering (commit ede8fcf). The earlier rounds keep
+their inputs and were not run again.
+
 Main's rounds started at -57.30, -17.03 and -5.72 ps. Here the second round's
 repair stopped at -22.05 ps on ``u_tile_4/rst_n``, and the resizer could not
 buffer the reset net (RSZ-0075 on its drivers). In a WC session of the second
@@ -166,7 +177,7 @@ it.
 Not checked
 -----------
 
-* The power figures are estimates at the tree stage. The top's rounds 3 to 6,
+* The power figures are estimates at the tree stage. The top's rounds 4 to 6,
   its finish, its sign-off and its routed power had not run when this record
   was written, so the sixth round is not yet seen to close the reset path.
 * Sign-off does not count the extra bench at a release. By the bench alone
