@@ -117,6 +117,29 @@ runs ``eco.tcl`` through ``eco_fallback.tcl``, which repeats a setup repair
 that stops so without buffering (commit ede8fcf). The earlier rounds keep
 their inputs and were not run again.
 
+Run again, the repair resized 9 cells and added 8 hold buffers, and the
+route of 80 nets closed in five passes (529 to 0). The fifth round's flat
+timing read -2.01 ps before its swaps, on a scan path into tile 3
+(``u_tile_3/r_dst_index[25]$_DFF_P_/SI``), and +9.12 ps after two SLVT
+swaps, with flat hold +5.84 ps at FF and 202.06 ps through the swapped
+cells. Flat timing read the reset paths better than the views, which the
+fifth round does not use. The sixth round moved the reset synchronizer's
+clock pin, as the probe had, 35.7 ps earlier at WC and 19.5 ps at BC, and
+its route of the two clock nets closed in five passes (231 to 0).
+
+The final database's own reports, one corner a session, read:
+
+=============  ==============  ==============
+Corner         Setup (ps)      Hold (ps)
+=============  ==============  ==============
+WC             +1.7            +16.2
+BC             +134.2          +12.1
+=============  ==============  ==============
+
+The worst setup is on the group enable flops (``d_group_hold[4..7]``). The
+top holds 57,283 cells outside the tiles, 14,402 of them hold buffers, with
+7,096.0 um2 of cells.
+
 Main's rounds started at -57.30, -17.03 and -5.72 ps. Here the second round's
 repair stopped at -22.05 ps on ``u_tile_4/rst_n``, and the resizer could not
 buffer the reset net (RSZ-0075 on its drivers). In a WC session of the second
@@ -177,9 +200,8 @@ it.
 Not checked
 -----------
 
-* The power figures are estimates at the tree stage. The top's rounds 4 to 6,
-  its finish, its sign-off and its routed power had not run when this record
-  was written, so the sixth round is not yet seen to close the reset path.
+* The power figures are estimates at the tree stage. The top's sign-off and
+  routed power follow when they have run.
 * Sign-off does not count the extra bench at a release. By the bench alone
   the top's control mutants read 19 of 20, with mutant 97 (the list enable
   stuck at 1) left.
