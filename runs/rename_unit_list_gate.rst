@@ -166,6 +166,42 @@ out of it at BC (a scan input) and 959.9 ps of setup into it. The fix in the
 tile would keep reset off the row gate enables, which needs both levels
 built again.
 
+Sign-off and routed power
+-------------------------
+
+``signoff run signoff/rename_unit.toml --record`` on the final database:
+SIGNOFF FAIL, 28 checks passed and ``clocks`` failed. Setup +1.67 ps, hold
++11.5 ps, 73.26 mW, 7,096 um2 of cells, and DRC, LVS, IR and slack pass. The
+misses::
+
+  fail port_skew/func/SS/clk: 0.07947 ns (at most 0.05555),
+    u_int_free.g_column[7].count[0]$_SDFF_PN0_/CLK at 0.3368, mean 0.4163;
+    67 of 4048 port registers over
+  fail port_skew/func/TT/clk: 0.064215 ns (at most 0.05555), 52 of 4048 over
+  fail slew/func/TT: 107.95 ps (at most 60), d_valid$_SDFF_PN0_/CLK
+  fail slew/shift/TT: 107.95 ps (at most 60), d_valid$_SDFF_PN0_/CLK
+
+* The free lists' column counts take ``pop``, which carries ``flush_valid``,
+  so they are port registers. Behind the new list clock gate their clock
+  arrives about 80 ps ahead of the mean, and the tree stage's balancing of
+  port register groups did not hold them.
+* ``d_valid`` sits at x = 138.7 um on a leaf of ``clk_ungated`` whose
+  buffer is at x = 217.4 um.
+
+``make rename_unit-power`` on the final databases, mW at TT over 945 cycles:
+
+=========  ==========  ==========  ===========
+Run        Total       Of load     Top cells
+=========  ==========  ==========  ===========
+workload   75.205      100.0%      27.825
+idle       5.199       6.9%        1.825
+intonly    52.096      69.3%       23.686
+=========  ==========  ==========  ===========
+
+The check printed ``POWER PASS``. Integer-only power is 69.3% of full load
+against 70%, 0.5 points above the estimate, with the integer tiles at
+26.471 mW and the vector tiles at 1.939 mW in that run.
+
 Power estimate
 --------------
 
@@ -200,8 +236,10 @@ it.
 Not checked
 -----------
 
-* The power figures are estimates at the tree stage. The top's sign-off and
-  routed power follow when they have run.
+* The top's sign-off fails on port register skew and one clock pin's slew,
+  so the branch is not merged. Flat timing, the scan shift and the Vt share
+  were not run on this build; the fifth round's flat timing read +9.12 ps
+  setup and +5.84 ps hold.
 * Sign-off does not count the extra bench at a release. By the bench alone
   the top's control mutants read 19 of 20, with mutant 97 (the list enable
   stuck at 1) left.
