@@ -91,7 +91,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_8_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_10_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -185,12 +185,30 @@ UNIT_ECO_ROUND_6 := ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_SKEW_SETUP_MARGIN=1
 $(eval $(call unit_extract,extract_eco_5,5_7_eco))
 $(eval $(call unit_eco,eco_6,5_7_eco,5_8_eco,eco_skew.tcl,$(UNIT_ECO_ROUND_6)))
 
+# A seventh round edits the clock tree (eco_clock.tcl): the registers on port
+# paths whose clock comes more than ECO_CLOCK_EARLY ps ahead of the mean go
+# behind a chain of buffers on their leaf net, and a register's clock pin
+# with more than ECO_CLOCK_PIN_SLEW ps of slew at WC gets a buffer halfway
+# from its leaf buffer. The free lists' count registers, on the leaves of
+# their list's clock gate, came about 80 ps ahead of the mean.
+UNIT_ECO_ROUND_7 := ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco ECO_CLOCK_EARLY=47 ECO_CLOCK_TARGET=10 \
+  ECO_CLOCK_SETUP_MARGIN=20 ECO_CLOCK_PIN_SLEW=60
+$(eval $(call unit_extract,extract_eco_6,5_8_eco))
+$(eval $(call unit_eco,eco_7,5_8_eco,5_9_eco,eco_clock.tcl,$(UNIT_ECO_ROUND_7)))
+
+# An eighth round repairs setup and hold on the seventh round's routed wires,
+# as the fourth does: the later clocks shorten the hold paths into the
+# registers that moved.
+UNIT_ECO_ROUND_8 := ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
+$(eval $(call unit_extract,extract_eco_7,5_9_eco))
+$(eval $(call unit_eco,eco_8,5_9_eco,5_10_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_8),flow/rename_unit/eco.tcl))
+
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_8_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_10_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -249,7 +267,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_8_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_10_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
