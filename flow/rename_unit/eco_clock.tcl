@@ -201,10 +201,10 @@ foreach sink $slow {
   set slew [get_property $pin slew_max_rise]
   set before_arrival [mid_arrival $pin]
   set name [[$sink getInst] getName]
-  set output [clock_buffer eco_clock_pin_$index BUFx8_ASAP7_75t_L \
+  set near_net [clock_buffer eco_clock_pin_$index BUFx8_ASAP7_75t_L \
     [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}] $net]
   $sink disconnect
-  $sink connect $output
+  $sink connect $near_net
   incr index
   sta::worst_slack_cmd max
   utl::info FLW 73 [format "%s: %.1f ps of slew on %s, now behind a buffer halfway from %s; arrival %.1f ps before, %.1f ps after without the new wires." \
