@@ -91,7 +91,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_10_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_11_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -203,12 +203,21 @@ UNIT_ECO_ROUND_8 := ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SETUP_MARGIN=10 EC
 $(eval $(call unit_extract,extract_eco_7,5_9_eco))
 $(eval $(call unit_eco,eco_8,5_9_eco,5_10_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_8),flow/rename_unit/eco.tcl))
 
+# A ninth round takes out hold buffers on paths that keep less than
+# ECO_UNBUFFER_SETUP_MARGIN ps of setup at WC where every hold path through
+# them keeps ECO_UNBUFFER_HOLD_MARGIN ps at BC without them
+# (eco_unbuffer.tcl). The eighth round's hold buffers left four group
+# enable flops 1.1 ps short of setup.
+UNIT_ECO_ROUND_9 := ECO_INPUT=5_10_eco ECO_OUTPUT=5_11_eco ECO_UNBUFFER_SETUP_MARGIN=8 ECO_UNBUFFER_HOLD_MARGIN=10
+$(eval $(call unit_extract,extract_eco_8,5_10_eco))
+$(eval $(call unit_eco,eco_9,5_10_eco,5_11_eco,eco_unbuffer.tcl,$(UNIT_ECO_ROUND_9)))
+
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_10_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_11_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -267,7 +276,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_10_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_11_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
