@@ -53,6 +53,18 @@ tile, capture skip          rename_tile  place      +110.8       0          +11.
 tile, capture skip          rename_tile  cts        +66.9        0          +15.2        not run   not run      rename_unit_capture_skip.rst
 top, capture skip           rename_unit  place      +1.01        0          +10.95       not run   not run      rename_unit_capture_skip.rst
 top, capture skip           rename_unit  cts        +10.84       0          +0.75        not run   not run      rename_unit_capture_skip.rst
+tile, capture skip          rename_tile  final      +25.8        0          +9.8 (FF)    0         0 (sign-off  2,822, rename_unit_list_gate.rst
+                                                                                                   DRC clean)
+top, list gate              rename_unit  place      -7.45        not read   not read     not run   not run      rename_unit_list_gate.rst
+top, list gate              rename_unit  cts        +7.56        0          -6.13        not run   not run      rename_unit_list_gate.rst
+top, list gate              rename_unit  grt        -40.7        -137.6     +7.2         0         not run      rename_unit_list_gate.rst
+top, list gate              rename_unit  route      -51.20       -466.82    -12.76       0         0            rename_unit_list_gate.rst
+top, list gate, six rounds  rename_unit  final      +1.67        0          +11.5        0         0 (sign-off  7,096, rename_unit_list_gate.rst
+                                                                                                   DRC clean)
+top, clock edit rounds      rename_unit  final      -1.06        -3.67      +7.38 (FF)   0         0 (sign-off  7,104.1, rename_unit_list_gate.rst
+                                                                                                   DRC clean)
+top, nine ECO rounds        rename_unit  final      +7.39        0          +7.38 (FF)   0         0 (sign-off  7,101.7, rename_unit_list_gate.rst
+                                                                                                   DRC clean)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

@@ -202,6 +202,116 @@ The check printed ``POWER PASS``. Integer-only power is 69.3% of full load
 against 70%, 0.5 points above the estimate, with the integer tiles at
 26.471 mW and the vector tiles at 1.939 mW in that run.
 
+Clock edit rounds
+-----------------
+
+A probe of the sixth round's final database (one WC session with its
+extracted parasitics, not kept) took each port register's arrival midway
+between early and late, as the SDC's mean does. Over the 4,094 register and
+gate clock pins of ``clk`` that sign-off lists as port registers, the mean
+came to 416.3 ps, sign-off's figure. Counting the registers alone against
+55.55 ps gave sign-off's 67: the 60 column counts of the two free lists
+(337 to 347 ps) and seven decode registers on ``clknet_leaf_3_d_clk``
+(358 ps). The column gates' own clock pins sit as early as the counts, one
+stage up from their entries, and sign-off counts none of them over.
+
+* The counts share the list gate's leaves with the column gates, while the
+  tree stage trimmed each gate's group by its mean, which the column gates'
+  entries set. Delaying the whole list gate would make the entries late, so
+  the counts alone go behind a chain of buffers on their leaf net.
+* ``d_valid`` is the one register of ``clk_ungated`` west of x = 217 um; every
+  leaf buffer of that tree is between 217 and 361 um.
+
+A seventh round (``eco_clock.tcl``, commits 51ee1eb and a2ed20f) puts the
+registers on a port path whose clock comes more than 47 ps ahead of the mean
+behind a chain of BUFx4 on their leaf net, as many as bring their mean
+nearest 10 ps ahead of it, sized in its own session with the new nets
+unrouted, and cut short where setup out of them would keep less than
+20 ps. It gives a register's clock pin with more than 60 ps of slew at WC a
+BUFx8 halfway from its leaf buffer. In its session the mean read 415.3 ps
+over the 5,756 clock pins of ``clk``, and it built 15 chains (38 buffers)
+for 60 counts and 22 decode registers: the counts from 337 to 347 ps to 394
+to 417 ps, the decode registers from 358 to 367 ps to 393 to 417 ps. It
+buffered ``d_valid`` (111.6 ps at WC) and ``retire_valid_q[8]`` (64.1 ps).
+Its route of 115 nets closed in five passes (516 to 0).
+
+The round's first run wrote its database under the name of the slow pin's
+new net, which had taken the variable that held the output path. Commit
+a2ed20f renamed that variable; since the name is all it changes, the
+written database was moved into place and the round's stamp refreshed
+rather than routed again.
+
+A probe of the seventh round's database read no port register over 55.55 ps
+at SS (from -48.6 to +48.9 ps, ``d_valid`` the latest) and 22.6 ps of slew on
+``d_valid``'s clock pin at TT. The vector list gate's own clock pin reads
+91.2 ps at TT in that probe, as before the round; sign-off's slew check does
+not count it, and it is left as it is.
+
+An eighth round repairs as the fourth does. It started at +1.69 ps of setup
+and -22.99 ps of hold (30 endpoints, the moved registers' inputs) and added
+32 hold buffers and one buffer, swapped pins on three cells and routed 242
+nets again (538 to 0 in five passes). Sign-off of that database:
+SIGNOFF FAIL, 28 checks passed and ``slack`` failed::
+
+  fail setup/func/SS: -0.001064 ns (at least 0), dec_src_reg[59] to
+    d_group_hold[4].enable$_DFF_P_/D; 4 of 16076 endpoints miss, by 0.00367 ns in all
+
+``clocks`` passed: port skew 49.2 ps at SS (``d_valid``, mean 416.9 ps) and
+clock pin slew 52.6 ps at TT. Hold read +7.38 ps (FF), power 73.364 mW. The
+input ``dec_src_reg[59]`` went through four hold buffers ahead of its input
+buffer, while every hold path through them kept 48 ps at BC.
+
+A ninth round (``eco_unbuffer.tcl``, commit e0d3496) takes out a hold buffer
+on the worst path of an endpoint with less than 8 ps of setup at WC if every
+hold path through it keeps 10 ps at BC without its delay, one at a time, the
+one leaving the most hold first, timing again after each. It read -0.53 ps
+at the start and removed 16 hold buffers, leaving 13.9 to 39.9 ps of hold
+through each, to +8.40 ps with the joined nets' new wires not yet routed.
+The route of the joined nets closed in five passes (209 to 0). The final
+database's own reports, one corner a session, read setup +7.4 ps at WC
+(hold +16.8 ps) and hold +7.4 ps at BC (setup +133.6 ps), with 57,359 top
+cells, 14,437 of them hold buffers, and 7,101.7 um2 of cells. The worst clock
+pin slew reads 57.8 ps at WC and 52.6 ps at TC.
+
+``signoff run signoff/rename_unit.toml --record`` on that database:
+SIGNOFF PASS rename_unit, 29 checks. Setup +7.39 ps at SS (``dec_src_valid[26]``
+to ``d_group_hold[4].enable``), hold +7.38 ps at FF (``u_int_free.start_bank[7]``
+to a column count's scan input), port register skew 49.2 ps at SS
+(``d_valid``, mean 417.0 ps, none of 4,048 over), clock pin slew 52.6 ps at
+TT, worst signal slew 273.5 ps, IR drop 1.33%, 73.355 mW, 57,359 placed
+cells and 7,101.7 um2, DRC and routing clean.
+
+``make -k signoff-checks`` on the same databases (flow commit e0d3496):
+
+================  ==========================================================
+Check             Result
+================  ==========================================================
+Scan shift        tile 2 of 2 chains, top 22 of 22, SCAN PASS
+Four-state reset  XPROP PASS at both levels
+SLVT share        tile 9.5%, whole 9.0%, VT PASS
+Utilization       tile placement 52.84% (49 to 55), PASS
+Power             workload 75.304 mW, idle 5.218 (6.9%), integer-only
+                  52.158 (69.3%), POWER PASS
+Flat timing       func SS setup -6.80 ps (1 endpoint), func FF hold -0.07 ps
+                  (2 endpoints), FAIL; shift SS and FF pass
+================  ==========================================================
+
+The flat setup miss is from ``d_dst_reg[59]``, one of the decode registers
+that the seventh round put behind two buffers on ``clknet_leaf_3_d_clk``
+(about 50 ps later), to ``u_tile_7/r_dst_entry[92]``. The round read 86.2 ps
+of setup out of that group through the tile's view, which reads this path
+about 43 ps better than flat timing does. The two hold misses are on inputs
+into decode registers that the round moved later, ``dec_dst_reg[15]`` to
+``d_dst_reg[15]`` (``clknet_leaf_20_d_clk``) and ``dec_src_reg[12]`` to
+``d_src_reg[12]`` (``clknet_leaf_3_d_clk``); the flat check counts input
+budgets from the mean of every ``clk`` register, tiles included (405.0 ps at
+SS against 417.0 ps for the top's), so inputs reach the top's registers
+earlier there than in sign-off, which reads those paths with hold in hand.
+The decode registers needed only a few picoseconds to come inside the
+limit: a chain sized to the smallest count that brings a group inside
+``ECO_CLOCK_EARLY``, rather than nearest the target, and the fifth round's
+flat swaps run again, are the fixes not yet made.
+
 Power estimate
 --------------
 
@@ -236,10 +346,10 @@ it.
 Not checked
 -----------
 
-* The top's sign-off fails on port register skew and one clock pin's slew,
-  so the branch is not merged. Flat timing, the scan shift and the Vt share
-  were not run on this build; the fifth round's flat timing read +9.12 ps
-  setup and +5.84 ps hold.
+* Flat timing fails on the final database (above); the eighth and ninth
+  rounds time the top with the tile's views only.
+* The vector list gate's clock pin reads 91.2 ps of slew at TT in a probe;
+  sign-off's clock slew check does not count it.
 * Sign-off does not count the extra bench at a release. By the bench alone
   the top's control mutants read 19 of 20, with mutant 97 (the list enable
   stuck at 1) left.
