@@ -4,12 +4,10 @@ Row hold of the tile broadcast
 Every tile receives the same ``grp_*`` and ``commit_*`` buses from the top.
 In the integer-only stream the vector tiles own none of the registers on them,
 yet their input buffers, hold buffers, ownership compares and commit select
-follow every toggle. We tried holding a row's fields at zero at its tiles'
-pins whenever the group, or the retire register, holds no register of the
-row's class. The change was in ``rtl/rename_unit.sv`` alone, and the tile, its
-pins and its build were unchanged. It was built through the clock tree on
-branch ``power-row-hold`` (commit aba694e) and is not in the RTL on main,
-because it misses both the budget and timing at that stage.
+follow every toggle. We now hold a row's fields at zero at its tiles' pins
+whenever the group, or the retire register, holds no register of the row's
+class. The change is in ``rtl/rename_unit.sv`` alone, and the tile, its pins
+and its build are unchanged.
 
 Change
 ------

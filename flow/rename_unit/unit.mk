@@ -91,7 +91,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_7_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_11_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -102,13 +102,27 @@ $(UNIT_RESULTS)/$(2).spef: $(UNIT_STAMPS)/$(1)
 	  DATABASE=$(UNIT_RESULTS)/$(2).odb SPEF=$$@)
 endef
 
-# $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS) is one ECO round from a
-# routed stage and its parasitics to the next routed stage.
+# $(call unit_eco,STAMP,INPUT,OUTPUT,SCRIPT,SETTINGS[,SOURCED]) is one ECO
+# round from a routed stage and its parasitics to the next routed stage.
+# SOURCED lists scripts that SCRIPT sources beyond the shared ones. A round that
+# stops on a pin without an access point (DRT-1231) adds the pin to its
+# access file and is run again, at most five times; each run's log is kept.
 define unit_eco
-$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
+$(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(6) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
 $(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
 $(UNIT_RESULTS)/$(3).odb: $(UNIT_STAMPS)/$(1)
-	$$(call run_openroad,flow/rename_unit/$(4),$(UNIT)/logs/$(3).log,$(UNIT_RUN) $(5))
+	mkdir -p $(UNIT)/logs
+	rm -f $(UNIT)/logs/$(3)_run*.log
+	: > $(UNIT_RESULTS)/$(3).access
+	for run in 1 2 3 4 5; do \
+	  lines=$$$$(wc -l < $(UNIT_RESULTS)/$(3).access); \
+	  if $(UNIT_RUN) $(5) $$(OPENROAD) flow/rename_unit/$(4) > $(UNIT)/logs/$(3).log 2>&1; then break; fi; \
+	  cp $(UNIT)/logs/$(3).log $(UNIT)/logs/$(3)_run$$$$run.log; \
+	  tail -n 30 $(UNIT)/logs/$(3).log; \
+	  test $$$$run -lt 5 || exit 1; \
+	  test "$$$$(wc -l < $(UNIT_RESULTS)/$(3).access)" -gt "$$$$lines" || exit 1; \
+	done
+	grep -E '^\[INFO FLW|^\[ERROR' $(UNIT)/logs/$(3).log || true
 endef
 
 UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)
@@ -132,10 +146,12 @@ $(eval $(call unit_eco,eco_3,5_4_eco,5_5_eco,eco_edit.tcl,$(UNIT_ECO_ROUND_3)))
 
 # A fourth round repairs setup and hold on the third round's routed wires,
 # with the parasitics read before the SDC, as sign-off reads them, and
-# without the electrical repair.
+# without the electrical repair. It runs eco.tcl through eco_fallback.tcl,
+# which repeats a setup repair without buffering when the resizer cannot
+# build a net's tree from the global routes.
 UNIT_ECO_ROUND_4 := ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
 $(eval $(call unit_extract,extract_eco_3,5_5_eco))
-$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco.tcl,$(UNIT_ECO_ROUND_4)))
+$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_4),flow/rename_unit/eco.tcl))
 
 # A fifth round times the routed top flat, with the tile's netlist and
 # parasitics in its eight places, and moves the top's cells on paths into the
@@ -160,12 +176,48 @@ $(UNIT_RESULTS)/5_7_eco.odb: $(UNIT_STAMPS)/eco_5
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_hold.log
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
 
+# A sixth round clocks a top register that launches into a tile pin and
+# misses setup there from one level up its clock tree (eco_skew.tcl). The
+# tile's reset input, which opens every checkpoint row gate inside the tile,
+# asks for its value early enough that the reset synchronizer missed it at
+# the farthest tiles after the other rounds.
+UNIT_ECO_ROUND_6 := ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_SKEW_SETUP_MARGIN=10 ECO_SKEW_HOLD_MARGIN=10
+$(eval $(call unit_extract,extract_eco_5,5_7_eco))
+$(eval $(call unit_eco,eco_6,5_7_eco,5_8_eco,eco_skew.tcl,$(UNIT_ECO_ROUND_6)))
+
+# A seventh round edits the clock tree (eco_clock.tcl): the registers on port
+# paths whose clock comes more than ECO_CLOCK_EARLY ps ahead of the mean go
+# behind a chain of buffers on their leaf net, and a register's clock pin
+# with more than ECO_CLOCK_PIN_SLEW ps of slew at WC gets a buffer halfway
+# from its leaf buffer. The free lists' count registers, on the leaves of
+# their list's clock gate, came about 80 ps ahead of the mean.
+UNIT_ECO_ROUND_7 := ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco ECO_CLOCK_EARLY=47 ECO_CLOCK_TARGET=10 \
+  ECO_CLOCK_SETUP_MARGIN=20 ECO_CLOCK_PIN_SLEW=60
+$(eval $(call unit_extract,extract_eco_6,5_8_eco))
+$(eval $(call unit_eco,eco_7,5_8_eco,5_9_eco,eco_clock.tcl,$(UNIT_ECO_ROUND_7)))
+
+# An eighth round repairs setup and hold on the seventh round's routed wires,
+# as the fourth does: the later clocks shorten the hold paths into the
+# registers that moved.
+UNIT_ECO_ROUND_8 := ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
+$(eval $(call unit_extract,extract_eco_7,5_9_eco))
+$(eval $(call unit_eco,eco_8,5_9_eco,5_10_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_8),flow/rename_unit/eco.tcl))
+
+# A ninth round takes out hold buffers on paths that keep less than
+# ECO_UNBUFFER_SETUP_MARGIN ps of setup at WC where every hold path through
+# them keeps ECO_UNBUFFER_HOLD_MARGIN ps at BC without them
+# (eco_unbuffer.tcl). The eighth round's hold buffers left four group
+# enable flops 1.1 ps short of setup.
+UNIT_ECO_ROUND_9 := ECO_INPUT=5_10_eco ECO_OUTPUT=5_11_eco ECO_UNBUFFER_SETUP_MARGIN=8 ECO_UNBUFFER_HOLD_MARGIN=10
+$(eval $(call unit_extract,extract_eco_8,5_10_eco))
+$(eval $(call unit_eco,eco_9,5_10_eco,5_11_eco,eco_unbuffer.tcl,$(UNIT_ECO_ROUND_9)))
+
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_7_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_11_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -224,7 +276,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_7_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_11_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \
