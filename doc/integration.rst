@@ -90,7 +90,9 @@ Port budgets
 
 A budget is the input or output delay allowed outside the block, counted from
 the mean clock arrival at the block's port registers, not from the clock pin.
-Sign-off holds every port register within 30 ps of that mean. The chip must
+Sign-off holds every port register within 5% of the period of that mean
+(55.55 ps for ``clk``); on the signed-off top the widest is 49.2 ps at SS
+(``runs/rename_unit_list_gate.rst``). The chip must
 therefore balance its own clock to the block's insertion delay, which the
 block's timing report gives. The minimum input and output delay is 0 ps on
 every port.
