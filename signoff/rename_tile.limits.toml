@@ -24,3 +24,8 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: a 2:1 tile at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4750

@@ -82,3 +82,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_group_rate_pct"
 min = 100
+
+# Outline at RTL freeze: two rows of four tiles, channels of at most 12 um and the spine between them.
+[[goal]]
+figure = "die_area_um2"
+max = 88000
