@@ -51,7 +51,11 @@ been run, and is updated as runs land.
        after its last valid group and loads zeros.
      - ``directed`` run (groups on disjoint tiles, integer-only after vector
        traffic), and gate-level simulation
-     - ``directed`` passes (bench at commit 5b9816a); gate-level not yet run
+     - ``directed`` passes (bench at commit 5b9816a); sign-off's gate-level
+       simulation passes every bench run, ``directed`` among them, on the
+       synthesized and final netlists of both levels from three random start
+       states and from all ones (sign-off of flow commit e0d3496 at the top
+       and 69f9537 at the tile)
    * - 4
      - The queue head leaves in the flush cycle with ``dispatch_squashed`` low,
        because the unit sees the flush a cycle later. It executes, or its tags
@@ -69,7 +73,10 @@ been run, and is updated as runs land.
      - Every clock-gate enable is ORed with its domain's synchronized reset.
        Valid bits and pointers are not gated.
      - Four-state reset simulation, and gate-level runs from random start states
-     - four-state reset of both levels passes (``make rename_unit-xprop``, ``make rename_tile-xprop``); gate-level not yet run
+     - four-state reset of both levels passes (``make rename_unit-xprop``,
+       ``make rename_tile-xprop``); sign-off's gate-level simulation from
+       three random start states and from all ones passes every bench run on
+       the final netlists of both levels (flow commits e0d3496 and 69f9537)
    * - 6
      - A 45 um spine carries about 1,100 bus bits against about 1,160 usable
        tracks on M4 and M6, 95% before any cell or repeater.
@@ -112,16 +119,21 @@ been run, and is updated as runs land.
      - The plan states 24,000 to 28,000 for the top. The locked limits are
        unchanged, and the first synthesis decides.
      - Cell counts of the first synthesis of each level, in runs/
-     - tile 15,845 cells and top 31,497 cells at the flow's first synthesis (runs/README.rst)
+     - tile 15,845 cells and top 31,497 cells at the flow's first synthesis
+       (runs/README.rst); routed, the tile holds 21,545 placed cells (5,128
+       hold buffers, flow commit 69f9537) and the top 57,359 (14,437 hold
+       buffers, flow commit e0d3496), 229,719 for the block against the
+       planned 176,000; the hold buffers are open
    * - 11
      - Reported: the clock insertion delay from the south centre to the west
        column leaves no time for ``dec_ready`` within its 720 ps output budget.
      - rejected
      - Port delays count from the mean clock arrival at the port registers, and
-       sign-off holds those registers within 30 ps of the mean, so the
-       insertion delay cancels.
+       sign-off holds those registers within 5% of the period (55.5 ps) of
+       the mean, so the insertion delay cancels.
      - Sign-off clocks and slack checks on the decode ports
-     - sign-off clocks check passes on the routed top (commit 8fb0689)
+     - sign-off's clocks check passes on the routed top with 49.2 ps (flow
+       commit e0d3496)
    * - a
      - A wrong-path group waits on the decode port with ``dec_ready`` low during
        a flush, is accepted after it and is renamed as right-path.
