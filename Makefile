@@ -19,12 +19,18 @@ $(1): $(2) FORCE
 endef
 
 # $(call run_openroad,SCRIPT,LOG,ENVIRONMENT) keeps the whole log and shows
-# the flow's own messages, or the log's end when the run fails.
+# the flow's own messages, or the log's end when the run fails. Its wall time
+# goes to stage_times.txt beside the log.
 define run_openroad
 mkdir -p $(dir $(2))
-$(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
+start=$$(date +%s); $(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }; \
+  $(call stage_time,$(2),$$start)
 grep -E '^\[INFO FLW|^\[ERROR' $(2) || true
 endef
+
+# $(call stage_time,LOG,START) appends the log's name and the seconds since
+# START to stage_times.txt in the log's folder.
+stage_time = echo "$(notdir $(1)) $$(( $$(date +%s) - $(2) )) s $$(date -u +%FT%TZ)" >> $(dir $(1))stage_times.txt
 
 # LEVELS
 # The top places the tile's views, so its rules may depend on the tile's.
@@ -69,15 +75,20 @@ ci-targets: rename_tile-place $(UNIT_RESULTS)/2_3_pdn.odb
 # Every level from synthesis to GDS, then the sign-off command at each level
 # and the project's own checks on the final databases. -k lets every check
 # run and report before make stops on the first that failed.
+# The tile's sign-off runs beside the top's build, and the top's sign-off
+# beside the own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks signoff-rename_tile signoff-rename_unit
 signoff:
 	$(MAKE) rename_tile
-	$(MAKE) rename_unit
-	$(MAKE) -k signoff-rename_tile signoff-rename_unit signoff-checks
+	$(MAKE) -j2 -k --output-sync=target rename_unit signoff-rename_tile
+	$(MAKE) -j2 -k --output-sync=target signoff-rename_unit signoff-checks
 
 signoff-rename_tile signoff-rename_unit: signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	mkdir -p $(SIGNOFF_OUT)
+	start=$$(date +%s); status=0; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* || status=$$?; \
+	  $(call stage_time,$(SIGNOFF_OUT)/signoff_$*,$$start); exit $$status
 
 signoff-checks:
 	$(MAKE) -k checks rename_unit-power CHECK_STAGE=6_final
