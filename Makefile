@@ -37,6 +37,7 @@ stage_time = echo "$(notdir $(1)) $$(( $$(date +%s) - $(2) )) s $$(date -u +%FT%
 include flow/rename_tile/tile.mk
 -include flow/rename_unit/unit.mk
 include flow/common/checks.mk
+include flow/common/reports.mk
 
 .PHONY: all FORCE
 all: rename_tile $(if $(wildcard flow/rename_unit/unit.mk),rename_unit)

@@ -18,17 +18,27 @@ read_vcd -scope $::env(SCOPE) $::env(VCD)
 
 # GROUPS
 # Tiles 0 to 3 hold the integer registers and tiles 4 to 7 the vector ones.
-# Clock buffers are told by the names that the tree builder and the flow's
-# clock scripts give them.
-proc cell_kind {leaf master} {
-  if {[string match hold* $leaf]} {
-    return hold
+# The clock tree is every cell with an output in the clock network, since
+# the ECO rounds' clock buffers (eco_clock_*, axi_clk_delay_*) carry none of
+# the tree builder's names. The names are still counted, as a cross-check.
+proc in_clock_network {inst} {
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
   }
+  return 0
+}
+
+proc cell_kind {leaf master clock} {
   if {[string match ICG* $master]} {
     return clock_gate
   }
-  if {[regexp {^(clkbuf|clknet|delaybuf|clk_|tile_clock)|_clock_buffer$} $leaf]} {
+  if {$clock} {
     return clock_buffer
+  }
+  if {[string match hold* $leaf]} {
+    return hold
   }
   if {[regexp {^(SDF|DFF)} $master]} {
     return flop
@@ -44,6 +54,8 @@ proc cell_kind {leaf master} {
 
 set scene [sta::cmd_scene]
 set total 0.0
+set network 0
+set unnamed 0
 foreach inst [get_cells -hierarchical *] {
   set master [get_property $inst ref_name]
   if {$master eq "rename_tile"} {
@@ -55,7 +67,15 @@ foreach inst [get_cells -hierarchical *] {
   if {[regexp {^u_tile_([0-9])/(.*)$} $name -> number leaf]} {
     set place [expr {$number < 4 ? "integer_tiles" : "vector_tiles"}]
   }
-  set key $place,[cell_kind $leaf $master]
+  set clock [in_clock_network $inst]
+  if {$clock} {
+    incr network
+    if {![string match ICG* $master]
+        && ![regexp {^(clkbuf|clknet|delaybuf|clk_|tile_clock)|_clock_buffer$} $leaf]} {
+      incr unnamed
+    }
+  }
+  set key $place,[cell_kind $leaf $master $clock]
   set power [lindex [sta::instance_power $inst $scene] 3]
   if {![info exists sum($key)]} {
     set sum($key) 0.0
@@ -67,6 +87,7 @@ foreach inst [get_cells -hierarchical *] {
 }
 
 # REPORT
+puts "CLOCK NETWORK $network cells, $unnamed of them named as no tree cell"
 puts [format "%-14s %-13s %7s %9s" place kind cells mW]
 foreach key [lsort [array names sum]] {
   lassign [split $key ,] place kind

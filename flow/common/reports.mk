@@ -1,0 +1,23 @@
+REPORTS := build/reports
+
+# POWER AND IR REPORTS
+# The power and IR figures that chip integration takes, written from the
+# final databases' runs. Neither report rebuilds what it reads: the power
+# report needs the activity of make rename_unit-power, and the IR report
+# sign-off's output of both levels under build/signoff.
+.PHONY: reports rename_unit-power-report rename_unit-ir-report
+
+reports: rename_unit-power-report rename_unit-ir-report
+
+rename_unit-power-report: rename_unit-power-groups
+	$(PYTHON) scripts/power_report.py --work $(POWER) \
+	  --top-netlist $(POWER_UNIT_RESULTS)/6_final.v --top-spef $(POWER_UNIT_RESULTS)/6_final.spef \
+	  --tile-netlist $(POWER_TILE_RESULTS)/6_final.v --tile-spef $(POWER_TILE_RESULTS)/6_final.spef \
+	  --report $(REPORTS)/rename_unit_power.txt
+
+# The whole-block drop is judged at 1.25 times the larger full-load power of
+# sign-off's workload and the power check's steady window.
+rename_unit-ir-report:
+	$(PYTHON) scripts/ir_report.py --top $(SIGNOFF_OUT)/rename_unit --tile $(SIGNOFF_OUT)/rename_tile \
+	  --config signoff/rename_unit.toml --full-load $(POWER)/workload.txt \
+	  --report $(REPORTS)/rename_unit_ir.txt
