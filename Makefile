@@ -77,14 +77,16 @@ ci-targets: rename_tile-place $(UNIT_RESULTS)/2_3_pdn.odb
 # and the project's own checks on the final databases. -k lets every check
 # run and report before make stops on the first that failed.
 # The tile's sign-off runs beside the top's build, and the top's sign-off
-# beside the own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# beside the own checks. The power and IR reports follow, from that run,
+# even when a check has failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks signoff-rename_tile signoff-rename_unit
 signoff:
 	$(MAKE) rename_tile
 	$(MAKE) -j2 -k --output-sync=target rename_unit signoff-rename_tile
-	$(MAKE) -j2 -k --output-sync=target signoff-rename_unit signoff-checks
+	status=0; $(MAKE) -j2 -k --output-sync=target signoff-rename_unit signoff-checks || status=$$?; \
+	  $(MAKE) reports || status=1; exit $$status
 
 signoff-rename_tile signoff-rename_unit: signoff-%:
 	mkdir -p $(SIGNOFF_OUT)
