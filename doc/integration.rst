@@ -113,17 +113,86 @@ Every clocked port in ``shift``             scan_clk   5,000 ps     5,000 ps
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output with
 a load of 3 fF. A larger load on an output must be buffered outside the block.
 
-Power grid
-----------
+Power
+-----
 
-VDD and VSS enter the block on M9 at bump sites on a 50 um pitch over the whole
-block, VDD and VSS alternating. The chip's bumps must land on those sites. M8 and
-M9 carry only the block's grid.
+The block has one supply, VDD, and one ground, VSS. Its power and IR figures
+are at TT and 0.70 V.
 
-The block's static IR figures start at its M9 supply pins, with an ideal supply
-at each bump site. The drop in the package and the bumps is the chip's. How the
-block's own share is split between the top and the tiles is given in "Rename
-unit design plan", Power grid.
+Bumps
+~~~~~
+
+VDD and VSS enter the block on M9 from a 9 x 3 array of bump sites on a 50 um
+pitch, centred on the block. The nets alternate in both directions, and the
+south-west site is VDD. The chip's bumps must land on these sites, with pads of
+16 um. Each pad connects to the two M9 straps of its own net that lie under it.
+
+=============  ============================================  ============================================
+Row, y (um)    VDD sites, x (um)                             VSS sites, x (um)
+=============  ============================================  ============================================
+145.04         30.04, 130.04, 230.04, 330.04, 430.04         80.04, 180.04, 280.04, 380.04
+95.04          80.04, 180.04, 280.04, 380.04                 30.04, 130.04, 230.04, 330.04, 430.04
+45.04          30.04, 130.04, 230.04, 330.04, 430.04         80.04, 180.04, 280.04, 380.04
+=============  ============================================  ============================================
+
+Grid
+~~~~
+
+The top's straps above the tiles run over the whole block. Positions are strap
+centres from the block's lower left corner. On M9 and M8 the two nets alternate
+every 4 um, with VSS first from the west and south edges.
+
+=====  ==========  =========  ===========  ==============  ==============
+Layer  Direction   Width      Pitch a net  First VSS       First VDD
+=====  ==========  =========  ===========  ==============  ==============
+M9     vertical    1.6 um     8 um         x = 3.08 um     x = 7.08 um
+M8     horizontal  1.6 um     8 um         y = 3.08 um     y = 7.08 um
+M7     vertical    0.544 um   10.8 um      x = 3.08 um     x = 8.48 um
+=====  ==========  =========  ===========  ==============  ==============
+
+The top's own rows have M1 and M2 rails and M5 and M6 straps on a 5.4 um pitch
+below M7.
+
+Tile supply pins
+~~~~~~~~~~~~~~~~
+
+The tile (97.2 x 48.6 um) brings VDD and VSS out on M6 as nine horizontal
+straps each, 0.288 um wide on a 5.4 um pitch, from x = 1.08 to 96.12 um. In the
+tile's own coordinates the VDD straps are centred at y = 2.814 + 5.4k um
+(k = 0 to 8), and each VSS strap lies 0.384 um below its VDD strap. The top's M7
+straps cross them and land on them through V6 arrays. The tiles of the north row
+are placed unflipped and those of the south row flipped about the x axis, so in
+the south row each VSS strap lies above its VDD strap.
+
+Reports
+~~~~~~~
+
+``make reports`` writes the power report (``build/reports/rename_unit_power.txt``)
+and the IR report (``build/reports/rename_unit_ir.txt``) from the final
+databases' power check and sign-off runs, and ``make signoff`` ends with it.
+The power report gives full load, idle and integer-only power by level and by
+kind of cell, with the bench activity of each run. The IR report gives each
+rail's drop at each level as sign-off measured it, the top's drop at each
+tile's pins and the whole block's drop at 1.25 times full load, summed as
+"Rename unit design plan", Power grid, describes.
+
+The IR figures start at the M9 points under the bumps, with an ideal supply at
+each. The drop in the package and the bumps is the chip's. On the sign-off runs
+of the top of flow commit e0d3496 and the tile of flow commit 69f9537, the
+levels read:
+
+===============  ====  ==========  ===========  =====  =================================
+Level            Rail  Worst drop  Of 0.70 V    Limit  Worst at
+===============  ====  ==========  ===========  =====  =================================
+``rename_unit``  VDD   9.34 mV     1.33%        1.6%   Tile 2's supply pins
+``rename_unit``  VSS   6.74 mV     0.96%        1.6%   A hold buffer in the south strip
+``rename_tile``  VDD   2.23 mV     0.32%        0.8%   A leaf clock buffer of the result
+                                                       register, near the pin edge
+``rename_tile``  VSS   2.11 mV     0.30%        0.8%   The same buffer
+===============  ====  ==========  ===========  =====  =================================
+
+The power check of the same top reads 75.30 mW at full load, 5.22 mW idle and
+52.16 mW integer-only, and each tile draws 5.90 to 5.98 mW at full load.
 
 Scan
 ----

@@ -468,8 +468,10 @@ Power grid
 ----------
 
 Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating, and
-feed M9. Over 460 x 190 um that is about 9 x 3 bump sites. The top grid runs M9,
-M8 and M7 down to the tiles' M6 straps and to the spine's own rails.
+feed M9. Over 460 x 190 um that is 9 x 3 bump sites, 14 for VDD and 13 for
+VSS. The top grid runs M9, M8 and M7 down to the tiles' M6 straps and to the
+spine's own rails. The sites, straps and tile pins are listed in "Rename unit
+integration notes", Power.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The drop is
 proportional to the current, so at the full-load workload that sign-off
@@ -482,6 +484,66 @@ share the 2.4% out as:
 The tiles draw the highest current density in the block, since their 40-port
 entries toggle at full load, but the distance from a tile's straps to its cells
 is short. Sign-off judges each level against its own share.
+
+How the level drops add
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off solves each level on its own grid. The top's run has ideal sources at
+the M9 points under the bumps and draws each tile's whole current, at the power
+of the tile's own run, from one node that is joined to the tile's M6 pins. The
+tile's run has an ideal source on each of its M6 pins.
+
+A cell in a tile therefore sees the top's drop at that tile's pins plus the
+tile's own drop. The tile's grid is a resistive network, so the voltage of any
+of its nodes is a weighted mean of its pin voltages less the drop that the node
+has with ideal pins. The worst drop at a tile's pins plus the tile's worst drop
+is thus an upper bound for every cell in that tile. The node where the top's
+run draws a tile's current is fed through the pins, so its drop is at least
+that of any one pin, and the bound holds with the solver's figure. For each rail
+the block's drop is the larger of:
+
+* the top's worst drop, at its own cells or at a tile's pins, and
+* the worst drop at any tile's pins plus the tile's worst drop.
+
+A static solution is linear in the cell currents, and at a fixed supply each
+current is proportional to the cell's power. A drop therefore scales with power,
+and the drop at 1.25 times full load is 1.25 times the drop at full load, as
+long as the power keeps its spread over the block. Sign-off's workload runs from
+reset, so its mean power is below that of the steady window of the own power
+check (see Power and threshold voltages). We scale the top's drops by the ratio
+of the block's two figures and the tile's drops by the ratio of the busiest
+tile's, and judge the larger result. Two level checks that pass thus leave the
+block within 3% only at sign-off's power. At the steady window's power they
+could reach 3.09%, and the block's own figure is needed.
+
+``make rename_unit-ir-report`` (``scripts/ir_report.py``) reads both levels'
+sign-off reports and node voltages and does this sum. On the sign-off runs of
+the top of flow commit e0d3496 and the tile of flow commit 69f9537, with 0.70 V
+and a power of 73.36 mW for the block and 5.789 mW for a tile, it gives:
+
+====  ============  =============  ==========  ===========  ================  =====
+Rail  Top's worst   Top's worst    Tile's own  Block at     Block at 1.25     Limit
+      (mV)          at tile pins   worst (mV)  full load    times full load
+                    (mV)                       (mV)
+====  ============  =============  ==========  ===========  ================  =====
+VDD   9.34          9.34, tile 2   2.23        11.57        2.07%, 2.12%      3%
+                                                            steady
+VSS   6.74          5.44, tile 4   2.11        7.55         1.35%, 1.39%      3%
+                                                            steady
+====  ============  =============  ==========  ===========  ================  =====
+
+The steady figures scale the top's drops by 75.30 / 73.36 and the tile's by
+5.976 / 5.789. VDD has 0.88 points of margin at the steady window's power, and
+it would reach 3% at 1.77 times full load.
+
+Every tile's centre lies near a column of sites that is VSS in both tile rows
+(x = 80, 180, 280 and 380 um), and the VDD sites of those rows fall at the
+tiles' ends and in the channels. The worst VDD drop is at the pins of tiles 2
+and 6 (9.34 and 9.23 mV). The solver places a tile's pin node at the centre of
+its straps, which for tile 2 is (283.6, 157.0) um, 12.8 um from a VSS bump and
+49 um from the nearest VDD bump at (330.0, 145.0) um. The worst VSS drop of the
+top's own cells is a hold buffer at (214.9, 7.6) um in the south strip, 49 um
+from the nearest VSS bump, since the strip lies below the first row of sites.
 
 Power and threshold voltages
 ----------------------------
@@ -496,10 +558,18 @@ top, against full load:
 
 Idle power is mostly the clock tree up to the gates and the ungated flops.
 In idle every gated register is stopped except the D register, whose gate
-follows ``dec_ready``. In the integer-only stream the
-vector tiles are stopped except for their checkpoint ID register. The ratios are measured
-by the project's own script from the workload, idle and intonly runs, and have
-not been measured yet.
+follows ``dec_ready``. In the integer-only stream the vector tiles are stopped
+except for their checkpoint ID register.
+
+``make rename_unit-power`` measures the ratios from the bench's workload, idle
+and intonly runs on the final netlists. Each run is traced over the same window
+of 945 cycles (300 to 1,350 ns), in which the workload and intonly streams take a
+group in every cycle, and its power is read at TT with the parasitics of both
+levels. ``make rename_unit-power-report`` adds the split by level and by kind of
+cell and the activity that each run used. On the routed top of flow commit
+e0d3496, full load is 75.30 mW, idle 6.9% of it and integer-only 69.3%
+(``runs/rename_unit_power_report.rst``). Sign-off's own power figure for the
+same top, 73.36 mW, is a mean over its whole workload run from reset.
 
 LVT is the main threshold voltage. SLVT cells are used only where timing needs
 them and must stay at or below 35% of all cells.
