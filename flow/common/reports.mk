@@ -5,7 +5,7 @@ REPORTS := build/reports
 # final databases' runs. Neither report rebuilds what it reads: the power
 # report needs the activity of make rename_unit-power, and the IR report
 # sign-off's output of both levels under build/signoff.
-.PHONY: reports rename_unit-power-report rename_unit-ir-report
+.PHONY: reports rename_unit-power-report rename_unit-ir-report rename_unit-ir-picture
 
 reports: rename_unit-power-report rename_unit-ir-report
 
@@ -21,3 +21,12 @@ rename_unit-ir-report:
 	$(PYTHON) scripts/ir_report.py --top $(SIGNOFF_OUT)/rename_unit --tile $(SIGNOFF_OUT)/rename_tile \
 	  --config signoff/rename_unit.toml --full-load $(POWER)/workload.txt \
 	  --report $(REPORTS)/rename_unit_ir.txt
+
+# IR MAPS
+# The top's worst node drop in each 2 um square, in steps of 1.25 mV up to
+# 10 mV, with sign-off's sources under the bumps. Drawn for the run records.
+rename_unit-ir-picture:
+	for rail in VDD VSS; do \
+	  $(KLAYOUT_PYTHON) scripts/ir_picture.py $(SIGNOFF_OUT)/rename_unit runs/rename_unit_ir_$${rail,,}.png \
+	    --rail $$rail --config signoff/rename_unit.toml --full-scale-mv 10; \
+	done
