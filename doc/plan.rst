@@ -540,10 +540,11 @@ Every tile's centre lies near a column of sites that is VSS in both tile rows
 (x = 80, 180, 280 and 380 um), and the VDD sites of those rows fall at the
 tiles' ends and in the channels. The worst VDD drop is at the pins of tiles 2
 and 6 (9.34 and 9.23 mV). The solver places a tile's pin node at the centre of
-its straps, which for tile 2 is (283.6, 157.0) um, 12.8 um from a VSS bump and
-49 um from the nearest VDD bump at (330.0, 145.0) um. The worst VSS drop of the
-top's own cells is a hold buffer at (214.9, 7.6) um in the south strip, 49 um
-from the nearest VSS bump, since the strip lies below the first row of sites.
+its straps, which for tile 2 is (283.6, 157.0) um, 12 um from the VSS site at
+(280.04, 145.04) um and 48 um from the nearest VDD site at (330.04, 145.04) um.
+The worst VSS drop of the top's own cells is a hold buffer at (214.9, 7.6) um in
+the south strip, 51 um from the nearest VSS bump, since the strip lies below the
+first row of sites.
 
 Power and threshold voltages
 ----------------------------

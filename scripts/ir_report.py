@@ -221,9 +221,9 @@ def build(args):
         other_rail = [name for name in RAILS if name != rail][0]
         other_distance, other = nearest(bumps[other_rail], figures["x"], figures["y"])
         lines.append(f"{rail}: worst at ({figures['x']:.1f}, {figures['y']:.1f}), {own_distance:.1f} um from "
-                     f"the nearest {rail} bump at ({own[0]:.1f}, {own[1]:.1f}) and {other_distance:.1f} um "
-                     f"from a {other_rail} bump at ({other[0]:.1f}, {other[1]:.1f}); "
-                     f"{len(bumps[rail])} {rail} bumps")
+                     f"the nearest {rail} bump and {other_distance:.1f} um from a {other_rail} bump, whose sources "
+                     f"are centred at ({own[0]:.1f}, {own[1]:.1f}) and ({other[0]:.1f}, {other[1]:.1f}) "
+                     f"({len(bumps[rail])} {rail} bumps)")
     lines.append("")
 
     lines.append(f"WHOLE BLOCK AT {args.scale:g} TIMES FULL LOAD (limit {args.limit_pct:g}% a rail)")

@@ -93,7 +93,7 @@ class IrReport(unittest.TestCase):
         code, output = run_script("ir_report.py", arguments)
         self.assertEqual(code, 0, output)
         self.assertIn("sign-off workload  VDD    7.000     9.000 u_tile_3    1.286     1.607", output)
-        self.assertIn("VDD: worst at (40.0, 50.0), 31.8 um from the nearest VDD bump at (25.0, 22.0)", output)
+        self.assertIn("VDD: worst at (40.0, 50.0), 31.8 um from the nearest VDD bump and 43.0 um from a VSS bump", output)
         self.assertIn("IR PASS", output)
         with open(os.path.join(work, "ir.txt")) as handle:
             self.assertIn("IR PASS", handle.read())
