@@ -497,13 +497,12 @@ A cell in a tile therefore sees the top's drop at that tile's pins plus the
 tile's own drop. The tile's grid is a resistive network, so the voltage of any
 of its nodes is a weighted mean of its pin voltages less the drop that the node
 has with ideal pins. The worst drop at a tile's pins plus the tile's worst drop
-is thus an upper bound for every cell in that tile. The node where the top's
-run draws a tile's current is fed through the pins, so its drop is at least
-that of any one pin, and the bound holds with the solver's figure. For each rail
-the block's drop is the larger of:
-
-* the top's worst drop, at its own cells or at a tile's pins, and
-* the worst drop at any tile's pins plus the tile's worst drop.
+is thus an upper bound for every cell in that tile. In the top's grid the lowest
+VDD node (and the highest VSS node) is one that draws current, so no pin of a
+tile drops more than the top's worst. For each rail we judge the sum of the
+top's worst drop and the tile's worst drop, which bounds every cell of the
+block. The solver's node for a tile's pins gives a closer sum for each tile,
+which we list beside it.
 
 A static solution is linear in the cell currents, and at a fixed supply each
 current is proportional to the cell's power. A drop therefore scales with power,
@@ -517,20 +516,20 @@ block within 3% only at sign-off's power. At the steady window's power they
 could reach 3.09%, and the block's own figure is needed.
 
 ``make rename_unit-ir-report`` (``scripts/ir_report.py``) reads both levels'
-sign-off reports and node voltages and does this sum. On the sign-off runs of
+sign-off reports and node voltages and does these sums. On the sign-off runs of
 the top of flow commit e0d3496 and the tile of flow commit 69f9537, with 0.70 V
 and a power of 73.36 mW for the block and 5.789 mW for a tile, it gives:
 
-====  ============  =============  ==========  ===========  ================  =====
-Rail  Top's worst   Top's worst    Tile's own  Block at     Block at 1.25     Limit
-      (mV)          at tile pins   worst (mV)  full load    times full load
-                    (mV)                       (mV)
-====  ============  =============  ==========  ===========  ================  =====
-VDD   9.34          9.34, tile 2   2.23        11.57        2.07%, 2.12%      3%
-                                                            steady
-VSS   6.74          5.44, tile 4   2.11        7.55         1.35%, 1.39%      3%
-                                                            steady
-====  ============  =============  ==========  ===========  ================  =====
+====  ===========  =============  ==========  ============  ===========  ==============  =====
+Rail  Top's worst  Worst at a     Tile's own  Closer sum    Bound at     Bound at 1.25   Limit
+      (mV)         tile's pins    worst (mV)  by tile (mV)  full load    times full
+                   (mV)                                     (mV)         load
+====  ===========  =============  ==========  ============  ===========  ==============  =====
+VDD   9.34         9.34, tile 2   2.23        11.57         11.57        2.07%, 2.12%    3%
+                                                                         steady
+VSS   6.74         5.44, tile 4   2.11        7.55          8.85         1.58%, 1.62%    3%
+                                                                         steady
+====  ===========  =============  ==========  ============  ===========  ==============  =====
 
 The steady figures scale the top's drops by 75.30 / 73.36 and the tile's by
 5.976 / 5.789. VDD has 0.88 points of margin at the steady window's power, and

@@ -115,7 +115,9 @@ IR
 --
 
 Each level's drop as sign-off measured it, the top's drop at each tile's supply
-pins, and the block's drop at 1.25 times full load:
+pins, and the block's drop at 1.25 times full load. The bound is the top's
+worst drop plus the tile's, and "via tile" the closer sum through the worst
+tile's pins:
 
 ::
 
@@ -138,11 +140,11 @@ pins, and the block's drop at 1.25 times full load:
   u_tile_7    8.187   5.102   (390.744, 33.096)
 
   WHOLE BLOCK AT 1.25 TIMES FULL LOAD (limit 3% a rail)
-  power basis        rail  top mV  via tile tile      at 1x % at 1.25x %  margin  headroom
-  sign-off workload  VDD    9.340    11.567 u_tile_2    1.652     2.066   0.934     1.82x
-  sign-off workload  VSS    6.740     7.550 u_tile_4    1.079     1.348   1.652     2.78x
-  steady full load   VDD    9.588    11.887 u_tile_2    1.698     2.123   0.877     1.77x
-  steady full load   VSS    6.919     7.762 u_tile_4    1.109     1.386   1.614     2.71x
+  power basis        rail  top mV  via tile tile     bound mV  at 1x % at 1.25x %  margin  headroom
+  sign-off workload  VDD    9.340    11.567 u_tile_2   11.570    1.653     2.066   0.934     1.82x
+  sign-off workload  VSS    6.740     7.550 u_tile_4    8.850    1.264     1.580   1.420     2.37x
+  steady full load   VDD    9.588    11.887 u_tile_2   11.890    1.699     2.123   0.877     1.77x
+  steady full load   VSS    6.919     7.762 u_tile_4    9.097    1.300     1.624   1.376     2.31x
 
 The maps below are drawn by ``make rename_unit-ir-picture``
 (``scripts/ir_picture.py``) from sign-off's node voltages of the top. Each

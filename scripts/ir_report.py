@@ -148,14 +148,17 @@ def nearest(bumps, x, y):
 
 # WHOLE BLOCK
 # A tile's cells see the top's drop at the tile's supply pins plus the tile's
-# own drop, which sign-off solves with ideal pins. Every drop scales with the
+# own drop, which sign-off solves with ideal pins. No node of the top's grid
+# drops more than the top's worst, which is at a node that draws current, so
+# the top's worst plus the tile's worst bounds the block. The solver's node
+# for each tile's pins gives the closer sum. Every drop scales with the
 # currents, so with power at a fixed supply.
 
 def whole_block(top, tile, pins, rail, top_factor, tile_factor):
     name = max(pins, key=lambda name: pins[name]["mv"])
-    through_mv = pins[name]["mv"] * top_factor + tile["rails"][rail]["mv"] * tile_factor
+    tile_mv = tile["rails"][rail]["mv"] * tile_factor
     top_mv = top["rails"][rail]["mv"] * top_factor
-    return max(top_mv, through_mv), through_mv, name, top_mv
+    return top_mv + tile_mv, pins[name]["mv"] * top_factor + tile_mv, name, top_mv
 
 
 def build(args):
@@ -230,18 +233,20 @@ def build(args):
     bases = [("sign-off workload", 1.0, 1.0)]
     if steady:
         bases.append(("steady full load", top_factor, tile_factor))
-    lines.append(f"{'power basis':<18s} {'rail':<4s} {'top mV':>7s} {'via tile':>9s} {'tile':<8s} {'at 1x %':>8s} "
-                 f"{'at ' + format(args.scale, 'g') + 'x %':>9s} {'margin':>7s} {'headroom':>9s}")
+    lines.append(f"{'power basis':<18s} {'rail':<4s} {'top mV':>7s} {'via tile':>9s} {'tile':<8s} {'bound mV':>8s} "
+                 f"{'at 1x %':>8s} {'at ' + format(args.scale, 'g') + 'x %':>9s} {'margin':>7s} {'headroom':>9s}")
     judged = {}
     for basis, top_scale, tile_scale in bases:
         for rail in RAILS:
-            worst, through, name, top_mv = whole_block(top, tile, pins[rail], rail, top_scale, tile_scale)
-            at_one = 100 * worst / supply_mv
+            bound, through, name, top_mv = whole_block(top, tile, pins[rail], rail, top_scale, tile_scale)
+            at_one = 100 * bound / supply_mv
             scaled = at_one * args.scale
             judged[rail] = max(judged.get(rail, 0.0), scaled)
-            lines.append(f"{basis:<18s} {rail:<4s} {top_mv:7.3f} {through:9.3f} {name:<8s} {at_one:8.3f} {scaled:9.3f} "
+            lines.append(f"{basis:<18s} {rail:<4s} {top_mv:7.3f} {through:9.3f} {name:<8s} {bound:8.3f} "
+                         f"{at_one:8.3f} {scaled:9.3f} "
                          f"{args.limit_pct - scaled:7.3f} {args.limit_pct / at_one:8.2f}x")
-    lines.append("'via tile' is the worst top drop at a tile's pins (that tile named) plus the tile's own worst drop. "
+    lines.append("'via tile' is the worst top drop at a tile's pins (that tile named) plus the tile's own worst drop, "
+                 "and 'bound' the top's worst drop plus the tile's, which the percentages and the verdict use. "
                  "'headroom' is the multiple of full-load power that would reach the limit.")
     if steady:
         lines.append(f"Steady full load: {steady['total_mw']:.3f} mW for the block and {steady['tile_mw']:.3f} mW "

@@ -18,10 +18,11 @@ def run_script(script, arguments):
 
 
 # IR FIXTURE
-# A top of 100 x 100 um with one VDD bump at (25, 25) and one VSS bump at
-# (75, 75), and a tile solved on its own. The top's worst VDD drop is 7 mV at
-# tile 3's pins and the tile's own is 2 mV, so the block reads 9 mV, 1.286%
-# of 700 mV, and 1.607% at 1.25 times load.
+# A top of 100 x 100 um with one VDD bump and one VSS bump, and a tile solved
+# on its own. The top's worst VDD drop is 7 mV at tile 3's pins and the tile's
+# own is 2 mV, so the block reads 9 mV, 1.286% of 700 mV, and 1.607% at 1.25
+# times load. On VSS the top's worst is at one of its own cells, 5 mV, and the
+# bound of 6 mV is above the worst tile's 4.5 + 1 mV.
 
 def write_level(folder, name, power_mw, drops, log_drops=None):
     os.makedirs(os.path.join(folder, "ir"))
@@ -92,7 +93,8 @@ class IrReport(unittest.TestCase):
         arguments, work = ir_fixture("ir_within")
         code, output = run_script("ir_report.py", arguments)
         self.assertEqual(code, 0, output)
-        self.assertIn("sign-off workload  VDD    7.000     9.000 u_tile_3    1.286     1.607", output)
+        self.assertIn("sign-off workload  VDD    7.000     9.000 u_tile_3    9.000    1.286     1.607", output)
+        self.assertIn("sign-off workload  VSS    5.000     5.500 u_tile_2    6.000    0.857     1.071", output)
         self.assertIn("VDD: worst at (40.0, 50.0), 31.8 um from the nearest VDD bump and 43.0 um from a VSS bump", output)
         self.assertIn("IR PASS", output)
         with open(os.path.join(work, "ir.txt")) as handle:
@@ -110,8 +112,8 @@ class IrReport(unittest.TestCase):
         arguments, _ = ir_fixture("ir_steady", top_vdd=12.0, steady_mw=50.0)
         code, output = run_script("ir_report.py", arguments)
         self.assertNotEqual(code, 0, output)
-        self.assertIn("sign-off workload  VDD   12.000    14.000 u_tile_3    2.000     2.500", output)
-        self.assertIn("steady full load   VDD   15.000    17.000 u_tile_3    2.429     3.036", output)
+        self.assertIn("sign-off workload  VDD   12.000    14.000 u_tile_3   14.000    2.000     2.500", output)
+        self.assertIn("steady full load   VDD   15.000    17.000 u_tile_3   17.000    2.429     3.036", output)
         self.assertIn("FAIL VDD drops 3.036% at 1.25 times full load, over 3%", output)
 
     def test_missing_tile_node(self):
