@@ -138,12 +138,14 @@ Row, y (um)    VDD sites, x (um)                             VSS sites, x (um)
 Grid
 ~~~~
 
-The top's straps above the tiles run over the whole block. Positions are strap
-centres from the block's lower left corner. On M9 and M8 the two nets alternate
-every 4 um, with VSS first from the west and south edges.
+The top's M7, M8 and M9 straps cover the whole block, tiles included. The
+positions below are strap centres from the block's lower left corner. On M9 and
+M8 the two nets alternate every 4 um, with VSS first from the west and south
+edges.
 
 =====  ==========  =========  ===========  ==============  ==============
-Layer  Direction   Width      Pitch a net  First VSS       First VDD
+Layer  Direction   Width      Pitch, each  First VSS       First VDD
+                              net
 =====  ==========  =========  ===========  ==============  ==============
 M9     vertical    1.6 um     8 um         x = 3.08 um     x = 7.08 um
 M8     horizontal  1.6 um     8 um         y = 3.08 um     y = 7.08 um
