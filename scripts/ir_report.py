@@ -72,6 +72,7 @@ def read_level(folder, level):
     if report["name"] != level:
         raise CheckError(f"{path} is the sign-off of {report['name']}, not of {level}")
     result = {"verdict": report["verdict"], "ir_status": report["checks"]["ir"].get("status"),
+              "inputs": report.get("inputs", {}),
               "power_mw": number(report["figures"], "power_mw", path), "rails": {},
               "notes": report["checks"]["ir"].get("notes", [])}
     for rail in RAILS:
@@ -164,6 +165,9 @@ def whole_block(top, tile, pins, rail, top_factor, tile_factor):
 def build(args):
     top = read_level(args.top, "rename_unit")
     tile = read_level(args.tile, "rename_tile")
+    shared = "build/rename_tile/results/6_final.gds"
+    if shared not in top["inputs"] or top["inputs"][shared] != tile["inputs"].get(shared):
+        raise CheckError(f"the two sign-off runs did not read the same {shared}")
     if abs(top["supply_v"] - tile["supply_v"]) > 1e-6:
         raise CheckError(f"the levels are solved at {top['supply_v']} V and {tile['supply_v']} V")
     supply_mv = top["supply_v"] * 1e3
@@ -192,8 +196,9 @@ def build(args):
     lines.append(f"Supply {supply_mv:.0f} mV. Sign-off solves each level with ideal sources: the top at "
                  f"the points under its bumps, the tile at its own supply pins.")
     for level, result, folder in [("rename_unit", top, args.top), ("rename_tile", tile, args.tile)]:
+        database = result["inputs"].get(f"build/{level}/results/6_final.odb", "unknown")
         lines.append(f"{level}: {os.path.abspath(folder)}, verdict {result['verdict']}, "
-                     f"workload power {result['power_mw']:.3f} mW")
+                     f"workload power {result['power_mw']:.3f} mW, 6_final.odb sha256 {database[:16]}")
     lines.append("")
 
     lines.append("LEVELS")

@@ -24,12 +24,13 @@ def run_script(script, arguments):
 # times load. On VSS the top's worst is at one of its own cells, 5 mV, and the
 # bound of 6 mV is above the worst tile's 4.5 + 1 mV.
 
-def write_level(folder, name, power_mw, drops, log_drops=None):
+def write_level(folder, name, power_mw, drops, log_drops=None, tile_gds="1234"):
     os.makedirs(os.path.join(folder, "ir"))
     items = [{"name": f"drop/{rail}", "status": "pass" if 100 * mv / 700 <= limit else "fail",
               "text": f"{100 * mv / 700:.5g} % (at most {limit}), {mv} mV at {where} ({x}, {y})"}
              for rail, (mv, limit, where, x, y) in drops.items()]
     report = {"name": name, "verdict": "PASS", "figures": {"power_mw": power_mw},
+              "inputs": {"build/rename_tile/results/6_final.gds": tile_gds},
               "checks": {"power": {"status": "pass", "items": []},
                          "ir": {"status": "pass", "items": items, "notes": []}}}
     with open(os.path.join(folder, "report.json"), "w") as handle:
@@ -59,13 +60,13 @@ def write_nodes(folder, pin_drops, skip=()):
                 handle.write(f"{tile},{rail},M1,{10 + 10 * index:.4f},50.0000,{volts:.6f}\n")
 
 
-def ir_fixture(name, top_vdd=7.0, log_vdd=None, skip=(), steady_mw=None):
+def ir_fixture(name, top_vdd=7.0, log_vdd=None, skip=(), steady_mw=None, top_tile_gds="1234"):
     work = os.path.join(WORK, name)
     shutil.rmtree(work, ignore_errors=True)
     top, tile = os.path.join(work, "rename_unit"), os.path.join(work, "rename_tile")
     write_level(top, "rename_unit", 40.0, {"VDD": (top_vdd, 1.6, "u_tile_3", 40.0, 50.0),
                                            "VSS": (5.0, 1.6, "_100_", 10.0, 10.0)},
-                log_drops={"VDD": log_vdd} if log_vdd else None)
+                log_drops={"VDD": log_vdd} if log_vdd else None, tile_gds=top_tile_gds)
     write_level(tile, "rename_tile", 4.0, {"VDD": (2.0, 0.8, "clkbuf_0", 5.0, 5.0),
                                            "VSS": (1.0, 0.8, "clkbuf_0", 5.0, 5.0)})
     vdd = [5.0, 6.0, 6.5, top_vdd, 5.0, 6.0, 6.5, 5.5]
@@ -122,6 +123,12 @@ class IrReport(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn("has no node for u_tile_7", output)
         self.assertIn("IR FAIL", output)
+
+    def test_other_tile(self):
+        arguments, _ = ir_fixture("ir_other_tile", top_tile_gds="5678")
+        code, output = run_script("ir_report.py", arguments)
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("the two sign-off runs did not read the same build/rename_tile/results/6_final.gds", output)
 
     def test_log_disagrees(self):
         arguments, _ = ir_fixture("ir_log", log_vdd=8.0)
