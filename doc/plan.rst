@@ -507,11 +507,11 @@ which we list beside it.
 A static solution is linear in the cell currents, and at a fixed supply each
 current is proportional to the cell's power. A drop therefore scales with power,
 and the drop at 1.25 times full load is 1.25 times the drop at full load, as
-long as the power keeps its spread over the block. Sign-off's workload runs from
-reset, so its mean power is below that of the steady window of the own power
-check (see Power and threshold voltages). We scale the top's drops by the ratio
-of the block's two figures and the tile's drops by the ratio of the busiest
-tile's, and judge the larger result. Two level checks that pass thus leave the
+long as the power keeps its spread over the block. Sign-off's power reads below
+the steady window of the own power check (see Power and threshold voltages). We
+therefore also scale the top's drops by the ratio of the block's two figures and
+the tile's drops by the ratio of the busiest tile's, and judge the larger
+result. Two level checks that pass thus leave the
 block within 3% only at sign-off's power. At the steady window's power they
 could reach 3.09%, and the block's own figure is needed.
 
@@ -568,8 +568,8 @@ group in every cycle, and its power is read at TT with the parasitics of both
 levels. ``make rename_unit-power-report`` adds the split by level and by kind of
 cell and the activity that each run used. On the routed top of flow commit
 e0d3496, full load is 75.30 mW, idle 6.9% of it and integer-only 69.3%
-(``runs/rename_unit_power_report.rst``). Sign-off's own power figure for the
-same top, 73.36 mW, is a mean over its whole workload run from reset.
+(``runs/rename_unit_power_report.rst``). Sign-off's own figure for the same top,
+73.36 mW, is a mean over the whole bench run, from reset to the last group.
 
 LVT is the main threshold voltage. SLVT cells are used only where timing needs
 them and must stay at or below 35% of all cells.
