@@ -1,10 +1,10 @@
+# POWER AND IR REPORTS
+# The figures that chip integration takes with the layouts. Neither report
+# rebuilds what it reads. The power report needs the activity that make
+# rename_unit-power left, and the IR report needs sign-off's output of both
+# levels under build/signoff.
 REPORTS := build/reports
 
-# POWER AND IR REPORTS
-# The power and IR figures that chip integration takes, written from the
-# final databases' runs. Neither report rebuilds what it reads: the power
-# report needs the activity of make rename_unit-power, and the IR report
-# sign-off's output of both levels under build/signoff.
 .PHONY: reports rename_unit-power-report rename_unit-ir-report rename_unit-ir-picture
 
 reports: rename_unit-power-report rename_unit-ir-report
