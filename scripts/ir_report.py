@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_ratio import CheckError, number, read_figures  # noqa: E402
 
 RAILS = ["VDD", "VSS"]
-TILES = [f"u_tile_{number}" for number in range(8)]
+TILES = [f"u_tile_{index}" for index in range(8)]
 ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)$")
 LOG_FIELDS = {"Total power": "watts", "Supply voltage": "supply_v", "Worstcase voltage": "worst_v",
               "Worstcase IR drop": "drop_v", "Percentage drop": "drop_pct"}
@@ -71,8 +71,7 @@ def read_level(folder, level):
     report, path = read_report(folder)
     if report["name"] != level:
         raise CheckError(f"{path} is the sign-off of {report['name']}, not of {level}")
-    result = {"verdict": report["verdict"], "ir_status": report["checks"]["ir"].get("status"),
-              "inputs": report.get("inputs", {}),
+    result = {"verdict": report["verdict"], "inputs": report.get("inputs", {}),
               "power_mw": number(report["figures"], "power_mw", path), "rails": {},
               "notes": report["checks"]["ir"].get("notes", [])}
     for rail in RAILS:
@@ -129,7 +128,7 @@ def read_bumps(config, rails):
         sources = tomllib.load(handle).get("power", {}).get("sources", {})
     bumps = {}
     for rail in rails:
-        points = [(float(x), float(y)) for layer, x, y in sources.get(rail, [])]
+        points = [(float(x), float(y)) for _, x, y in sources.get(rail, [])]
         if not points:
             raise CheckError(f"{config} gives no sources for {rail}")
         groups = []
@@ -199,6 +198,7 @@ def build(args):
         database = result["inputs"].get(f"build/{level}/results/6_final.odb", "unknown")
         lines.append(f"{level}: {os.path.abspath(folder)}, verdict {result['verdict']}, "
                      f"workload power {result['power_mw']:.3f} mW, 6_final.odb sha256 {database[:16]}")
+        lines.extend(f"  note: {note}" for note in result["notes"])
     lines.append("")
 
     lines.append("LEVELS")

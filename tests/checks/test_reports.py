@@ -7,7 +7,7 @@ import unittest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 WORK = os.path.abspath(os.environ.get("CHECK_WORK", os.path.join(ROOT, "build", "checks", "tests")))
-TILES = [f"u_tile_{number}" for number in range(8)]
+TILES = [f"u_tile_{index}" for index in range(8)]
 RUNS = ["workload", "idle", "intonly"]
 
 
