@@ -190,7 +190,7 @@ def build(args):
     lines.append(f"{'kind':<13s} " + " ".join(f"{run:>9s}" for run in RUNS) + f" {'of full load':>13s}")
     for kind in KINDS + ["physical"]:
         sums = [sum(power for (_, what), (_, power) in splits[run][0].items() if what == kind) for run in RUNS]
-        if not any((_, kind) in splits[run][0] for run in RUNS for _ in PLACES):
+        if not any((place, kind) in splits[run][0] for run in RUNS for place in PLACES):
             continue
         lines.append(f"{KIND_NAMES.get(kind, kind):<13s} " + " ".join(f"{power:9.3f}" for power in sums)
                      + f" {100 * sums[0] / full:12.1f}%")
