@@ -78,7 +78,7 @@ ci-targets: rename_tile-place $(UNIT_RESULTS)/2_3_pdn.odb
 # run and report before make stops on the first that failed.
 # The tile's sign-off runs beside the top's build, and the top's sign-off
 # beside the own checks. The power and IR reports follow, from that run,
-# even when a check has failed.
+# even when a check has failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks signoff-rename_tile signoff-rename_unit
