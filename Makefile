@@ -83,15 +83,5 @@ signoff-checks:
 	$(MAKE) -k checks rename_unit-power CHECK_STAGE=6_final
 
 # HAND-OFF
-# What chip integration takes: both levels' GDS, final netlists with their
-# scan chain order, parasitics and constraints, and the tile's abstract and
-# timing views.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: rename_tile rename_unit
-	mkdir -p $(HANDOFF)/rename_tile $(HANDOFF)/rename_unit
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
-	  $(TILE_RESULTS)/rename_tile.chains $(TILE_VIEWS)/rename_tile.lef $(TILE_LIBS) \
-	  flow/rename_tile/func.sdc flow/rename_tile/shift.sdc $(HANDOFF)/rename_tile/
-	cp $(UNIT_RESULTS)/6_final.gds $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef \
-	  $(UNIT_RESULTS)/scan_chains.txt flow/rename_unit/func.sdc flow/rename_unit/shift.sdc $(HANDOFF)/rename_unit/
+# What chip integration takes from both levels, in build/handoff.
+include flow/common/handoff.mk
