@@ -98,7 +98,7 @@ $(foreach lib,$(HANDOFF_LIBS),\
 UNIT_VIEW_TOLERANCE := 3
 rename_unit-views: $(UNIT_VIEWS)/rename_unit.lef $(UNIT_LIBS)
 
-$(eval $(call stamp,$(UNIT_STAMPS)/views,$(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.spef $(TILE_LIBS) flow/common/unit_views.tcl flow/common/unit_views.sdc flow/common/open.tcl flow/rename_unit/corners.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/views,$(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.spef $(TILE_LIBS) flow/common/unit_views.tcl flow/common/unit_views.sdc flow/common/view_figures.tcl flow/common/open.tcl flow/rename_unit/corners.tcl))
 $(UNIT_VIEWS)/rename_unit.lef: $(UNIT_STAMPS)/views
 	$(call run_openroad,flow/common/unit_views.tcl,$(UNIT)/logs/views_lef.log,$(UNIT_RUN) \
 	  DATABASE=$(UNIT_RESULTS)/6_final.odb VIEW=lef OUTPUT=$@)
@@ -112,6 +112,25 @@ $(UNIT_VIEWS)/rename_unit_%.lib: $(UNIT_STAMPS)/views scripts/view_compare.py
 $(eval $(call handoff_copy,$(HANDOFF_UNIT)/rename_unit.lef,$(UNIT_VIEWS)/rename_unit.lef))
 $(foreach lib,$(HANDOFF_LIBS),\
   $(eval $(call handoff_copy,$(HANDOFF_UNIT)/rename_unit_$(lib).lib,$(UNIT_VIEWS)/rename_unit_$(lib).lib)))
+
+# TILE VIEWS AGAINST THE TILE
+# The tile's views read against the tile's final database in the same way.
+# Their clock-to-output arcs read up to 13.09 ps early at SS, so this
+# comparison fails and is not part of the hand-off.
+TILE_VIEW_FIGURES := $(addprefix $(TILE)/reports/views_,slow.ports fast.ports typical.ports)
+.PHONY: rename_tile-views-compare
+rename_tile-views-compare: $(TILE_VIEW_FIGURES) $(TILE_LIBS)
+	status=0; for view in $(HANDOFF_LIBS); do \
+	  $(PYTHON) scripts/view_compare.py --model $(TILE_VIEWS)/rename_tile_$$view.lib \
+	    --figures $(TILE)/reports/views_$$view.ports --tolerance $(UNIT_VIEW_TOLERANCE) \
+	    | tee $(TILE)/reports/views_$${view}_compare.txt || status=1; \
+	done; exit $$status
+
+$(TILE)/reports/views_%.ports: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef flow/common/tile_view_figures.tcl \
+  flow/common/view_figures.tcl flow/rename_tile/views.sdc
+	$(call run_openroad,flow/common/tile_view_figures.tcl,$(TILE)/logs/views_$*_figures.log,$(TILE_RUN) \
+	  DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef \
+	  CORNER=$(word 2,$(subst :, ,$(filter $*:%,slow:WC fast:BC typical:TC))) OUTPUT=$@)
 
 # TESTS OF THE CHECKS
 # Each check of the hand-off is given bad inputs, made from the built views in

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/rename_unit/corners.tcl
+source flow/common/view_figures.tcl
 
 read_db $::env(DATABASE)
 set output $::env(OUTPUT)
@@ -77,33 +78,7 @@ write_timing_model -library_name rename_unit_$::env(VIEW) -cell_name rename_unit
 utl::info FLW 61 "Wrote $output at $corner with [tile_view $corner]."
 
 # DESIGN FIGURES
-# The design is timed again with every port at zero external delay, against
-# the clock of its interface, so that scripts/view_compare.py can read the
-# model's arcs against it. write_timing_model sweeps the output loads, so the
-# SPEF is read once more first.
-set axi_ports [get_ports {s_axi_* axi_rst_n scan_in[21] scan_out[21]}]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set clock [expr {[lsearch -exact $axi_ports $port] >= 0 ? "axi_clk" : "clk"}]
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay 0 -clock $clock $port
-  } else {
-    set_output_delay 0 -clock $clock $port
-  }
-}
-read_spef $::env(SPEF)
-set figures [open [file rootname $output].ports w]
-puts $figures "# port direction clock period slack_max_rise slack_max_fall slack_min_rise slack_min_fall, or none without a path"
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set clock [expr {[lsearch -exact $axi_ports $port] >= 0 ? "axi_clk" : "clk"}]
-  set line [list [get_full_name $port] [get_property $port direction] $clock \
-    [get_property [get_clocks $clock] period]]
-  # An unread input reads a slack of 0 rather than none.
-  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $direction $port -path_delay min_max -unconstrained]
-  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-    lappend line [expr {[llength $paths] ? [get_property $port $property] : "none"}]
-  }
-  puts $figures [join $line " "]
-}
-close $figures
-utl::info FLW 62 "Wrote the design's port figures to [file rootname $output].ports."
+# write_timing_model sweeps the output loads, so the SPEF is read once more
+# before the design is timed against the model.
+write_port_figures [file rootname $output].ports \
+  [get_ports {s_axi_* axi_rst_n scan_in[21] scan_out[21]}] $::env(SPEF)
