@@ -34,6 +34,183 @@ source the sign-off tool's helper for the mean clock arrival at the port
 registers, so a chip flow without that tool must replace the
 ``at_mean_arrival`` calls with the reference it uses.
 
+Views
+-----
+
+``make handoff`` writes every view of both levels into
+``build/handoff/rename_tile`` and ``build/handoff/rename_unit`` from the final
+databases (``6_final``), then checks them. It fails when a view is missing,
+empty or cannot be read as its kind, and names each such view. ``make
+handoff-tests`` gives each check a bad input, which it must reject.
+
+==================================  ===============================  ==========================================
+View                                Written from                     Leaves out
+==================================  ===============================  ==========================================
+``LEVEL.gds``                       ``6_final.def`` streamed with    Nothing drawn. The top's GDS holds the
+                                    the kit's cell layouts           tile's structure, merged from its GDS
+``LEVEL.v``                         ``write_verilog`` of             Supply nets. Tap and filler instances
+                                    ``6_final.odb``                  are kept. The top names ``rename_tile``
+                                                                     but does not define it
+``LEVEL.spef``                      Extraction of ``6_final.odb``    Nothing extracted. One file serves SS, FF
+                                    with the kit's RC rules          and TT (below)
+``LEVEL.scan``                      The chains traced in             The ``scan_en`` and clock connections
+                                    ``LEVEL.v``, and in the tile's
+                                    netlist for the top
+``LEVEL_MODE_CORNER.sdc``           Each level's ``sdc`` target,     See the constraints' own notes
+                                    modes ``func`` and ``shift``,
+                                    corners SS, FF and TT
+``LEVEL.lef``                       ``write_abstract_lef`` of        Everything inside the block but pins and
+                                    ``6_final.odb``                  blockages
+``LEVEL_slow.lib``,                 ``write_timing_model`` of        Paths inside the block, power, derates,
+``LEVEL_fast.lib``,                 ``6_final.odb`` and its SPEF,    uncertainty and port drivers
+``LEVEL_typical.lib``               at SS, FF and TT
+==================================  ===============================  ==========================================
+
+The tile's abstract and timing views are written by the tile's flow
+(``flow/rename_tile/views.tcl``) and the top's by ``flow/common/unit_views.tcl``.
+The netlist of the top binds to ``rename_tile.v`` for each of the eight
+``u_tile_*`` instances. The check reads the top's netlist, requires that it
+instantiates ``rename_tile`` without defining it, and ``scan_order.py`` requires
+that every pin of each instance is a port of ``rename_tile`` of the same width.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts one RC set for ASAP7 with the kit's rules and times every
+corner with it, so each level hands off one SPEF, which serves SS, FF and TT.
+Both levels are flat. The top's net names hold slashes from its RTL hierarchy
+(``g_column[3].u_merge/net45287``, 3,278 names), so its SPEF gives a bar as the
+hierarchy divider, as sign-off's does, and a reader then takes the slash as
+part of the name. Apart from the date line, both files equal the SPEF that
+sign-off timed on main's final databases.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+Both levels use one format. A chain begins with a ``chain`` line, lists its
+flops from the one next to the scan input to the one next to the scan output,
+and closes with ``end``. Lines that begin with ``#`` are comments.
+
+.. code-block:: text
+
+   chain 16 scan_in[16] scan_out[16] 1136 true
+   0 d_src_reg[62]$_DFF_P_ inverted
+   1 d_dst_reg[9]$_DFF_P_ true
+   ...
+   end
+
+The ``chain`` line gives the chain's number, its scan input and output ports,
+its length in flops, and whether the bit at the scan output equals (``true``)
+or is the complement of (``inverted``) the bit applied at the scan input as
+many shifts earlier. Each flop line gives its position, the instance and
+whether its ``QN`` holds the bit applied at the scan input (``true``) or its
+complement (``inverted``). Every flop is an ``SDFH`` cell, which shifts from
+``SI`` to ``QN`` while ``scan_en`` is high. A flop inside a tile is named by its
+tile instance and its name in ``rename_tile.v`` (``u_tile_0/r_dst_entry[35]$_DFF_P_``).
+
+``scripts/scan_order.py`` writes the file by walking each chain in the final
+netlist from its scan input, through buffers, inverters and the tiles' own
+chains, to the scan output, and counts the inverters on the way. It fails
+unless every step reaches exactly one scan flop, tile scan input or scan
+output, the chain ends at the scan output of its own number, every flop
+agrees with the order that placement stitched, and every scan flop of the
+netlist is on a chain. On main's final netlists:
+
+===============  ======  =================  ===========  ===========
+Level            Chains  Flops each         Clock        At scan_out
+===============  ======  =================  ===========  ===========
+``rename_tile``  0, 1    1,300              ``clk``      true
+``rename_unit``  0-15    1,300, through     ``clk``      true
+                         ``u_tile_N`` for
+                         chains 2N, 2N+1
+``rename_unit``  16-19   1,136              ``clk``      true
+``rename_unit``  20      1,137              ``clk``      inverted
+``rename_unit``  21      47                 ``axi_clk``  inverted
+===============  ======  =================  ===========  ===========
+
+The top holds 26,528 scan flops in all.
+
+Abstracts
+~~~~~~~~~
+
+The tile's abstract is the one the top was built with. Its signal pins are on
+the spine edge (south, y = 0), on M3 and M5. It blocks M1 to M6 over the whole
+tile and leaves M7 to the top. VDD and VSS are pins on its M6 straps.
+
+The top's abstract is 460.08 x 190.08 um. It blocks M1 to M8 over the whole
+block, and M9 only between the straps. The M9 straps, 1.6 um wide on an 8 um
+pitch, are the VDD and VSS pins, where the bumps land, so a blockage over them
+would stop the bump vias. VDD and VSS also show 40 nm stubs on M8 where the M8
+straps meet the west and east edges. These are not meant for a connection. The
+check requires that each of the 84 VDD and 78 VSS bump sources of the top's
+sign-off configuration lies on an M9 shape of its own net and under no
+blockage, and that every signal port of the netlist is a pin.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session of its own, with one corner's cell
+Liberty and, for the top, the tiles' view of the same corner, because a
+session with several corners gave the fast view the slow clock-to-output. The
+SDC of the views creates the clocks and a 3 fF load on every output, and
+nothing else, so that the chip applies its own derates, uncertainty and port
+drivers. A driving cell on the clock port would be counted into every arc.
+Clocks are propagated through the extracted trees.
+
+The top's views have setup and hold arcs on 642 inputs, clock-to-output arcs
+on 590 outputs, and the insertion delay of both clock trees. The 31 inputs
+that the block does not read and the two constant response bits have no arcs.
+``rst_n`` and ``axi_rst_n`` have setup and hold arcs to their clocks, while the
+block's own SDC treats them as asynchronous, bounded to one period.
+
+=======  ====================  =======================
+View     ``clk`` tree (ps)     ``axi_clk`` tree (ps)
+         min to max            min to max
+=======  ====================  =======================
+slow     303.2 to 445.0        381.4 to 398.5
+typical  238.8 to 348.7        284.1 to 296.7
+fast     201.8 to 294.6        227.2 to 236.5
+=======  ====================  =======================
+
+After each top view is written, the same session times the design with every
+port at zero external delay, and ``scripts/view_compare.py`` reads the view's
+arcs at 3 fF against those figures. The rule fails when any arc differs by more
+than 3 ps. The check also requires every delay arc of both levels' views to be
+faster at fast than at typical, and at typical than at slow.
+
+=======  ============  ============  =======================
+View     Setup (ps)    Hold (ps)     Clock to output (ps)
+=======  ============  ============  =======================
+slow     0.00          0.00          -2.24
+typical  0.00          0.00          -1.56
+fast     0.00          0.00          -1.18
+=======  ============  ============  =======================
+
+Each figure is the worst of the view less the design. The worst clock-to-output
+is at ``s_axi_rdata[25]`` at every corner.
+
+The figures are from ``make handoff`` on main's final databases (main
+56b7a1f, the hand-off flow of commit 0c30155), with 3,744 arcs compared a
+view.
+``scan_en``, which has arcs to both clocks, is left out of the comparison.
+
+Open points:
+
+* The tile's views read the tile's clock-to-output early. The same comparison
+  on the tile's final database (``make rename_tile-views-compare``) gives
+  setup and hold within 0.01 ps but clock-to-output arcs up to 13.09 ps early
+  at SS (537 of 784 arcs more than 3 ps early), 8.87 ps at TT and 6.46 ps at
+  FF. The top was built and signed off with these views, so its own timing of
+  paths out of the tiles can read up to that much better than flat timing of
+  both netlists (``make signoff-checks``), which does not use them. We have not
+  found the cause. On the top, whose outputs are driven by port buffers at the
+  pins, the difference stays within 2.3 ps.
+* The SDC views come from each level's ``sdc`` target, which this flow does not
+  define yet, so ``make handoff`` fails on them as missing.
+* The GDS is checked for its header and its structures only. LVS is
+  sign-off's check on the same databases. The handed-off netlist itself is not
+  compared with the GDS here.
+
 Clocks
 ------
 
