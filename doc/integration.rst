@@ -53,7 +53,7 @@ View                                Written from                     Leaves out
                                                                      but does not define it
 ``LEVEL.spef``                      Extraction of ``6_final.odb``    Nothing extracted. One file serves SS, FF
                                     with the kit's RC rules          and TT (below)
-``LEVEL.scan``                      The chains traced in             The ``scan_en`` and clock connections
+``LEVEL.scan``                      The chains traced in             The clock of each flop
                                     ``LEVEL.v``, and in the tile's
                                     netlist for the top
 ``LEVEL_MODE_CORNER.sdc``           Each level's ``sdc`` target,     See the constraints' own notes
@@ -113,8 +113,10 @@ netlist from its scan input, through buffers, inverters and the tiles' own
 chains, to the scan output, and counts the inverters on the way. It fails
 unless every step reaches exactly one scan flop, tile scan input or scan
 output, the chain ends at the scan output of its own number, every flop
-agrees with the order that placement stitched, and every scan flop of the
-netlist is on a chain. On main's final netlists:
+agrees with the order that placement stitched, every scan flop of the
+netlist is on a chain, and every scan flop's ``SE`` (and each tile's
+``scan_en``) follows ``scan_en`` through buffers and inverter pairs. On main's
+final netlists:
 
 ===============  ======  =================  ===========  ===========
 Level            Chains  Flops each         Clock        At scan_out

@@ -163,6 +163,17 @@ def main():
         expect("a broken scan input fails", order + ["--netlist", bad_netlist, "--chains", chains],
                r"scan path reaches nothing", failures)
 
+    held, count = re.subn(r"(" + escaped + r"\s*\((?:[^;]*?))\.SE\([^)]*\)", r"\1.SE(1'b0)", text, count=1)
+    bad_netlist = os.path.join(args.work, "held_se.v")
+    with open(bad_netlist, "w") as out:
+        out.write(held)
+    if count != 1:
+        failures.append("a scan flop off scan_en fails")
+        print(f"FAIL a scan flop off scan_en fails: {flop} not found in {netlist}")
+    else:
+        expect("a scan flop off scan_en fails", order + ["--netlist", bad_netlist, "--chains", chains],
+               re.escape(flop) + r" does not take scan_en", failures)
+
     print(f"{len(failures)} of the handoff checks' tests failed" if failures else "HANDOFF TESTS PASS")
     sys.exit(1 if failures else 0)
 

@@ -260,6 +260,40 @@ def trace(netlist, macros, macro_chains):
     return chains
 
 
+# SCAN ENABLE
+# Every scan flop's SE, and each macro's scan_en, must follow scan_en through
+# buffers and inverter pairs, so that one level shifts every chain.
+
+def check_enable(netlist, macros):
+    problems = []
+    if "scan_en" not in netlist.ports:
+        return ["the module has no scan_en port"]
+    reached = {}
+    stack = [(netlist.resolve("scan_en"), 0)]
+    visited = set()
+    while stack:
+        net, inverted = stack.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin, _, _ in netlist.loads.get(net, []):
+            master = netlist.cells[instance]
+            if (pin == "SE" and SCAN_FLOP.match(master)) or (master in macros and pin == "scan_en"):
+                reached[instance] = inverted
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                output = netlist.pins[instance].get("Y", [None])[0]
+                if output is not None:
+                    stack.append((output, inverted ^ bool(INVERTER.match(master))))
+    for instance, master in sorted(netlist.cells.items()):
+        if not (SCAN_FLOP.match(master) or master in macros):
+            continue
+        if instance not in reached:
+            problems.append(f"{instance} does not take scan_en")
+        elif reached[instance]:
+            problems.append(f"{instance} takes scan_en inverted")
+    return problems
+
+
 # CHECKS AGAINST THE FLOW
 
 def read_order(path):
@@ -351,10 +385,12 @@ def main():
             master, path, order = match.groups()
             macros[master] = read_netlist(path, master)
             macro_chains[master] = trace(macros[master], {}, {})
+            problems += [f"{master}: {problem}" for problem in check_enable(macros[master], {})]
             macro_problems = compare(macro_chains[master], read_order(order))
             problems += [f"{master}: {problem}" for problem in macro_problems]
         problems += check_binding(netlist, macros)
         chains = trace(netlist, macros, macro_chains)
+        problems += check_enable(netlist, macros)
         problems += compare(chains, read_order(args.chains))
 
         on_chain = {}
