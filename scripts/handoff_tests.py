@@ -127,7 +127,7 @@ def main():
         out.write(early)
     expect("a clock-to-output arc 10 ps early fails",
            [PYTHON, os.path.join(HERE, "view_compare.py"), "--model", late,
-            "--figures", os.path.join(args.unit_views, "rename_unit_slow.ports"), "--tolerance", "3"],
+            "--figures", os.path.join(args.unit_views, "rename_unit_slow.ports"), "--tolerance", "1"],
            r"FAIL dispatch_valid clock to rise", failures)
 
     # SCAN CHAIN ORDER

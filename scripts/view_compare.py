@@ -81,11 +81,11 @@ def read_figures(path):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if len(fields) != 8:
+            if len(fields) != 9:
                 raise CompareError(f"{path}:{number}: cannot read '{line.strip()}'")
             port, direction, clock, period = fields[:4]
-            slacks = [math.inf if value in ("none", "INF") else float(value) for value in fields[4:]]
-            figures[port] = (direction, clock, float(period), slacks)
+            slacks = [math.inf if value in ("none", "INF") else float(value) for value in fields[4:8]]
+            figures[port] = (direction, clock, float(period), slacks, float(fields[8]))
     if not figures:
         raise CompareError(f"{path} has no ports")
     return figures
@@ -99,7 +99,7 @@ def read_figures(path):
 def compare(model, figures):
     rows = []
     skipped = []
-    for port, (direction, clock, period, slacks) in sorted(figures.items()):
+    for port, (direction, clock, period, slacks, _) in sorted(figures.items()):
         arcs = model.get(port)
         if arcs is None:
             rows.append((port, "pin", None, None, "not in the model"))

@@ -92,19 +92,25 @@ $(foreach lib,$(HANDOFF_LIBS),\
 # TOP VIEWS
 # The abstract and one timing model for each corner, every one in a session
 # of its own, from the final database and its parasitics, with the tiles'
-# view of the same corner. Each model is then read against the design's own
-# port timing. Setup and hold arcs agree exactly, while clock-to-output arcs
-# read up to about 2.3 ps early, so they are held to 3 ps.
-UNIT_VIEW_TOLERANCE := 3
+# view of the same corner. write_timing_model indexes an output's tables by
+# the whole net's capacitance, the block's own wire to the pin included, and
+# read the top's clock-to-output up to 2.24 ps early at SS against a 3 fF
+# load (13.09 ps on the tile), so view_wire.py folds each output's own wire
+# into its tables. Each view is then read against the design's own port
+# timing at zero external delay.
+UNIT_VIEW_TOLERANCE := 1
 rename_unit-views: $(UNIT_VIEWS)/rename_unit.lef $(UNIT_LIBS)
 
 $(eval $(call stamp,$(UNIT_STAMPS)/views,$(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.spef $(TILE_LIBS) flow/common/unit_views.tcl flow/common/unit_views.sdc flow/common/view_figures.tcl flow/common/open.tcl flow/rename_unit/corners.tcl))
 $(UNIT_VIEWS)/rename_unit.lef: $(UNIT_STAMPS)/views
 	$(call run_openroad,flow/common/unit_views.tcl,$(UNIT)/logs/views_lef.log,$(UNIT_RUN) \
 	  DATABASE=$(UNIT_RESULTS)/6_final.odb VIEW=lef OUTPUT=$@)
-$(UNIT_VIEWS)/rename_unit_%.lib: $(UNIT_STAMPS)/views scripts/view_compare.py
+$(UNIT_VIEWS)/rename_unit_%.lib: $(UNIT_STAMPS)/views scripts/view_wire.py scripts/view_compare.py
 	$(call run_openroad,flow/common/unit_views.tcl,$(UNIT)/logs/views_$*.log,$(UNIT_RUN) \
-	  DATABASE=$(UNIT_RESULTS)/6_final.odb SPEF=$(UNIT_RESULTS)/6_final.spef VIEW=$* OUTPUT=$@)
+	  DATABASE=$(UNIT_RESULTS)/6_final.odb SPEF=$(UNIT_RESULTS)/6_final.spef VIEW=$* \
+	  OUTPUT=$(UNIT_VIEWS)/rename_unit_$*.model.lib FIGURES=$(UNIT_VIEWS)/rename_unit_$*.ports)
+	$(PYTHON) scripts/view_wire.py --model $(UNIT_VIEWS)/rename_unit_$*.model.lib \
+	  --figures $(UNIT_VIEWS)/rename_unit_$*.ports --output $@
 	mkdir -p $(UNIT)/reports
 	$(PYTHON) scripts/view_compare.py --model $@ --figures $(UNIT_VIEWS)/rename_unit_$*.ports \
 	  --tolerance $(UNIT_VIEW_TOLERANCE) | tee $(UNIT)/reports/views_$*_compare.txt
@@ -115,8 +121,9 @@ $(foreach lib,$(HANDOFF_LIBS),\
 
 # TILE VIEWS AGAINST THE TILE
 # The tile's views read against the tile's final database in the same way.
-# Their clock-to-output arcs read up to 13.09 ps early at SS, so this
-# comparison fails and is not part of the hand-off.
+# They are handed off as the top was built with them, without the outputs'
+# own wire, so their clock-to-output arcs read up to 13.09 ps early at SS,
+# and this comparison fails and is not part of the hand-off.
 TILE_VIEW_FIGURES := $(addprefix $(TILE)/reports/views_,slow.ports fast.ports typical.ports)
 .PHONY: rename_tile-views-compare
 rename_tile-views-compare: $(TILE_VIEW_FIGURES) $(TILE_LIBS)

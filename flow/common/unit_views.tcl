@@ -80,5 +80,5 @@ utl::info FLW 61 "Wrote $output at $corner with [tile_view $corner]."
 # DESIGN FIGURES
 # write_timing_model sweeps the output loads, so the SPEF is read once more
 # before the design is timed against the model.
-write_port_figures [file rootname $output].ports \
+write_port_figures $::env(FIGURES) \
   [get_ports {s_axi_* axi_rst_n scan_in[21] scan_out[21]}] $::env(SPEF)
