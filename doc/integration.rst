@@ -62,8 +62,8 @@ View                                Written from                     Leaves out
 ``LEVEL.lef``                       ``write_abstract_lef`` of        Everything inside the block but pins and
                                     ``6_final.odb``                  blockages
 ``LEVEL_slow.lib``,                 ``write_timing_model`` of        Paths inside the block, power, derates,
-``LEVEL_fast.lib``,                 ``6_final.odb`` and its SPEF,    uncertainty and port drivers
-``LEVEL_typical.lib``               at SS, FF and TT
+``LEVEL_fast.lib``,                 ``6_final.odb`` and its SPEF,    uncertainty and port drivers. The tile's
+``LEVEL_typical.lib``               at SS, FF and TT                 also leave out its outputs' own wire
 ==================================  ===============================  ==========================================
 
 The tile's abstract and timing views are written by the tile's flow
@@ -174,39 +174,47 @@ typical  238.8 to 348.7        284.1 to 296.7
 fast     201.8 to 294.6        227.2 to 236.5
 =======  ====================  =======================
 
+``write_timing_model`` indexes an output's delay and slew by the capacitance
+of the whole net, the block's own wire from the port driver to the pin
+included, while the chip's timer passes only the load outside the block. The
+top's views therefore fold each output's own wire (0.737 fF at most) into its
+tables with ``scripts/view_wire.py``: each table is read again at its load
+plus that wire. Without this, the slow view read ``s_axi_rdata[25]`` 2.24 ps
+early at 3 fF.
+
 After each top view is written, the same session times the design with every
 port at zero external delay, and ``scripts/view_compare.py`` reads the view's
 arcs at 3 fF against those figures. The rule fails when any arc differs by more
-than 3 ps. The check also requires every delay arc of both levels' views to be
+than 1 ps. The check also requires every delay arc of both levels' views to be
 faster at fast than at typical, and at typical than at slow.
 
 =======  ============  ============  =======================
 View     Setup (ps)    Hold (ps)     Clock to output (ps)
 =======  ============  ============  =======================
-slow     0.00          0.00          -2.24
-typical  0.00          0.00          -1.56
-fast     0.00          0.00          -1.18
+slow     0.00          0.00          -0.44
+typical  0.00          0.00          -0.45
+fast     0.00          0.00          -0.46
 =======  ============  ============  =======================
 
 Each figure is the worst of the view less the design. The worst clock-to-output
-is at ``s_axi_rdata[25]`` at every corner.
-
-The figures are from ``make handoff`` on main's final databases (main
-56b7a1f, the hand-off flow of commit 0c30155), with 3,744 arcs compared a
-view.
-``scan_en``, which has arcs to both clocks, is left out of the comparison.
+is at ``dec_ready`` at every corner. The figures are from ``make handoff`` on
+main's final databases (main 56b7a1f, the hand-off flow of commit 9e6e0c2),
+with 3,744 arcs compared a view. ``scan_en``, which has arcs to both
+clocks, is left out of the comparison.
 
 Open points:
 
-* The tile's views read the tile's clock-to-output early. The same comparison
-  on the tile's final database (``make rename_tile-views-compare``) gives
-  setup and hold within 0.01 ps but clock-to-output arcs up to 13.09 ps early
-  at SS (537 of 784 arcs more than 3 ps early), 8.87 ps at TT and 6.46 ps at
-  FF. The top was built and signed off with these views, so its own timing of
-  paths out of the tiles can read up to that much better than flat timing of
-  both netlists (``make signoff-checks``), which does not use them. We have not
-  found the cause. On the top, whose outputs are driven by port buffers at the
-  pins, the difference stays within 2.3 ps.
+* The tile's views are handed off as the top was built with them, without the
+  outputs' own wire. Read against the tile's final database (``make
+  rename_tile-views-compare``), they match setup and hold within 0.01 ps, but
+  their clock-to-output arcs are up to 13.09 ps early at SS (537 of 784 arcs
+  more than 3 ps early), 8.87 ps at TT and 6.46 ps at FF, worst at
+  ``res_src_entry[27]``, whose own wire is 4.60 fF. The top was built and
+  signed off with these views, so its own timing of paths out of the tiles can
+  read up to that much better than flat timing of both netlists (``make
+  signoff-checks``), which does not use them. With the wire folded in, as in
+  the top's views, the same comparison reads at most 1.14 ps early (SS,
+  ``res_src_entry[29]``).
 * The SDC views come from each level's ``sdc`` target, which this flow does not
   define yet, so ``make handoff`` fails on them as missing.
 * The GDS is checked for its header and its structures only. LVS is
