@@ -229,11 +229,11 @@ def check_lef(path, level, ports, bumps):
                 problems.append(f"pin {name} is not on the spine edge")
         if blocked != TILE_BLOCKED:
             problems.append(f"blocks {blocked}, not M1 to M6")
+        area = size[0] * size[1]
         for layer in TILE_BLOCKED:
-            if layer in obstructions and not any(box == (0.0, 0.0) + size or
-                                                 (box[2] - box[0]) * (box[3] - box[1]) > 0.9 * size[0] * size[1]
-                                                 for box in obstructions[layer]):
-                problems.append(f"{layer} is not blocked over the tile")
+            blocked_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in obstructions.get(layer, []))
+            if blocked_area < 0.9 * area:
+                problems.append(f"{layer} is blocked over {100 * blocked_area / area:.0f}% of the tile")
         return problems
 
     # The top's supply pins are on M9 under every bump source of the sign-off

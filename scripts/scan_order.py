@@ -25,8 +25,8 @@ class Netlist:
         self.ranges = {}        # port or wire name: (high, low)
         self.ports = {}         # port name: direction
         self.cells = {}         # instance: master
-        self.pins = {}          # instance: {pin: net}
-        self.loads = {}         # net: [(instance, pin)]
+        self.pins = {}          # instance: {pin: [net of each bit]}
+        self.loads = {}         # net: [(instance, pin, bit, width)]
         self.aliases = {}       # net: net it is assigned from
 
 
