@@ -7,7 +7,9 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_STAGE ?= 3_place
 
 CHECK_TILE_DB := build/rename_tile/results/$(CHECK_STAGE).odb
-CHECK_TILE_CHAINS := build/rename_tile/results/rename_tile.chains
+# The tile's tree stage stitches its chains again, so a placed tile has an
+# order file of its own.
+CHECK_TILE_CHAINS := build/rename_tile/results/$(if $(filter 3_place,$(CHECK_STAGE)),3_place.chains,rename_tile.chains)
 CHECK_TILE_NETLIST := $(CHECKS)/rename_tile/$(CHECK_STAGE).v
 CHECK_TILE_NETLIST_ALL := $(CHECKS)/rename_tile/$(CHECK_STAGE)_all.v
 

@@ -218,6 +218,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 detailed_placement
 
+# SCAN CHAINS BY LEAF
+scan_order_by_leaf $::env(BUILD)/results/3_place.chains $::env(BUILD)/results/rename_tile.chains
+
 read_sdc_after_tree flow/rename_tile/func.sdc
 estimate_parasitics -placement
 report_clock_skew

@@ -42,7 +42,9 @@ foreach inst $entries {
 }
 
 # SCAN CHAINS
-scan_stitch 2 $::env(BUILD)/results/rename_tile.chains
+# The chains are stitched again by clock leaf once the tree is built, and
+# this order file holds the placement's order until then.
+scan_stitch 2 $::env(BUILD)/results/3_place.chains
 write_stage $::env(BUILD)/results/3_1_place_gp.odb
 
 # REPAIR

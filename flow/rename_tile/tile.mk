@@ -55,7 +55,7 @@ $(TILE_RESULTS)/2_3_pdn.odb: $(TILE_STAMPS)/pdn
 rename_tile-place: $(TILE_RESULTS)/3_place.odb $(TILE)/reports/3_place.rpt
 
 $(eval $(call stamp,$(TILE_STAMPS)/place,$(TILE_RESULTS)/2_3_pdn.odb flow/rename_tile/place.tcl flow/rename_tile/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
-$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_1_place_gp.odb $(TILE_RESULTS)/rename_tile.chains &: $(TILE_STAMPS)/place
+$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_1_place_gp.odb $(TILE_RESULTS)/3_place.chains &: $(TILE_STAMPS)/place
 	$(call run_openroad,flow/rename_tile/place.tcl,$(TILE)/logs/3_place.log,$(TILE_RUN))
 
 $(eval $(call stamp,$(TILE_STAMPS)/place_report,$(TILE_RESULTS)/3_place.odb flow/common/report.tcl flow/rename_tile/func.sdc flow/common/open.tcl))
@@ -66,8 +66,10 @@ $(TILE)/reports/3_place.rpt: $(TILE_STAMPS)/place_report
 # CLOCK TREE
 rename_tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-$(eval $(call stamp,$(TILE_STAMPS)/cts,$(TILE_RESULTS)/3_place.odb flow/rename_tile/cts.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
-$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
+$(eval $(call stamp,$(TILE_STAMPS)/cts,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.chains flow/rename_tile/cts.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
+# The tree stage stitches the chains again by clock leaf and writes their
+# final order.
+$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/rename_tile.chains &: $(TILE_STAMPS)/cts
 	$(call run_openroad,flow/rename_tile/cts.tcl,$(TILE)/logs/4_cts.log,$(TILE_RUN))
 
 # GLOBAL ROUTE
