@@ -554,6 +554,60 @@ before it reaches the map. The tile's ``rst_n`` (from the top's synchronizer) an
 ``tile_id`` take 333 ps as well, and its scan ports half the period. The flat timing of the two levels together is checked
 by the project's own script.
 
+Tile budgets for hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum input delay of a tile pin sets how early the tile expects the
+top's data, and the tile's hold repair pads every shorter path up to it. We
+take these budgets from the routed top (flow commit e0d3496, ``6_final.odb``
+with its extracted parasitics), timed at FF alone with the tile's fast view and
+the top's functional constraints, clocks propagated. For every input pin of
+the eight tiles we read:
+
+* A, the earliest arrival at the pin less the tile's mean register clock
+  arrival. That mean is the top's arrival at the tile's ``clk`` pin (128.4 to
+  146.4 ps) plus the fast view's insertion delay (117.4 ps), so 245.8 to
+  263.8 ps against the top's own mean of 270.0 ps.
+* L, the clock arrival of the register that launches the earliest path, less
+  the top's mean.
+
+Sign-off holds a port register of the top within 55.5 ps (5% of the period)
+of the mean, so a rebuilt top may launch the same path from as early as
+-55.5 ps. The arrival that the top can be held to is therefore A - L - 55.5.
+We take 10 ps more off for the spread of a rebuild, about one hold buffer at
+FF. The only repeat at hand, the top's tree stage in the capture skip build,
+found the earliest ``grp_*`` arrival at 41 ps, against 42.5 ps here. The same
+margin is kept for registers that are not port registers, such as the free
+lists' columns, since nothing bounds their clocks more tightly. A budget that
+comes out below zero stays at 0 ps, the earlier figure. The top's sign-off
+then times the real hold at those pins through the tile's fast view, and a
+rebuilt top that launches them earlier must add the delay itself.
+
+=========================  ===========================  =======  =======  =============  ======
+Ports                      Earliest pin (tile, launch)  A (ps)   L (ps)   A - L - 55.5   Budget
+=========================  ===========================  =======  =======  =============  ======
+``grp_src_reg``,           ``grp_src_reg[30]`` (0,      42.5     -8.8     -4.2           0 ps
+``grp_dst_reg``, valids,   ``d_src_reg[30]``)
+``grp_load``,
+``grp_checkpoint``
+``grp_dst_entry``,         ``grp_dst_entry[11]`` (2,    69.2     -10.5    24.2           14 ps
+``grp_checkpoint_id``      vector free list column 1)
+``restore_*``              ``restore_checkpoint[4]``    53.8     12.8     -14.5          0 ps
+                           (6, checkpoint pointers)
+``commit_*``               ``commit_reg[14]`` (2,       49.8     1.8      -7.5           0 ps
+                           commit hold enable)
+``rst_n``                  ``rst_n`` (6, core reset     102.9    -14.7    62.2           52 ps
+                           synchronizer)
+=========================  ===========================  =======  =======  =============  ======
+
+The valids alone would allow 7.9 ps (``grp_dst_valid[3]``), and the checkpoint
+ID alone 35.1 ps, but each shares its constraint with the worse pins above.
+``tile_id`` is tied off at the top and keeps 0 ps, and so do the scan inputs,
+which reach only the head of each chain. The shift mode keeps 0 ps on every
+input. There the scan enable holds every scan mux on its scan input, so the
+``grp_*`` paths reach no flop, and the tile's tree stage read 33.3 ps of hold
+at FF in that mode with these budgets.
+
 Sizes
 -----
 

@@ -23,13 +23,21 @@ name = ["grp_valid", "grp_load", "grp_src_valid*", "grp_src_reg*", "grp_dst_vali
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# The minimum delays of the entries, the checkpoint ID and rst_n are the
+# earliest arrivals that the top delivers, less the margin for its port
+# register skew and a rebuild, from the plan's tile budgets.
 [[timing.port]]
 name = ["grp_dst_entry*", "grp_checkpoint_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [0.014, 0.667]
 
 [[timing.port]]
-name = ["restore_*", "commit_*", "rst_n", "tile_id*"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.052, 0.333]
+
+[[timing.port]]
+name = ["restore_*", "commit_*", "tile_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 

@@ -25,13 +25,16 @@ set outside [at_mean_arrival clk]
 # The register numbers and valids come straight from the top's D register and
 # take 0.45 of the period across the spine. The new entries and the checkpoint
 # ID pass through stage A's tag select and take 0.60.
+# The minimum delays are the earliest arrivals that the top delivers, less
+# the margin for its port register skew and a rebuild, from the plan's tile
+# budgets. The register numbers and valids have none left and stay at 0.
 set group_fields [get_ports {grp_valid grp_load grp_src_valid* grp_src_reg* grp_dst_valid* grp_dst_reg* grp_checkpoint}]
 set_input_delay {*}$outside -max 500 $group_fields
 set_input_delay {*}$outside -min 0 $group_fields
 
 set stage_a_results [get_ports {grp_dst_entry* grp_checkpoint_id*}]
 set_input_delay {*}$outside -max 667 $stage_a_results
-set_input_delay {*}$outside -min 0 $stage_a_results
+set_input_delay {*}$outside -min 14 $stage_a_results
 
 # FLUSH AND COMMITS
 # The top's flush and retire registers drive these across the spine.
@@ -42,8 +45,10 @@ set_input_delay {*}$outside -min 0 [get_ports {restore_* commit_*}]
 # rst_n comes from the top's reset synchronizer across the spine. tile_id is
 # tied off at the top but feeds the ownership compares as data, so it is timed
 # like the other spine inputs rather than held by case analysis.
-set_input_delay {*}$outside -max 333 [get_ports {rst_n tile_id*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n tile_id*}]
+set_input_delay {*}$outside -max 333 [get_ports rst_n]
+set_input_delay {*}$outside -min 52 [get_ports rst_n]
+set_input_delay {*}$outside -max 333 [get_ports tile_id*]
+set_input_delay {*}$outside -min 0 [get_ports tile_id*]
 
 # RESULTS TO STAGE M
 # The top's merge and its dispatch queue write take 0.60 of the period.
