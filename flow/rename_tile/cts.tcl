@@ -228,17 +228,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Hold is repaired to 18 ps at both corners, because hold inside a block read
-# 4 to 6 ps worse when the top is timed flat than the block alone.
+# Hold is repaired to 14 ps at both corners: the routed tile read hold up to
+# 8 ps worse than this stage at the same endpoints, and hold inside a block
+# read 4 to 6 ps worse when the top is timed flat than the block alone.
 # Setup is repaired once more after hold.
-# The scan chains' SI paths and the zero minimum input delay put a hold
-# buffer before about 2,600 registers, more than the resizer's default share
-# of 20% of the cells.
 set held [get_nets [dict keys $cone]]
 repair_design
 repair_timing -setup -setup_margin 20
 set_dont_touch $held
-repair_timing -hold -hold_margin 18 -setup_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin 14 -setup_margin 0
 unset_dont_touch $held
 repair_timing -setup -setup_margin 20
 
