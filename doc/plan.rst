@@ -603,10 +603,13 @@ Ports                      Earliest pin (tile, launch)  A (ps)   L (ps)   A - L 
 The valids alone would allow 7.9 ps (``grp_dst_valid[3]``), and the checkpoint
 ID alone 35.1 ps, but each shares its constraint with the worse pins above.
 ``tile_id`` is tied off at the top and keeps 0 ps, and so do the scan inputs,
-which reach only the head of each chain. The shift mode keeps 0 ps on every
-input. There the scan enable holds every scan mux on its scan input, so the
-``grp_*`` paths reach no flop, and the tile's tree stage read 33.3 ps of hold
-at FF in that mode with these budgets.
+which reach only the head of each chain. The shift mode takes the same
+budgets, because the top launches these pins from the same registers on the
+same tree in both modes, and sign-off times the input register's data pins in
+shift as well. With 0 ps there, ``grp_dst_entry[48]`` read +3.3 ps of hold at
+FF in the shift mode, in the sign-off of the tile built at flow commit
+b944336. With the budget the same path gains its 14 ps, and the mode's worst
+hold is +10.3 ps, on a scan path.
 
 Sizes
 -----

@@ -25,7 +25,7 @@ input_ns = [0.0, 0.5]
 
 # The minimum delays of the entries, the checkpoint ID and rst_n are the
 # earliest arrivals that the top delivers, less the margin for its port
-# register skew and a rebuild, from the plan's tile budgets.
+# register skew and a rebuild, from the plan's tile budgets, in both modes.
 [[timing.port]]
 name = ["grp_dst_entry*", "grp_checkpoint_id*"]
 modes = ["func"]
@@ -51,6 +51,16 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["grp_dst_entry*", "grp_checkpoint_id*"]
+modes = ["shift"]
+input_ns = [0.014, 5.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.052, 5.0]
 
 [[timing.port]]
 name = ["*"]
