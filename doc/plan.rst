@@ -608,8 +608,8 @@ budgets, because the top launches these pins from the same registers on the
 same tree in both modes, and sign-off times the input register's data pins in
 shift as well. With 0 ps there, ``grp_dst_entry[48]`` read +3.3 ps of hold at
 FF in the shift mode, in the sign-off of the tile built at flow commit
-b944336. With the budget the same path gains its 14 ps, and the mode's worst
-hold is +10.3 ps, on a scan path.
+b944336. With the budget, the mode's worst hold at FF is +10.3 ps, on a scan
+path.
 
 Sizes
 -----

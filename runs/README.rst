@@ -65,6 +65,11 @@ top, clock edit rounds      rename_unit  final      -1.06        -3.67      +7.3
                                                                                                    DRC clean)
 top, nine ECO rounds        rename_unit  final      +7.39        0          +7.38 (FF)   0         0 (sign-off  7,101.7, rename_unit_list_gate.rst
                                                                                                    DRC clean)
+tile, hold at causes        rename_tile  cts        +67.19       0          +12.96       not run   not run      rename_tile_hold.rst
+tile, hold at causes        rename_tile  grt        -30.08       -54.71     +10.59       0         not run      rename_tile_hold.rst
+tile, hold at causes        rename_tile  route      -46.38       -86.93     +8.20        0         0            rename_tile_hold.rst
+tile, hold at causes        rename_tile  final      +5.7         0          +10.3 (FF)   0         0 (sign-off  2,535.4, rename_tile_hold.rst
+                                                                                                   DRC clean)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
