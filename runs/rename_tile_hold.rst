@@ -194,12 +194,34 @@ Tile pins                main's view    this view
 The top therefore delivers every pin at least 60 ps later than the new tile
 needs, on the database that it was signed off with.
 
+The flat timing check then read main's top with this run's tile netlist and
+parasitics (``make rename_unit-flat-timing`` in this run's build folder, with
+a copy of main's top). It passes in all four sessions, where main failed
+in the functional mode:
+
+=================  ====================================  ====================================
+Session            main's tile                           this run's tile
+=================  ====================================  ====================================
+func, SS, setup    -6.80 ps, ``d_dst_reg[59]`` to        +8.41 ps, ``g_retire[7].reg_q[0]``
+                   ``u_tile_7/r_dst_entry[92]``           to ``u_tile_3/g_speculative[6]``
+func, FF, hold     -0.07 ps, ``dec_dst_reg[15]``         +0.93 ps, the same path
+Tile inside, hold  +9.84 ps                              +10.26 ps
+Boundary, hold     +17.51 ps                             +11.51 ps
+shift, SS and FF   PASS                                  PASS (hold +7.38 ps)
+=================  ====================================  ====================================
+
+The path into ``r_dst_entry[92]`` is no longer among the worst ten, and we
+did not trace which part of the tile's change moved it. The hold at the
+decode input moved by 1.0 ps only because the flat mean clock arrival, which counts the tiles' registers and
+sets that input's reference, moved from 259.13 to 259.47 ps. Neither says how
+a top rebuilt on the new views will land.
+
 Not run
 -------
 
-* The top was not rebuilt on the new tile, and its sign-off, flat timing and
-  power ratios have not read the new views or netlist. The probe above is
-  the only reading of the two together.
+* The top was not rebuilt on the new tile, and its sign-off and power ratios
+  have not read the new views or netlist. The probe and the flat timing
+  above read main's top as it is.
 * ``record`` fails until a run with ``--record`` writes the tile's new row.
 * Scan shift ran on the tree and final netlists (``make rename_tile-scan-shift``
   with ``CHECK_STAGE=4_cts`` and ``6_final``, 2 of 2 chains each) and on the
