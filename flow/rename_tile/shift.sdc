@@ -24,7 +24,7 @@ set outside [at_mean_arrival scan_clk]
 # PORTS
 # The top launches the new entries, the checkpoint ID and rst_n from the same
 # registers on the same tree in shift, so these keep their functional
-# minimum delays, from the plan's tile budgets.
+# minimum delays.
 set inputs [get_ports {grp_valid grp_load grp_src_valid* grp_src_reg* grp_dst_valid* grp_dst_reg* grp_checkpoint
   restore_* commit_* tile_id* scan_en scan_in*}]
 set_input_delay {*}$outside -max 5000 $inputs
@@ -36,5 +36,6 @@ set_input_delay {*}$outside -min 14 $stage_a_results
 
 set_input_delay {*}$outside -max 5000 [get_ports rst_n]
 set_input_delay {*}$outside -min 52 [get_ports rst_n]
+
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
