@@ -163,7 +163,11 @@ Power                  5.557 mW (workload, typical corner)
 Die, core              4,723.9 um2, 4,413.7 um2
 =====================  ===================================================
 
-``record`` fails in both runs because the figures differ from main's row in
+A third run on the same database, after a change to the comments of
+``flow/rename_tile/shift.sdc`` alone (commit a9061b4), gave the same result and
+figures.
+
+``record`` fails in every run because the figures differ from main's row in
 ``runs/signoff.csv`` (cell area 2,535.4 against 2,822 um2, power 5.557
 against 5.790 mW, wire 139,920 against 145,590 um). The run was made without
 ``--record``, so the row is still main's.
