@@ -31,6 +31,7 @@ endef
 include flow/rename_tile/tile.mk
 -include flow/rename_unit/unit.mk
 include flow/common/checks.mk
+include flow/common/sdc.mk
 
 .PHONY: all FORCE
 all: rename_tile $(if $(wildcard flow/rename_unit/unit.mk),rename_unit)
