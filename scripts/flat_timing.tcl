@@ -113,6 +113,27 @@ proc owner {pin_name} {
   return $::top_name
 }
 
+# {corner C clocks {clock {pin late early}}} from the header that
+# flow/common/standalone_sdc.tcl writes, or nothing for an SDC without one.
+proc resolved_references {path} {
+  set found {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^# corner (\S+)$} $line -> corner]} {
+      dict set found corner $corner
+    } elseif {[regexp {^# reference (\S+) (\S+) late (\S+) early (\S+)$} $line -> clock pin late early]} {
+      dict set found clocks $clock [list $pin $late $early]
+    } elseif {![string match "#*" $line]} {
+      break
+    }
+  }
+  close $handle
+  if {[dict exists $found corner] != [dict exists $found clocks]} {
+    error "$path has a partial header of resolved port budgets"
+  }
+  return $found
+}
+
 proc path_rows {path_ends} {
   set rows {}
   foreach path_end $path_ends {
@@ -299,6 +320,31 @@ proc run {} {
   }
 
   # CONSTRAINTS
+  # Port budgets are read as chip integration gets them: from a standalone
+  # SDC whose delays hold the mean clock arrival at the top's own port
+  # registers, resolved at this corner in sign-off's session with the tiles'
+  # views. Read through the helper here, the mean would take in every tile
+  # register as well. The helper's SDC serves in test mode only.
+  set references [resolved_references $sdc]
+  if {[dict exists $references corner]} {
+    set resolved_at [dict get $references corner]
+    figure constraints "standalone, resolved at $resolved_at"
+    if {$resolved_at ne $corner} {
+      fail "$sdc holds port budgets resolved at $resolved_at, not at $corner"
+    }
+    dict for {name entry} [dict get $references clocks] {
+      lassign $entry label late early
+      figure reference_pin_$name $label
+      figure reference_${name}_late_ps $late
+      figure reference_${name}_early_ps $early
+    }
+  } elseif {$test} {
+    figure constraints referenced
+    note "$sdc counts port budgets from the helper's reference pin, which in a flat session is the mean of every register"
+  } else {
+    figure constraints referenced
+    fail "$sdc is not a standalone SDC with resolved port budgets (make rename_unit-sdc writes them)"
+  }
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }
@@ -471,6 +517,20 @@ proc run {} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
       lassign [split $key ,] name label
       figure reference_pin_$name $label
+    }
+
+    # The reference register's own arrival in this session, beside the one
+    # that the budgets hold.
+    if {[dict exists $references clocks]} {
+      dict for {name entry} [dict get $references clocks] {
+        set pin [sta::find_pin [lindex $entry 0]]
+        if {$pin eq "NULL"} {
+          fail "reference pin [lindex $entry 0] of $name is not in the flat netlist"
+          continue
+        }
+        figure reference_${name}_flat_late_ps [format "%.2f" [get_property $pin arrival_max_rise]]
+        figure reference_${name}_flat_early_ps [format "%.2f" [get_property $pin arrival_min_rise]]
+      }
     }
   }
 

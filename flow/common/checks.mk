@@ -107,7 +107,10 @@ rename_unit-utilization:
 # places, and each copy's own SPEF, in one timing graph. A session reads one
 # corner and one mode: SS is judged for setup and FF for hold. The four
 # sessions run two at a time, and every one is reported even when an
-# earlier one fails. The final files are read, never rebuilt, here.
+# earlier one fails. The final netlists and parasitics are read, never
+# rebuilt, here. The constraints are the top's standalone SDCs of the same
+# corners (flow/common/sdc.mk), whose port budgets count from the top's own
+# registers as sign-off times them.
 FLAT_TIMING := $(CHECKS)/flat_timing
 FLAT_STA := timeout 1h sta -no_init -threads 2 -exit
 FLAT_UNIT_RESULTS := build/rename_unit/results
@@ -119,7 +122,7 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,rename_unit-flat-t
 # $(call flat_timing,MODE,CORNER) runs one session, whose summary, report
 # and log are named rename_unit_MODE_CORNER.
 define flat_timing
-FLAT_TOP=rename_unit FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/rename_unit/$(1).sdc \
+FLAT_TOP=rename_unit FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=build/rename_unit/sdc/rename_unit_$(1)_$(2).sdc \
   FLAT_NETLISTS='$(FLAT_UNIT_RESULTS)/6_final.v $(FLAT_TILE_RESULTS)/6_final.v' \
   FLAT_SPEF=$(FLAT_UNIT_RESULTS)/6_final.spef FLAT_BLOCK_SPEF=rename_tile=$(FLAT_TILE_RESULTS)/6_final.spef \
   FLAT_SUMMARY=$(FLAT_TIMING)/rename_unit_$(1)_$(2).txt FLAT_REPORT=$(FLAT_TIMING)/rename_unit_$(1)_$(2).rpt \
@@ -141,7 +144,7 @@ rename_unit-flat-timing: rename_unit-flat-inputs
 	  for corner in SS FF; do \
 	    summary=$(FLAT_TIMING)/rename_unit_$${mode}_$$corner.txt; \
 	    echo "$$mode $$corner"; \
-	    grep -E '^(judged|setup_wns_ps|setup_tns_ps|setup_violating_endpoints|hold_wns_ps|hold_tns_ps|hold_violating_endpoints|boundary_(setup|hold)_wns_ps|failure|verdict) ' $$summary \
+	    grep -E '^(judged|constraints|reference_clk_(late|early|flat_late|flat_early)_ps|setup_wns_ps|setup_tns_ps|setup_violating_endpoints|hold_wns_ps|hold_tns_ps|hold_violating_endpoints|boundary_(setup|hold)_wns_ps|failure|verdict) ' $$summary \
 	      | sed 's/^/  /' || echo "  no summary, see $(FLAT_TIMING)/rename_unit_$${mode}_$$corner.log"; \
 	  done; \
 	done; \
@@ -152,7 +155,9 @@ $(FLAT_RUNS): rename_unit-flat-timing-%: rename_unit-flat-inputs
 	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  || { grep '^failure' $(FLAT_TIMING)/rename_unit_$(subst -,_,$*).txt; false; }
 
-rename_unit-flat-inputs:
+FLAT_SDCS := $(foreach mode,func shift,$(foreach corner,SS FF,build/rename_unit/sdc/rename_unit_$(mode)_$(corner).sdc))
+
+rename_unit-flat-inputs: $(FLAT_SDCS)
 	@for file in $(FLAT_FINAL); do \
 	  test -f $$file || { echo "error: $$file is missing, and flat timing reads it without building it"; exit 1; }; \
 	done

@@ -97,11 +97,31 @@ class FlatTiming(unittest.TestCase):
         self.assertGreater(int(figures["setup_violating_endpoints"]), 0, output)
         self.assertTrue(any(failure.startswith("setup slack -") for failure in figures["failure"]), output)
 
+    def test_budgets_resolved_at_another_corner(self):
+        # The committed constraints without the helper, under the header of a
+        # standalone SDC resolved at FF, in a session at SS.
+        work = folder("flat_other_corner")
+        with open(TILE_SDC) as handle:
+            text = handle.read()
+        for line in ("source /opt/signoff/sdc.tcl\n", "set outside [at_mean_arrival clk]\n"):
+            self.assertEqual(text.count(line), 1, f"the tile's SDC no longer has the line {line!r}")
+        text = text.replace("source /opt/signoff/sdc.tcl\n", "")
+        text = text.replace("set outside [at_mean_arrival clk]\n", "set outside {-clock clk}\n")
+        header = "# corner FF\n# reference clk res_src_entry[4]$_SDFF_PN0_/CLK late 136.0000 early 115.0000\n\n"
+        sdc = write(os.path.join(work, "other_corner.sdc"), header + text)
+        code, output, figures = self.flat(work, sdc)
+        self.assertNotEqual(code, 0, output)
+        self.assertEqual(figures["constraints"], "standalone, resolved at FF", output)
+        self.assertEqual(figures["reference_pin_clk"], "res_src_entry[4]$_SDFF_PN0_/CLK", output)
+        self.assertTrue(any("resolved at FF, not at SS" in failure for failure in figures["failure"]), output)
+        self.assertEqual(figures["verdict"], "FAIL", output)
+
     def test_no_parasitics_outside_test_mode(self):
         work = folder("flat_no_spef")
         code, output, figures = self.flat(work, TILE_SDC, test=False)
         self.assertNotEqual(code, 0, output)
         self.assertIn("every level needs its SPEF", output)
+        self.assertIn("is not a standalone SDC", output)
         self.assertEqual(figures["verdict"], "FAIL", output)
 
     def test_unannotated_nets(self):
