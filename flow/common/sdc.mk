@@ -53,5 +53,5 @@ sdc-tests: build/rename_tile/sdc/rename_tile_func_SS.sdc
 	! LEVEL=rename_tile MODE=func CORNER=SS STANDALONE_SDC=$(SDC_TEST)/offset.sdc \
 	  DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	  $(SDC_RUN) flow/common/standalone_sdc.tcl > $(SDC_TEST)/offset.log 2>&1
-	grep -E '^(failure|STANDALONE SDC FAIL)' $(SDC_TEST)/offset.log | head -n 5
-	grep -q '^STANDALONE SDC FAIL' $(SDC_TEST)/offset.log
+	grep -m 5 '^failure' $(SDC_TEST)/offset.log
+	grep '^STANDALONE SDC FAIL' $(SDC_TEST)/offset.log

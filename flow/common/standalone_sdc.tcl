@@ -19,20 +19,67 @@ proc ps {seconds} {
 }
 
 # LIBRARIES
-# Each scene names its Liberty files, so the files read here are kept.
+# The kit's clock gates pass CLK to GCLK only when ENA or SE is 1, and
+# OpenSTA then passes no clock through a gate whose SE is held at 1. Sign-off
+# times with that condition dropped, so that in shift every register is
+# clocked and counts towards the mean arrival. The sequential libraries are
+# read from copies without it, written beside the output.
+proc unconditional_copy {path folder} {
+  file mkdir $folder
+  set name [file rootname [file tail [string map {.gz ""} $path]]].lib
+  set copy $folder/$name
+  if {[string match *.gz $path]} {
+    set text [exec gzip -dc $path]
+  } else {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+  }
+  set lines {}
+  set dropped 0
+  set after_combinational 0
+  foreach line [split $text \n] {
+    if {$after_combinational && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";} $line]} {
+      incr dropped
+      set after_combinational 0
+      continue
+    }
+    set after_combinational [regexp {^\s*timing_type\s*:\s*combinational} $line]
+    lappend lines $line
+  }
+  if {[string match *SEQ* $name] && !$dropped} {
+    error "$path has no conditional clock gate arc to drop"
+  }
+  set handle [open $copy.[pid] w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+set copies [file dirname [expr {[info exists ::env(STANDALONE_SDC)] ? $::env(STANDALONE_SDC) : $::env(OUTPUT)}]]/liberty
 read_db $::env(DATABASE)
-rename read_liberty read_liberty_file
+set pvt [dict get {SS SS FF FF TT TT} $corner]
 set liberty_files {}
-proc read_liberty {path} {
-  lappend ::liberty_files $path
-  read_liberty_file $path
+foreach lib [[ord::get_db] getLibs] {
+  if {![regexp {^asap7sc7p5t_28_([A-Z]+)_} [$lib getName] -> flavor]} {
+    continue
+  }
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    foreach path [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${pvt}_nldm_*.lib*] {
+      if {$family eq "SEQ"} {
+        set path [unconditional_copy $path $copies]
+      }
+      lappend liberty_files $path
+    }
+  }
 }
-read_libraries [dict get {SS WC FF BC TT TC} $corner]
 if {[info exists ::env(TILE_VIEW)]} {
-  read_liberty $::env(TILE_VIEW)
+  lappend liberty_files $::env(TILE_VIEW)
 }
-rename read_liberty {}
-rename read_liberty_file read_liberty
+foreach path $liberty_files {
+  read_liberty $path
+}
 
 # SCENES
 # One scene times the level's own SDC, the other the standalone one, both on
@@ -56,8 +103,8 @@ sta::worst_slack_cmd max
 # REFERENCE ARRIVALS
 # OpenSTA seeds a -max port delay from the latest arrival of the clock's
 # rising edge at the reference pin and a -min delay from the earliest, for
-# inputs and outputs alike, without reconvergence credit. The probe in the
-# record of this change shows it on the tile's ports.
+# inputs and outputs alike, without reconvergence credit. The proof below
+# fails on any port where that is not so.
 proc reference_arrivals {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
@@ -173,25 +220,6 @@ sta::set_cmd_scene [sta::find_scene standalone]
 read_sdc -mode standalone $standalone
 set_propagated_clock [all_clocks]
 
-# SHIFT
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# so in shift the registers behind the gates, and their port paths, would be
-# untimed. As in the flat check, each scene moves the case value from
-# scan_en to the scan flops' SE pins, which keeps every scan mux on SI and
-# lets the gates pass the clock.
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} {
-  set scan_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-  foreach scene {referenced standalone} {
-    sta::set_cmd_scene [sta::find_scene $scene]
-    if {[sta::pin_case_logic_value [sta::get_port_pin_error port $scan_enable]] eq "1"} {
-      unset_case_analysis $scan_enable
-      set_case_analysis 1 $scan_pins
-      puts "scan_en_moved $scene [llength $scan_pins]"
-    }
-  }
-}
-
 # PROOF
 # Every port path's worst slack, setup and hold, must be the same under the
 # two SDCs.
@@ -253,11 +281,13 @@ if {!$timed} {
 
 if {$failures} {
   puts "STANDALONE SDC FAIL: $failures ports differ by more than $tolerance ps"
-  file delete -force $output.new
+  if {![info exists ::env(STANDALONE_SDC)]} {
+    file delete -force $standalone
+  }
   exit 1
 }
 if {![info exists ::env(STANDALONE_SDC)]} {
-  file rename -force $output.new $output
+  file rename -force $standalone $output
   puts "wrote $output"
 }
 puts "STANDALONE SDC PASS"
