@@ -162,6 +162,32 @@ rename_unit-flat-inputs: $(FLAT_SDCS)
 	  test -f $$file || { echo "error: $$file is missing, and flat timing reads it without building it"; exit 1; }; \
 	done
 
+# VIEW MARGIN
+# The worst slack through every tile pin, setup at SS and hold at FF, with
+# the top timed through the tile's view and flat, and how much better the
+# view reads each pin. The plan derives the views' margins from it, and they
+# are given here to count the pins that keep less.
+VIEW_MARGIN := $(CHECKS)/view_margin
+PIN_SLACK = PIN_SLACK_CORNER=$(1) PIN_SLACK_SDC=build/rename_unit/sdc/rename_unit_func_$(1).sdc \
+  PIN_SLACK_UNIT=$(FLAT_UNIT_RESULTS) PIN_SLACK_TILE=$(FLAT_TILE_RESULTS) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: rename_unit-view-margin
+rename_unit-view-margin: rename_unit-flat-inputs
+	mkdir -p $(VIEW_MARGIN)
+	for corner in SS FF; do \
+	  view=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
+	  margins=$$(case $$corner in SS) echo 60 15;; FF) echo 12 12;; esac); \
+	  $(call PIN_SLACK,$$corner) PIN_SLACK_VIEW=1 PIN_SLACK_TILE_VIEW=$(TILE_VIEWS)/rename_tile_$$view.lib \
+	    PIN_SLACK_OUTPUT=$(VIEW_MARGIN)/view_$$corner.txt \
+	    timeout 1h openroad -no_init -threads 4 -exit scripts/tile_pin_slack.tcl > $(VIEW_MARGIN)/view_$$corner.log 2>&1 \
+	    || { tail -n 5 $(VIEW_MARGIN)/view_$$corner.log; exit 1; }; \
+	  $(call PIN_SLACK,$$corner) PIN_SLACK_VIEW=0 PIN_SLACK_OUTPUT=$(VIEW_MARGIN)/flat_$$corner.txt \
+	    timeout 1h sta -no_init -threads 4 -exit scripts/tile_pin_slack.tcl > $(VIEW_MARGIN)/flat_$$corner.log 2>&1 \
+	    || { tail -n 5 $(VIEW_MARGIN)/flat_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/view_margin.py --view $(VIEW_MARGIN)/view_$$corner.txt --flat $(VIEW_MARGIN)/flat_$$corner.txt \
+	    --corner $$corner --margins $$margins; \
+	done | tee $(VIEW_MARGIN)/view_margin.txt
+
 # TESTS OF THE CHECKS
 # Each check is given bad inputs and must fail on them. The broken chain is
 # made in a copy of the tile's netlist.
