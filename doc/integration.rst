@@ -22,17 +22,18 @@ Netlists                           Final netlists of the top and the tile, with
                                    the scan chain order and the polarity of each
                                    chain bit
 Parasitics                         SPEF of both levels
-Constraints                        SDC for each mode (``func`` and ``shift``)
+Constraints                        Standalone SDC for each mode (``func`` and
+                                   ``shift``) and corner (SS, FF and TT)
 Power and IR                       Power at the full-load workload, and the
                                    static IR drop of each supply net at each
                                    level
 =================================  ==============================================
 
 They are built from the repository and are not committed. ``make handoff``
-collects them in ``build/handoff``, one folder for each level. The SDC files
-source the sign-off tool's helper for the mean clock arrival at the port
-registers, so a chip flow without that tool must replace the
-``at_mean_arrival`` calls with the reference it uses.
+collects them in ``build/handoff``, one folder for each level. The
+constraints are those of ``make rename_tile-sdc`` and ``make rename_unit-sdc``
+(``build/<level>/sdc/<level>_<mode>_<corner>.sdc``). They source no file and
+give every port budget as a number (see Port budgets).
 
 Clocks
 ------
@@ -112,6 +113,62 @@ Every clocked port in ``shift``             scan_clk   5,000 ps     5,000 ps
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output with
 a load of 3 fF. A larger load on an output must be buffered outside the block.
+
+The block's own SDCs find the register nearest the mean clock arrival in the
+timing session and count the budgets from its clock pin. The delivered SDCs
+give the same budgets as delays from the clock edge at the block's clock pin,
+one file for each mode and corner, with propagated clocks. Each file names its
+reference register and that register's arrivals in its header. They are
+resolved as OpenSTA uses a reference pin: a maximum delay counts from the
+latest arrival of the rising edge at the register and a minimum delay from the
+earliest, for inputs and outputs alike. An input delay therefore adds the
+arrival and an output delay takes it off, so every minimum output delay is
+negative. When a file is written, its slack on every port path, setup and
+hold, is compared with that of the block's own SDC in one session at its
+corner, and the file is not written if any differs by more than 0.01 ps.
+
+The arrivals of the top's reference registers are as follows, from the final
+database of flow commit e0d3496 (``runs/rename_unit_flat_reference.rst``):
+
+============  ======  ===============  ================
+Clock         Corner  Latest (ps)      Earliest (ps)
+============  ======  ===============  ================
+``clk``       SS      448.9            385.0
+``clk``       FF      290.0            250.0
+``clk``       TT      346.9            298.9
+``axi_clk``   SS      431.5            378.0
+``axi_clk``   FF      253.5            223.1
+``axi_clk``   TT      319.5            280.5
+``scan_clk``  SS      448.8            384.9
+``scan_clk``  FF      289.6            249.8
+``scan_clk``  TT      347.2            298.2
+============  ======  ===============  ================
+
+A ``dec_*`` input at SS, for example, has a maximum input delay of
+720 + 448.9 = 1,168.9 ps and a minimum of 385.0 ps from the ``clk`` edge at the
+pin. The figures move with every change of the clock tree, so the files are
+written again from each final database.
+
+Tile timing views
+-----------------
+
+The tile's Liberty views give each tile input one setup and one hold value
+against ``clk``, taken from the routed tile with no transition on its pins
+and without its own derates. Against flat timing of both netlists they read
+paths into a tile up to 55.8 ps better at SS, and more where the transition
+at the pin is larger, by about 0.2 ps for every ps. A parent that times the
+tile through these views must keep the following slack through them, or time
+the path flat with the tile's netlist and parasitics:
+
+=========================  =====  ======  =======
+Paths                      Check  Corner  Margin
+=========================  =====  ======  =======
+Into a tile                setup  SS      60 ps
+Out of a tile              setup  SS      15 ps
+Into or out of a tile      hold   FF      12 ps
+=========================  =====  ======  =======
+
+The margins are derived in "Rename unit design plan", Tile timing views.
 
 Power grid
 ----------

@@ -551,8 +551,81 @@ Ports                  Dir     Budget       Derivation
 The restore and commit inputs get the short budget because the work behind them
 is in the tile, where the committed restore must pass through the commit select
 before it reaches the map. The tile's ``rst_n`` (from the top's synchronizer) and
-``tile_id`` take 333 ps as well, and its scan ports half the period. The flat timing of the two levels together is checked
-by the project's own script.
+``tile_id`` take 333 ps as well, and its scan ports half the period.
+
+Budget reference
+~~~~~~~~~~~~~~~~
+
+Each level's SDC counts its budgets from the clock pin of the register
+nearest the mean clock arrival at the level's own registers, which the
+sign-off helper finds in the timing session. The top times the tiles through
+their views, so its mean is that of the top's registers alone. The
+standalone SDCs hold that register's arrival at each corner as a number,
+and they are what chip integration receives (see "Rename unit integration
+notes", Port budgets).
+
+The project's flat check times both netlists in one graph and reads the top's
+standalone SDC of the corner that it times. Read through the helper, the mean
+in that graph would take in the tiles' registers as well, which the tree
+reaches earlier than the top's. On the final database of flow commit e0d3496
+the mean of every register is 405.0 ps at SS and 259.1 ps at FF, against
+417.0 and 270.0 ps for the top's own. The decode inputs were then timed about
+11 ps earlier than sign-off times them, and two missed hold by up to 0.07 ps. With the top's own reference, flat hold
+at FF is +7.38 ps, as in sign-off (``runs/rename_unit_flat_reference.rst``).
+
+Tile timing views
+~~~~~~~~~~~~~~~~~
+
+The top is placed, repaired and signed off with the tile's Liberty views.
+Each view gives a tile input one setup and one hold value against ``clk``,
+which ``write_timing_model`` takes from the routed tile with no transition on
+the input or on the clock and without the tile's 5% derates, since it ignores
+derates. The top's SDC takes the tiles' setup checks 18% longer. Flat timing
+of the routed top shows what this leaves out. The two paths that miss setup
+flat at SS, from ``scan_in[7]`` into tile 3 and from ``d_dst_reg[59]`` into
+tile 7, are split below. Each row is the tile's setup requirement at its pin,
+in ps after the edge at its ``clk`` pin, timed on the tile alone with the
+named effect added to the row above. The transitions are those at the pins on
+the routed top.
+
+=============================================  ===================  ======================
+Requirement (ps)                               ``scan_in[1]``,      ``grp_dst_entry[92]``,
+                                               tile 3               tile 7
+=============================================  ===================  ======================
+View, as the top reads it (arc x 1.18)         -54.50               -18.37
+View's own arc                                 -46.19               -15.57
+With the tile's derates                        -30.91               +1.15
+With the transition at the pin                 -5.32 (113.7 ps)     +18.88 (66.2 ps)
+With the transition at ``clk``                 -10.47 (18.7 ps)     +13.93 (17.9 ps)
+Flat less view, tile alone                     44.0                 32.3
+Flat less view, slack on the routed top        45.6                 33.2
+=============================================  ===================  ======================
+
+In the slow view 228 of the 572 inputs have a negative setup arc, because
+their paths inside the tile are shorter than its clock insertion. The 18%
+check derate makes such an arc more negative, so there it adds to the error
+instead of covering the derates. The rest grows with the transition at the
+pin. Over the 4,544 timed tile inputs on the
+routed top the view reads setup at SS up to 55.8 ps better than flat timing
+(``scan_in[1]`` of tile 5, 194 ps at the pin), by 11.1 ps on average where the
+pin sees 50 to 100 ps and by 17.8 ps where it sees 100 to 150 ps. It reads
+the tiles' outputs up to 12.1 ps better at SS, and hold up to 10.9 ps better
+into a tile and 11.5 ps out of one at FF (``make rename_unit-view-margin``).
+The margins of the views are rounded up from these figures: 60 ps of setup
+into a tile, 15 ps of setup out of one and 12 ps of hold either way. A path
+through a tile pin that keeps less through the view is met only when the flat
+check passes it. On the routed top 249 tile inputs keep less than 60 ps at
+SS, and two of them miss flat.
+
+Views that carry the derates and a limit on the input transition would
+replace the margins. Because ``write_timing_model`` ignores derates (a view
+written with them set has the same arcs), their arcs would be timed again pin
+by pin and written into the Liberty, and a transition limit such as 120 ps
+would lengthen every input's setup arc by about 0.2 ps for each ps of the
+limit. The views are inputs of every stage of the top from placement on, and
+the top's SDC of every stage from synthesis on, so that change needs a new top
+and a new closure. It is left for the next rebuild of the top, and the
+margins stand until then.
 
 Sizes
 -----

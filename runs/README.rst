@@ -65,6 +65,8 @@ top, clock edit rounds      rename_unit  final      -1.06        -3.67      +7.3
                                                                                                    DRC clean)
 top, nine ECO rounds        rename_unit  final      +7.39        0          +7.38 (FF)   0         0 (sign-off  7,101.7, rename_unit_list_gate.rst
                                                                                                    DRC clean)
+top, flat, own reference    rename_unit  final      -6.80        -10.50     +7.38 (FF)   0         0            rename_unit_flat_reference.rst
+                            (flat)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
