@@ -70,6 +70,8 @@ tile, hold at causes        rename_tile  grt        -30.08       -54.71     +10.
 tile, hold at causes        rename_tile  route      -46.38       -86.93     +8.20        0         0            rename_tile_hold.rst
 tile, hold at causes        rename_tile  final      +5.7         0          +10.3 (FF)   0         0 (sign-off  2,535.4, rename_tile_hold.rst
                                                                                                    DRC clean)
+top, flat, own reference    rename_unit  final      -6.80        -10.50     +7.38 (FF)   0         0            rename_unit_flat_reference.rst
+                            (flat)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

@@ -109,7 +109,10 @@ rename_unit-utilization:
 # places, and each copy's own SPEF, in one timing graph. A session reads one
 # corner and one mode: SS is judged for setup and FF for hold. The four
 # sessions run two at a time, and every one is reported even when an
-# earlier one fails. The final files are read, never rebuilt, here.
+# earlier one fails. The final netlists and parasitics are read, never
+# rebuilt, here. The constraints are the top's standalone SDCs of the same
+# corners (flow/common/sdc.mk), whose port budgets count from the top's own
+# registers as sign-off times them.
 FLAT_TIMING := $(CHECKS)/flat_timing
 FLAT_STA := timeout 1h sta -no_init -threads 2 -exit
 FLAT_UNIT_RESULTS := build/rename_unit/results
@@ -121,7 +124,7 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,rename_unit-flat-t
 # $(call flat_timing,MODE,CORNER) runs one session, whose summary, report
 # and log are named rename_unit_MODE_CORNER.
 define flat_timing
-FLAT_TOP=rename_unit FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/rename_unit/$(1).sdc \
+FLAT_TOP=rename_unit FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=build/rename_unit/sdc/rename_unit_$(1)_$(2).sdc \
   FLAT_NETLISTS='$(FLAT_UNIT_RESULTS)/6_final.v $(FLAT_TILE_RESULTS)/6_final.v' \
   FLAT_SPEF=$(FLAT_UNIT_RESULTS)/6_final.spef FLAT_BLOCK_SPEF=rename_tile=$(FLAT_TILE_RESULTS)/6_final.spef \
   FLAT_SUMMARY=$(FLAT_TIMING)/rename_unit_$(1)_$(2).txt FLAT_REPORT=$(FLAT_TIMING)/rename_unit_$(1)_$(2).rpt \
@@ -143,7 +146,7 @@ rename_unit-flat-timing: rename_unit-flat-inputs
 	  for corner in SS FF; do \
 	    summary=$(FLAT_TIMING)/rename_unit_$${mode}_$$corner.txt; \
 	    echo "$$mode $$corner"; \
-	    grep -E '^(judged|setup_wns_ps|setup_tns_ps|setup_violating_endpoints|hold_wns_ps|hold_tns_ps|hold_violating_endpoints|boundary_(setup|hold)_wns_ps|failure|verdict) ' $$summary \
+	    grep -E '^(judged|constraints|reference_clk_(late|early|flat_late|flat_early)_ps|setup_wns_ps|setup_tns_ps|setup_violating_endpoints|hold_wns_ps|hold_tns_ps|hold_violating_endpoints|boundary_(setup|hold)_wns_ps|failure|verdict) ' $$summary \
 	      | sed 's/^/  /' || echo "  no summary, see $(FLAT_TIMING)/rename_unit_$${mode}_$$corner.log"; \
 	  done; \
 	done; \
@@ -154,10 +157,38 @@ $(FLAT_RUNS): rename_unit-flat-timing-%: rename_unit-flat-inputs
 	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  || { grep '^failure' $(FLAT_TIMING)/rename_unit_$(subst -,_,$*).txt; false; }
 
-rename_unit-flat-inputs:
+FLAT_SDCS := $(foreach mode,func shift,$(foreach corner,SS FF,build/rename_unit/sdc/rename_unit_$(mode)_$(corner).sdc))
+
+rename_unit-flat-inputs: $(FLAT_SDCS)
 	@for file in $(FLAT_FINAL); do \
 	  test -f $$file || { echo "error: $$file is missing, and flat timing reads it without building it"; exit 1; }; \
 	done
+
+# VIEW MARGIN
+# The worst slack through every tile pin, setup at SS and hold at FF, with
+# the top timed through the tile's view and flat, and how much better the
+# view reads each pin. The plan derives the views' margins from it, and they
+# are given here to count the pins that keep less.
+VIEW_MARGIN := $(CHECKS)/view_margin
+PIN_SLACK = PIN_SLACK_CORNER=$(1) PIN_SLACK_SDC=build/rename_unit/sdc/rename_unit_func_$(1).sdc \
+  PIN_SLACK_UNIT=$(FLAT_UNIT_RESULTS) PIN_SLACK_TILE=$(FLAT_TILE_RESULTS) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: rename_unit-view-margin
+rename_unit-view-margin: rename_unit-flat-inputs
+	mkdir -p $(VIEW_MARGIN)
+	for corner in SS FF; do \
+	  view=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
+	  margins=$$(case $$corner in SS) echo 60 15;; FF) echo 12 12;; esac); \
+	  $(call PIN_SLACK,$$corner) PIN_SLACK_VIEW=1 PIN_SLACK_TILE_VIEW=$(TILE_VIEWS)/rename_tile_$$view.lib \
+	    PIN_SLACK_OUTPUT=$(VIEW_MARGIN)/view_$$corner.txt \
+	    timeout 1h openroad -no_init -threads 4 -exit scripts/tile_pin_slack.tcl > $(VIEW_MARGIN)/view_$$corner.log 2>&1 \
+	    || { tail -n 5 $(VIEW_MARGIN)/view_$$corner.log; exit 1; }; \
+	  $(call PIN_SLACK,$$corner) PIN_SLACK_VIEW=0 PIN_SLACK_OUTPUT=$(VIEW_MARGIN)/flat_$$corner.txt \
+	    timeout 1h sta -no_init -threads 4 -exit scripts/tile_pin_slack.tcl > $(VIEW_MARGIN)/flat_$$corner.log 2>&1 \
+	    || { tail -n 5 $(VIEW_MARGIN)/flat_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/view_margin.py --view $(VIEW_MARGIN)/view_$$corner.txt --flat $(VIEW_MARGIN)/flat_$$corner.txt \
+	    --corner $$corner --margins $$margins; \
+	done | tee $(VIEW_MARGIN)/view_margin.txt
 
 # TESTS OF THE CHECKS
 # Each check is given bad inputs and must fail on them. The broken chain is
