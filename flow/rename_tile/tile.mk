@@ -71,11 +71,14 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
 	$(call run_openroad,flow/rename_tile/cts.tcl,$(TILE)/logs/4_cts.log,$(TILE_RUN))
 
 # GLOBAL ROUTE
+# The log ends with the digests of the stage's inputs and of its database,
+# so that two builds can be compared from their logs alone.
 rename_tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 
 $(eval $(call stamp,$(TILE_STAMPS)/grt,$(TILE_RESULTS)/4_cts.odb flow/rename_tile/grt.tcl flow/rename_tile/corners.tcl flow/rename_tile/func.sdc flow/common/open.tcl,'DONT_USE_CELLS=$(TILE_DONT_USE)'))
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt
 	$(call run_openroad,flow/rename_tile/grt.tcl,$(TILE)/logs/5_1_grt.log,$(TILE_RUN))
+	{ cat $(TILE_STAMPS)/grt; sha256sum $@; } >> $(TILE)/logs/5_1_grt.log
 
 # DETAILED ROUTE
 # The router runs on eight threads, here and in the ECO.

@@ -73,11 +73,14 @@ $(UNIT_RESULTS)/4_cts.odb: $(UNIT_STAMPS)/cts
 	$(call run_openroad,flow/rename_unit/cts.tcl,$(UNIT)/logs/4_cts.log,$(UNIT_RUN))
 
 # GLOBAL ROUTE
+# The log ends with the digests of the stage's inputs and of its database,
+# so that two builds can be compared from their logs alone.
 rename_unit-grt: $(UNIT_RESULTS)/5_1_grt.odb
 
 $(eval $(call stamp,$(UNIT_STAMPS)/grt,$(UNIT_RESULTS)/4_cts.odb flow/rename_unit/grt.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
 $(UNIT_RESULTS)/5_1_grt.odb: $(UNIT_STAMPS)/grt
 	$(call run_openroad,flow/rename_unit/grt.tcl,$(UNIT)/logs/5_1_grt.log,$(UNIT_RUN))
+	{ cat $(UNIT_STAMPS)/grt; sha256sum $@; } >> $(UNIT)/logs/5_1_grt.log
 
 # DETAILED ROUTE
 # The router runs on eight threads, here and in the ECO.
