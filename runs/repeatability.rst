@@ -95,10 +95,19 @@ Thread count
 
 The stages tried do not depend on the thread count either. The tile's clock
 tree and global route gave the same databases at one, four and eight threads,
-and the top's global route gave the same ``5_1_grt.odb`` at one thread as at
-four (22.3 minutes against 19.5; the first route took 2:13 against 2:29 and
-2:58). The top's placement and tree stage and the detailed router were not
-tried at other counts.
+and the top's placement, tree stage and global route gave the same databases
+at one thread as at four:
+
+==============  ==================  ==================
+Top stage       Four threads        One thread
+==============  ==================  ==================
+Placement       2.4 minutes         3.0 minutes
+Clock tree      6.1 minutes         9.3 minutes
+Global route    19.5 minutes        22.3 minutes
+==============  ==================  ==================
+
+The first global route itself took 2:13 on one thread against 2:29 and 2:58
+on four. The detailed router was not tried at other counts.
 
 First difference in the earlier record
 --------------------------------------
