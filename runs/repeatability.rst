@@ -28,8 +28,8 @@ Both runs of ``flow/rename_unit/grt.tcl`` from ``4_cts.odb`` (sha256
 ``3f5cda97...``), and the DEFs written from the two databases are equal as
 well (22,413,397 bytes, sha256 ``74577d35...``, 58,023 components). The logs
 differ only in their run times (the first route took 2:58 in the first run
-and 2:29 in the second, whose whole stage took 19.5 minutes). Every figure is therefore the same
-in both runs:
+and 2:29 in the second, whose whole stage took 19.5 minutes). Every figure is
+therefore the same in both runs:
 
 =========================================  ===============================
 Figure                                     Both runs
@@ -86,7 +86,7 @@ Final report, WC       both    4        Equal apart from the line naming the dat
 =====================  ======  =======  ==============================================
 
 The top's detailed route (65 minutes, 25 GB) and its ECO rounds 1 to 4 and
-6 to 9 (about 35 minutes and 28 GB each) were not run again, since the shared
+6 to 9 (35 to 40 minutes and up to 28 GB each) were not run again, since the shared
 machine did not have the memory free. Their router is the one that repeated
 on the tile at the same eight threads.
 
@@ -151,8 +151,8 @@ Open and unchecked
 * The top's detailed route and ECO rounds other than the fifth were not run
   a second time.
 * SPEF files carry the date of extraction. A stage that reads one which was
-  extracted again (after a change to ``extract.tcl`` alone, say) is run again,
-  and gives the same result.
+  extracted again (after a change to ``extract.tcl`` alone, say) is then run
+  again, although its parasitics have not changed.
 * Synthesis writes the checkout's path into the netlist's attributes. The
   tile's synthesized database and the top's floorplan do not depend on it,
   so a build in another checkout redoes the top's floorplan only.
