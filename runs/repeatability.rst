@@ -85,10 +85,10 @@ Stream                 both    1        GDS equal apart from the dates of its li
 Final report, WC       both    4        Equal apart from the line naming the database
 =====================  ======  =======  ==============================================
 
-The top's detailed route (65 minutes, 25 GB) and its ECO rounds 1 to 4 and
-6 to 9 (35 to 40 minutes and up to 28 GB each) were not run again, since the shared
-machine did not have the memory free. Their router is the one that repeated
-on the tile at the same eight threads.
+The top's detailed route (65 minutes, 25 GB) and its ECO rounds 1 to 4 and 6
+to 9 (35 to 40 minutes and up to 28 GB each) were not run again, since the
+shared machine did not have the memory free. Their router is the one that
+repeated on the tile at the same eight threads.
 
 Thread count
 ------------
