@@ -361,3 +361,357 @@ proc split_tree_net {net} {
   $driver setLocation {*}[centroid $buffers]
   utl::info FLW 35 "Split $name: [llength $loads] loads behind two buffers."
 }
+
+# CLOCK PINS
+# The clock pins of registers and clock gates, the tiles' aside.
+proc clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend pins [$inst findITerm CLK]
+  }
+  return $pins
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc worst_clock_pin_slew {} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set name ""
+  foreach iterm [clock_pins] {
+    set slew [get_property [sta_pin $iterm] slew_max_rise]
+    if {$slew > $worst} {
+      set worst $slew
+      set name [[$iterm getInst] getName]
+    }
+  }
+  return [list $worst $name]
+}
+
+# Gives every clock pin, gates' included, that sees more than limit of slew
+# a BUFx8 of its own halfway from the driver of its net. The builder takes
+# the clock gates for macros, and left the list gates and the decode gate at
+# the end of wires up to 150 um long, with 84 to 109 ps at TT.
+proc buffer_slow_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set slow {}
+  foreach iterm [clock_pins] {
+    if {[get_property [sta_pin $iterm] slew_max_rise] > $limit} {
+      lappend slow $iterm
+    }
+  }
+  foreach sink $slow {
+    set net [$sink getNet]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lassign [[$sink getInst] getLocation] x y
+    set slew [get_property [sta_pin $sink] slew_max_rise]
+    set name clock_pin_[incr ::clock_pin_buffers]
+    set near [clock_buffer $name BUFx8_ASAP7_75t_L [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}] $net]
+    $sink disconnect
+    $sink connect $near
+    utl::info FLW 36 [format "%s: %.1f ps of clock slew at WC on %s, now behind %s." [[$sink getInst] getName] \
+      $slew [$net getName] $name]
+  }
+  return [llength $slow]
+}
+
+# PORT REGISTERS
+# Registers and clock gates on a path from a data input or to an output,
+# found through the logic between them, by name. The clock, reset and scan
+# enable ports are left out, as sign-off leaves them out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk axi_clk scan_en rst_n axi_rst_n} && [$port getNet] ne "NULL"} {
+      lappend nets [$port getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_sequential $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "OUTPUT" && [$port getNet] ne "NULL"} {
+      lappend nets [$port getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_sequential $inst]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach input [net_inputs $inst] {
+      lappend nets $input
+    }
+  }
+  return $found
+}
+
+proc is_sequential {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]}]
+}
+
+proc net_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Puts a chain of count BUFx4 between a net and some of its loads, at the
+# loads' centroid, and returns the chain's buffers.
+proc delay_chain {name net loads count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [centroid [lmap load $loads {$load getInst}]] x y
+  set input $net
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set input [clock_buffer ${name}_$index BUFx4_ASAP7_75t_L [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $input]
+    lappend buffers [$block findInst ${name}_${index}_buffer]
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  return $buffers
+}
+
+proc remove_chain {net loads buffers} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  foreach buffer [lreverse $buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Offsets of a clock's port registers from the mean arrival at WC, by the
+# clock pin's iterm, gates left out.
+proc port_offsets {clock names} {
+  set mean [mean_clock_arrival $clock WC]
+  set offsets {}
+  foreach iterm [clock_pins] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] || ![dict exists $names [$inst getName]]} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
+    if {![dict exists $arrival $clock WC]} {
+      continue
+    }
+    dict set offsets $iterm [expr {[sta::time_sta_ui [dict get $arrival $clock WC]] - $mean}]
+  }
+  return $offsets
+}
+
+# The port registers of clk whose clock comes more than limit ahead of the
+# mean at WC go behind a chain of BUFx4 on their leaf net, with the fewest
+# buffers that bring the earliest of them within limit. The other loads of
+# the leaf, clock gates among them, stay where they are.
+proc delay_early_port_registers {limit names} {
+  set block [ord::get_db_block]
+  set groups {}
+  dict for {iterm offset} [port_offsets clk $names] {
+    if {$offset < -$limit} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set chains {}
+  set index 0
+  dict for {net_name loads} $groups {
+    dict set chains $index [dict create net [$block findNet $net_name] loads $loads count 0 buffers {} step 20.0]
+    incr index
+  }
+
+  for {set round 0} {$round < 5} {incr round} {
+    sta::worst_slack_cmd max
+    set offsets [port_offsets clk $names]
+    set changed 0
+    dict for {index chain} $chains {
+      set times [lmap load [dict get $chain loads] {dict get $offsets $load}]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      set count [dict get $chain count]
+      if {$count == 0} {
+        dict set chains $index start $earliest
+      } else {
+        dict set chains $index step [expr {max(5.0, ($earliest - [dict get $chain start]) / $count)}]
+      }
+      dict set chains $index earliest $earliest
+      if {$round == 4} {
+        continue
+      }
+      set add 0
+      if {$earliest < -$limit} {
+        set add [expr {int(ceil((-$limit - $earliest) / [dict get $chains $index step]))}]
+      } elseif {$count > 0 && ($latest > $limit || $earliest - [dict get $chains $index step] >= -$limit)} {
+        set add -1
+      }
+      if {$add == 0} {
+        continue
+      }
+      set net [dict get $chain net]
+      set loads [dict get $chain loads]
+      if {$count > 0} {
+        remove_chain $net $loads [dict get $chain buffers]
+      }
+      incr count $add
+      dict set chains $index buffers [delay_chain clk_port_${index}_${round} $net $loads $count]
+      dict set chains $index count $count
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  set buffers 0
+  dict for {index chain} $chains {
+    incr buffers [dict get $chain count]
+    utl::info FLW 37 [format "%d port registers on %s behind %d buffers, the earliest from %.1f to %.1f ps off the mean." \
+      [llength [dict get $chain loads]] [[dict get $chain net] getName] [dict get $chain count] \
+      [dict get $chain start] [dict get $chain earliest]]
+  }
+  return $buffers
+}
+
+proc report_port_offsets {names} {
+  sta::worst_slack_cmd max
+  set offsets [port_offsets clk $names]
+  set worst 0.0
+  set name ""
+  set over 0
+  dict for {iterm offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set name [[$iterm getInst] getName]
+    }
+    if {abs($offset) > 35.0} {
+      incr over
+    }
+  }
+  utl::info FLW 38 [format "clk port registers at WC: %d, %d more than 35 ps off the mean of %.1f ps, the farthest %s at %+.1f ps." \
+    [dict size $offsets] $over [mean_clock_arrival clk WC] $name $worst]
+}
+
+# RESET SYNCHRONIZER
+# The core reset synchronizer's second stage gets a leaf buffer of its own,
+# fed from the first net up its tree at which setup out of it, into the
+# tiles' rst_n pins, keeps target at WC. The tiles ask for rst_n about
+# 565 ps ahead of their clock, and global routing took 48 ps from this path
+# in the last build, so its clock must come early rather than its data
+# faster. Hold out of it shrinks by the same step at BC and is reported.
+proc early_reset_clock {target} {
+  set block [ord::get_db_block]
+  set sync ""
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  dict for {first second} [first_stages $flops] {
+    if {[source_port [[$block findInst $first] findITerm D]] eq "rst_n"} {
+      set sync $second
+    }
+  }
+  set name [$sync getName]
+  set clock_iterm [$sync findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set setup [reset_setup $name]
+  set hold [reset_hold $name]
+  set start [get_property [sta_pin $clock_iterm] arrival_max_rise]
+  if {$setup >= $target} {
+    utl::info FLW 39 [format "%s: setup %.1f ps at WC, left on %s." $name $setup [$leaf getName]]
+    return
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$sync getLocation] x y
+  set net [clock_buffer reset_clock BUFx4_ASAP7_75t_L [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $leaf]
+  set buffer [$block findInst reset_clock_buffer]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  set candidate $leaf
+  while {1} {
+    set driver [[$candidate getFirstOutput] getInst]
+    if {![is_repeater $driver]} {
+      break
+    }
+    set candidate [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    if {[reset_setup $name] >= $target} {
+      break
+    }
+  }
+  utl::info FLW 40 [format "%s: clocked through reset_clock_buffer from %s, %.1f ps earlier at WC; setup into the tiles %.1f to %.1f ps at WC, hold out %.1f to %.1f ps at BC." \
+    $name [$candidate getName] [expr {$start - [get_property [sta_pin $clock_iterm] arrival_max_rise]}] \
+    $setup [reset_setup $name] $hold [reset_hold $name]]
+}
+
+proc reset_setup {name} {
+  return [worst_path_slack [find_timing_paths -from [get_cells $name] -to [get_pins u_tile_*/rst_n] -path_delay max -corner WC]]
+}
+
+proc reset_hold {name} {
+  return [worst_path_slack [find_timing_paths -from [get_cells $name] -path_delay min -corner BC -group_path_count 10]]
+}
+
+proc worst_path_slack {paths} {
+  set worst 1e6
+  foreach path_end $paths {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}

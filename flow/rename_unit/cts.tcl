@@ -1,6 +1,8 @@
 source flow/common/open.tcl
+source flow/common/scan.tcl
 source flow/rename_unit/corners.tcl
 source flow/rename_unit/clock.tcl
+source flow/rename_unit/chains.tcl
 
 open_corners $::env(BUILD)/results/3_place.odb flow/rename_unit/func.sdc
 set block [ord::get_db_block]
@@ -48,6 +50,18 @@ utl::info FLW 33 "[llength $ungated] registers of clk have no clock gate."
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -dont_use_dummy_load -no_insertion_delay
+detailed_placement
+
+# SLOW TREE NETS AND CLOCK PINS
+# These come first, since the groups below are trimmed from the arrivals
+# that they change. Gate clock pins count as well as registers', and the
+# limit of 45 ps at WC leaves room for routing under sign-off's 60 ps at TT.
+read_sdc_after_tree flow/rename_unit/func.sdc
+estimate_parasitics -placement
+foreach net [slow_tree_nets 150.0] {
+  split_tree_net $net
+}
+buffer_slow_clock_pins 45.0
 detailed_placement
 
 # CLOCK GROUPS
@@ -112,6 +126,61 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# RESET SYNCHRONIZER
+early_reset_clock 70.0
+detailed_placement
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Sign-off holds every port register within 55.5 ps of the mean clock
+# arrival of the top's registers. The free lists' column counts sit on the
+# leaves of their list gate beside the bank and column gates, one gate ahead
+# of the registers that set their group's mean, and came about 80 ps early;
+# they go behind a chain here. The limit of 25 ps at WC leaves 10 ps for
+# routing under 35 ps, and a chain is no longer than that needs, since a
+# later clock shortens hold into the register and lengthens setup out of it.
+set port_names [port_registers]
+delay_early_port_registers 25.0 $port_names
+buffer_slow_clock_pins 45.0
+detailed_placement
+read_sdc_after_tree flow/rename_unit/func.sdc
+estimate_parasitics -placement
+report_port_offsets $port_names
+utl::info FLW 41 [format "Worst clock pin slew at WC: %.1f ps, %s." {*}[worst_clock_pin_slew]]
+
+# SCAN CHAINS
+# The chains are stitched again by clock leaf, now that the leaves are
+# known, so that a scan path crosses between leaves about once a leaf
+# instead of at almost every flop. Stitched by place, scan paths took 6,435
+# of the tree stage's 8,853 hold buffers. The order file is written anew.
+set core_flops {}
+set axi_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch -- [source_port [$inst findITerm CLK]] {
+    clk {lappend core_flops $inst}
+    axi_clk {lappend axi_flops $inst}
+    default {error "[$inst getName] is clocked from neither clk nor axi_clk"}
+  }
+}
+set stages [first_stages [concat $core_flops $axi_flops]]
+set chain_flops {}
+set chain 16
+foreach members [leaf_chains [remove_first_stages $core_flops $stages] 5] {
+  dict set chain_flops $chain [place_first_stages $members $stages]
+  incr chain
+}
+dict set chain_flops 21 [place_first_stages [lindex [leaf_chains [remove_first_stages $axi_flops $stages] 1] 0] $stages]
+set removed [restitch $chain_flops $::env(BUILD)/results/scan_chains.txt]
+utl::info FLW 42 "Stitched [dict size $chain_flops] chains by clock leaf, removing $removed buffers of the old scan paths."
+
+read_sdc_after_tree flow/rename_unit/func.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 # Hold is repaired with 10 ps in hand, since the tiles' views read hold 4 to
 # 6 ps better than flat timing, and setup once more after hold. The scan
@@ -138,5 +207,7 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 report_branches $tiles
+report_port_offsets $port_names
+utl::info FLW 41 [format "Worst clock pin slew at WC: %.1f ps, %s." {*}[worst_clock_pin_slew]]
 
 write_stage $::env(BUILD)/results/4_cts.odb

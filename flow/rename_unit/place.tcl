@@ -94,10 +94,30 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 21 "Holding [llength $group_enables] group enable flops."
 
+# RESET SYNCHRONIZER
+# The core reset synchronizer drives rst_n of all eight tiles, which ask for
+# it about 565 ps ahead of their clock, so it is held at the middle of the
+# spine, where the farthest tile pins are nearest. The timing-driven pass
+# left it 30 um south of the middle, 240 um from tile 0's pin.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset.*} [$inst getName]]} {
+    lappend reset_flops $inst
+  }
+}
+set offset 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $reset_flops] {
+  $inst setLocation [expr {$middle - $offset}] $spine_middle
+  $inst setPlacementStatus FIRM
+  incr offset [expr {3 * [$block getDbUnitsPerMicron]}]
+}
+utl::info FLW 22 "Holding [llength $reset_flops] reset synchronizer flops at the middle of the spine."
+
 global_placement -skip_initial_place -timing_driven -density $density
 
 # Legalization may still move them by a site or a row.
-foreach inst $group_enables {
+foreach inst [concat $group_enables $reset_flops] {
   $inst setPlacementStatus PLACED
 }
 

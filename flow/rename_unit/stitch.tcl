@@ -1,52 +1,5 @@
+source flow/rename_unit/chains.tcl
 set block [ord::get_db_block]
-
-# Walks back from a pin's net through buffers, inverters and clock gates to
-# the port that drives it, or returns an empty name.
-proc source_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Returns the flop whose D pin is reached from a net through buffers and
-# inverters only.
-proc next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-      return $inst
-    }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set found [next_flop [[$inst findITerm Y] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
 
 # Orders flops along columns 5 um wide, east or west, with the direction
 # along y alternating from column to column.
@@ -96,22 +49,10 @@ dict set chain_flops 21 $axi_flops
 # A chain must not end on a synchronizer's first stage, whose output may feed
 # its second stage only. Each first stage is therefore moved to the position
 # just ahead of its second stage, in that stage's chain.
-set first_stages {}
-foreach inst [concat $core_flops $axi_flops] {
-  if {[source_port [$inst findITerm D]] in {rst_n axi_rst_n}} {
-    set second [next_flop [[$inst findITerm QN] getNet]]
-    if {$second eq ""} {
-      error "no second stage found after [$inst getName]"
-    }
-    dict set first_stages [$inst getName] $second
-  }
-}
-if {[dict size $first_stages] != 2} {
-  error "found [dict size $first_stages] reset synchronizers, expected 2"
-}
+set first_stages [first_stages [concat $core_flops $axi_flops]]
 
 # STITCHING
-set order_file [open $::env(BUILD)/results/scan_chains.txt w]
+set order_file [open $::env(BUILD)/results/3_scan_chains.txt w]
 puts $order_file "# chain position instance output"
 dict for {chain members} $chain_flops {
   set members [lmap inst $members {

@@ -58,8 +58,10 @@ $(UNIT_RESULTS)/2_3_pdn.odb: $(UNIT_STAMPS)/pdn
 # PLACEMENT
 rename_unit-place: $(UNIT_RESULTS)/3_place.odb
 
-$(eval $(call stamp,$(UNIT_STAMPS)/place,$(UNIT_RESULTS)/2_3_pdn.odb $(TILE_VIEWS)/rename_tile_slow.lib flow/rename_unit/place.tcl flow/rename_unit/stitch.tcl flow/rename_unit/pin_edges.tcl flow/rename_unit/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
-$(UNIT_RESULTS)/3_place.odb $(UNIT_RESULTS)/3_1_place_global.odb $(UNIT_RESULTS)/scan_chains.txt &: $(UNIT_STAMPS)/place
+# Placement stitches the scan chains by place. The tree stage stitches them
+# again by clock leaf and writes scan_chains.txt, the final order.
+$(eval $(call stamp,$(UNIT_STAMPS)/place,$(UNIT_RESULTS)/2_3_pdn.odb $(TILE_VIEWS)/rename_tile_slow.lib flow/rename_unit/place.tcl flow/rename_unit/stitch.tcl flow/rename_unit/chains.tcl flow/rename_unit/pin_edges.tcl flow/rename_unit/func.sdc flow/common/open.tcl flow/common/scan.tcl,'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(UNIT_RESULTS)/3_place.odb $(UNIT_RESULTS)/3_1_place_global.odb $(UNIT_RESULTS)/3_scan_chains.txt &: $(UNIT_STAMPS)/place
 	$(call run_openroad,flow/rename_unit/place.tcl,$(UNIT)/logs/3_place.log,$(UNIT_RUN))
 
 # CLOCK TREE
@@ -68,8 +70,8 @@ rename_unit-cts: $(UNIT_RESULTS)/4_cts.odb
 
 UNIT_CORNERS := flow/rename_unit/corners.tcl flow/rename_unit/func.sdc flow/common/open.tcl $(TILE_LIBS)
 
-$(eval $(call stamp,$(UNIT_STAMPS)/cts,$(UNIT_RESULTS)/3_place.odb flow/rename_unit/cts.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
-$(UNIT_RESULTS)/4_cts.odb: $(UNIT_STAMPS)/cts
+$(eval $(call stamp,$(UNIT_STAMPS)/cts,$(UNIT_RESULTS)/3_place.odb flow/rename_unit/cts.tcl flow/rename_unit/clock.tcl flow/rename_unit/chains.tcl flow/common/scan.tcl $(UNIT_CORNERS),'DONT_USE_CELLS=$(UNIT_DONT_USE)'))
+$(UNIT_RESULTS)/4_cts.odb $(UNIT_RESULTS)/scan_chains.txt &: $(UNIT_STAMPS)/cts
 	$(call run_openroad,flow/rename_unit/cts.tcl,$(UNIT)/logs/4_cts.log,$(UNIT_RUN))
 
 # GLOBAL ROUTE
