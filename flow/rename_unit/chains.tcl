@@ -175,6 +175,46 @@ proc chain_head {port_name} {
   error "no scan input reached from $port_name"
 }
 
+# The flop whose output reaches a scan output port through buffers.
+proc chain_tail {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no flop found behind $port_name"
+}
+
+proc chain_head_flop {port_name} {
+  foreach iterm [[chain_head $port_name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# Moves each chain's given first and last flop to its ends, out of whichever
+# chain the leaf order put them in.
+proc keep_ends {chains heads tails} {
+  set ends [concat $heads $tails]
+  set chains [lmap members $chains {
+    lmap flop $members {
+      if {$flop in $ends} continue
+      set flop
+    }
+  }]
+  return [lmap members $chains head $heads tail $tails {
+    concat [list $head] $members [list $tail]
+  }]
+}
+
 # Removes buffers that drive nothing, and the buffers that fed only them.
 proc prune_buffers {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -200,7 +240,8 @@ proc prune_buffers {net} {
 
 # Stitches each chain of the dict {chain flops} again in its new order, from
 # the net that fed its old first flop to the buffer at its scan output port,
-# and writes the order file.
+# and writes the order file. A chain that keeps its last flop keeps the path
+# from it to the port as it is.
 proc restitch {chain_flops order_path} {
   set block [ord::get_db_block]
   set heads {}
@@ -238,10 +279,12 @@ proc restitch {chain_flops order_path} {
       incr position
     }
     set input [[dict get $tails $chain] findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $previous
-    dict set old_nets [$old getName] $old
+    if {[chain_tail "scan_out\[$chain\]"] ne [lindex $members end]} {
+      set old [$input getNet]
+      $input disconnect
+      $input connect $previous
+      dict set old_nets [$old getName] $old
+    }
   }
   close $order_file
 

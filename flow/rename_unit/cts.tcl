@@ -165,12 +165,23 @@ foreach inst [$block getInsts] {
     default {error "[$inst getName] is clocked from neither clk nor axi_clk"}
   }
 }
+# Each core chain keeps the first and last flop that placement gave it, so
+# that the paths from and to its scan ports on the west edge stay as
+# placement buffered and repaired them. Stitched again from the last flop of
+# its leaf order, chain 20's output read -32.2 ps at global route, 400 um
+# from its port.
 set stages [first_stages [concat $core_flops $axi_flops]]
+set chains {16 17 18 19 20}
+set heads [lmap chain $chains {chain_head_flop "scan_in\[$chain\]"}]
+set tails [lmap chain $chains {chain_tail "scan_out\[$chain\]"}]
+foreach flop [concat $heads $tails] {
+  if {[dict exists $stages [$flop getName]]} {
+    error "[$flop getName] is a synchronizer's first stage at the end of a chain"
+  }
+}
 set chain_flops {}
-set chain 16
-foreach members [leaf_chains [remove_first_stages $core_flops $stages] 5] {
+foreach chain $chains members [keep_ends [leaf_chains [remove_first_stages $core_flops $stages] 5] $heads $tails] {
   dict set chain_flops $chain [place_first_stages $members $stages]
-  incr chain
 }
 dict set chain_flops 21 [place_first_stages [lindex [leaf_chains [remove_first_stages $axi_flops $stages] 1] 0] $stages]
 set removed [restitch $chain_flops $::env(BUILD)/results/scan_chains.txt]
