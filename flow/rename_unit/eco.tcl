@@ -3,28 +3,16 @@ source flow/rename_unit/corners.tcl
 source flow/rename_unit/clock.tcl
 source flow/rename_unit/eco_route.tcl
 
-set ::clock_tree_built 1
-# Each round reads the routed database that the round before left, with
-# its extracted parasitics, and writes the next.
+# The round reads the detailed route's database with its extracted
+# parasitics, and writes the repaired and routed database.
 set input $::env(BUILD)/results/$::env(ECO_INPUT)
 set output $::env(BUILD)/results/$::env(ECO_OUTPUT)
 set reports $::env(BUILD)/reports
 
 # PARASITICS
-# The routed wires' parasitics come from a session of their own, so that the
-# repair below starts from the same figures as sign-off. The first two
-# rounds read them after the SDC (ECO_SPEF_FIRST=0), which gave the port
-# budgets another reference register than sign-off's (see open_routed); the
-# later rounds read them first.
-if {$::env(ECO_SPEF_FIRST)} {
-  open_routed $input.odb $input.spef {WC BC} flow/rename_unit/func.sdc
-} else {
-  open_corners $input.odb flow/rename_unit/func.sdc
-  set_propagated_clock [all_clocks]
-  foreach corner {WC BC} {
-    read_spef -corner $corner $input.spef
-  }
-}
+# The parasitics are read ahead of the SDC, as sign-off reads them, so that
+# the port budgets count from the same reference register.
+open_routed $input.odb $input.spef {WC BC} flow/rename_unit/func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -38,34 +26,106 @@ report_check_types -max_slew -max_capacitance -violators
 set before [eco_snapshot]
 global_route -start_incremental
 
+# HOLD BUFFERS ON SETUP PATHS
+# The tree and global-route stages read the SDC before their parasitics, so
+# their port budgets count from another reference register than sign-off's,
+# and they read the decode inputs' setup about 40 ps better than it is. Their
+# hold repair put up to three buffers ahead of the input buffer of
+# dec_src_valid[14], and the group enable flops that it feeds read -46.9 ps
+# at WC after the route. The resizer cannot take a buffer out on extracted
+# parasitics, so a hold buffer on the worst path of an endpoint with less
+# than ECO_UNBUFFER_SETUP_MARGIN of setup at WC goes here, if every hold path
+# through it keeps ECO_UNBUFFER_HOLD_MARGIN at BC without its delay. One
+# goes at a time, the one that leaves the most hold, and the paths are timed
+# again before the next. The nets that a removal joins have only their own
+# parasitics until the route.
+proc is_hold_buffer {inst} {
+  if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[llength [[[$inst findITerm Y] getNet] getBTerms]] == 0}]
+}
+
+proc setup_candidates {margin} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -corner WC -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL" && [is_hold_buffer $inst] && $inst ni $found} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc fast_delay {inst} {
+  set name [$inst getName]
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [net_loads $output]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+set removed 0
+for {set step 0} {$step < 40} {incr step} {
+  set best NULL
+  set best_hold -1e6
+  foreach inst [setup_candidates $::env(ECO_UNBUFFER_SETUP_MARGIN)] {
+    set hold [worst_path_slack [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -corner BC -group_path_count 1]]
+    set left [expr {$hold - [fast_delay $inst]}]
+    if {$left >= $::env(ECO_UNBUFFER_HOLD_MARGIN) && $left > $best_hold} {
+      set best $inst
+      set best_hold $left
+    }
+  }
+  if {$best eq "NULL"} {
+    break
+  }
+  set name [$best getName]
+  remove_buffer $best
+  incr removed
+  utl::info FLW 81 [format "Removed %s, leaving %.1f ps of hold through it at BC; setup now %.2f ps at WC." \
+    $name $best_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+utl::info FLW 82 "Removed $removed hold buffers."
+
 # REPAIR
 # Buffer removal crashes the resizer on extracted parasitics, so setup repair
 # runs without it. Hold buffers that drive long nets to the tiles and to the
 # scan outputs broke the slew limit after the tree stage, so the electrical
-# repair runs again after hold.
-# scan_en is free for the electrical repairs, since with its case value set
-# they skip its net, and the counter clock gates' scan enable pins in
-# u_axi_regs read 335 ps of slew after the first detailed route. The first
-# round keeps 20 ps of hold in hand, since flat timing read the retire
-# inputs' hold 10 ps worse than sign-off did. Its new buffers have no wires
-# while it repairs, and the retire inputs lost 24 ps of hold at BC once they
-# were routed, so a second round repairs what is left on the routed wires.
-# The second round keeps 30 ps of setup in hand, because flat timing read
-# paths into the tiles' pins 13 to 21 ps worse than the tiles' views did
-# after the first round.
-# It also keeps 15% of slew in hand, since the first round's detailed route
-# left 24 scan enable and logic pins up to 347 ps against 320 ps.
-# On extracted parasitics the electrical repair gives a new net no wire, so
-# it finds its own buffers right and the detailed route breaks them again,
-# and on a routed net it buffers by its own wire estimate, which it read as
-# within the limit on nets that the extraction put at 330 to 360 ps. The
-# second round's repair left 20 such pins as they were. The rounds after it
-# skip this repair (ECO_SLEW_MARGIN=none); the edit round before them splits
-# such nets by place (eco_edit.tcl).
+# repair runs again after hold. scan_en is free for the electrical repairs,
+# since with its case value set they skip its net, and the counter clock
+# gates' scan enable pins in u_axi_regs read 335 ps of slew after a detailed
+# route. The repair keeps 15% of slew in hand, since a detailed route once
+# left 24 scan enable and logic pins up to 347 ps against 320 ps. With the
+# parasitics read first, the final report of the last signed-off top read
+# hold at BC within 0.1 ps of sign-off's at FF, so hold keeps only
+# ECO_HOLD_MARGIN, a few ps, in hand, which every input register keeps too.
 proc repair_slews {} {
-  if {$::env(ECO_SLEW_MARGIN) eq "none"} {
-    return
-  }
   free_scan_enable
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]

@@ -1,6 +1,6 @@
-# The fourth round's setup repair stopped with RSZ-0074 on a net whose
+# A setup repair on the routed top once stopped with RSZ-0074 on a net whose
 # global route reached one of its three pins (net35993, from rebuffer36001 to
-# two buffers that the second round added 70 um east). Rebuffering builds its
+# two buffers that an earlier repair added 70 um east). Rebuffering builds its
 # trees from those routes, so a setup repair that stops so is run again
 # without buffering.
 rename repair_timing resizer_repair_timing

@@ -1,6 +1,6 @@
 source flow/common/open.tcl
 
-read_db $::env(BUILD)/results/5_11_eco.odb
+read_db $::env(BUILD)/results/5_4_eco.odb
 set results $::env(BUILD)/results
 
 # FILL

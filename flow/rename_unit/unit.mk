@@ -93,7 +93,7 @@ $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 # ECO
 # Repair on the routed database, timed with its extracted parasitics. Only
 # the nets of touched cells and their neighbours are routed again.
-rename_unit-eco: $(UNIT_RESULTS)/5_11_eco.odb
+rename_unit-eco: $(UNIT_RESULTS)/5_4_eco.odb
 
 # $(call unit_extract,STAMP,STAGE) extracts a routed stage's parasitics in a
 # session of its own.
@@ -129,97 +129,51 @@ endef
 
 UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)
 
-# The first round repairs on the detailed route's wires.
-UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=0 ECO_SPEF_FIRST=0
+# One round repairs slew, setup and hold on the detailed route's wires, with
+# the parasitics read before the SDC, as sign-off reads them. It first takes
+# hold buffers out of paths short of setup where hold keeps its margin
+# without them, since the stages before it read the decode inputs' setup
+# about 40 ps better than sign-off does. It runs eco.tcl through
+# eco_fallback.tcl, which repeats a setup repair without buffering when the
+# resizer cannot build a net's tree from the global routes (RSZ-0074). The
+# clock edits that later rounds once made on the routed top (the reset
+# synchronizer's earlier clock, chains for early port registers, buffers for
+# slow clock pins) are made at the tree stage, and hold keeps a few ps in
+# hand, since the tree and global-route stages repair it with 10 ps.
+UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=15 \
+  ECO_UNBUFFER_SETUP_MARGIN=10 ECO_UNBUFFER_HOLD_MARGIN=10
 $(eval $(call unit_extract,extract_route,5_route))
-$(eval $(call unit_eco,eco,5_route,5_3_eco,eco.tcl,$(UNIT_ECO_ROUND_1)))
+$(eval $(call unit_eco,eco,5_route,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),flow/rename_unit/eco.tcl))
 
-# A second round on the first round's routed wires.
-UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=15 ECO_SPEF_FIRST=0
-$(eval $(call unit_extract,extract_eco,5_3_eco))
-$(eval $(call unit_eco,eco_2,5_3_eco,5_4_eco,eco.tcl,$(UNIT_ECO_ROUND_2)))
-
-# A third round edits by place what the resizer leaves on routed wires: nets
-# with slow far loads, long wires on outputs that miss setup and slow clock
-# tree nets (eco_edit.tcl).
-UNIT_ECO_ROUND_3 := ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_SLEW_MARGIN=15 ECO_OUTPUT_MARGIN=10 ECO_TREE_SLEW=150
-$(eval $(call unit_extract,extract_eco_2,5_4_eco))
-$(eval $(call unit_eco,eco_3,5_4_eco,5_5_eco,eco_edit.tcl,$(UNIT_ECO_ROUND_3)))
-
-# A fourth round repairs setup and hold on the third round's routed wires,
-# with the parasitics read before the SDC, as sign-off reads them, and
-# without the electrical repair. It runs eco.tcl through eco_fallback.tcl,
-# which repeats a setup repair without buffering when the resizer cannot
-# build a net's tree from the global routes.
-UNIT_ECO_ROUND_4 := ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
-$(eval $(call unit_extract,extract_eco_3,5_5_eco))
-$(eval $(call unit_eco,eco_4,5_5_eco,5_6_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_4),flow/rename_unit/eco.tcl))
-
-# A fifth round times the routed top flat, with the tile's netlist and
+# A second round times the routed top flat, with the tile's netlist and
 # parasitics in its eight places, and moves the top's cells on paths into the
 # tiles that miss setup there to their SLVT twins (eco_flat.tcl). The tile's
 # view reads those paths better than they are where its setup arc is
 # negative. A swap keeps the footprint and the pins, so nothing is routed
 # again.
 UNIT_ECO_FLAT := BUILD=$(UNIT) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-  ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco ECO_NETLIST=$(UNIT_RESULTS)/5_6_eco.v ECO_SPEF=$(UNIT_RESULTS)/5_6_eco.spef \
-  ECO_SWAPS=$(UNIT)/reports/5_7_eco_swaps.txt ECO_FLAT_SETUP_MARGIN=8 ECO_FLAT_HOLD_MARGIN=5
+  ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_NETLIST=$(UNIT_RESULTS)/5_3_eco.v ECO_SPEF=$(UNIT_RESULTS)/5_3_eco.spef \
+  ECO_SWAPS=$(UNIT)/reports/5_4_eco_swaps.txt ECO_FLAT_SETUP_MARGIN=8 ECO_FLAT_HOLD_MARGIN=5
 UNIT_FLAT_STA := timeout 1h sta -no_init -threads 4 -exit
-$(eval $(call unit_extract,extract_eco_4,5_6_eco))
-$(eval $(call stamp,$(UNIT_STAMPS)/eco_5,$(UNIT_RESULTS)/5_6_eco.odb $(UNIT_RESULTS)/5_6_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
-$(UNIT_RESULTS)/5_7_eco.odb: $(UNIT_STAMPS)/eco_5
-	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco_netlist.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=netlist)
+$(eval $(call unit_extract,extract_eco,5_3_eco))
+$(eval $(call stamp,$(UNIT_STAMPS)/eco_flat,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
+$(UNIT_RESULTS)/5_4_eco.odb: $(UNIT_STAMPS)/eco_flat
+	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco_netlist.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=netlist)
 	mkdir -p $(UNIT)/reports
-	$(UNIT_ECO_FLAT) ECO_CORNER=SS $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_7_eco_setup.log 2>&1 \
-	  || { tail -n 30 $(UNIT)/logs/5_7_eco_setup.log; false; }
-	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_setup.log
-	$(UNIT_ECO_FLAT) ECO_CORNER=FF $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_7_eco_hold.log 2>&1 \
-	  || { tail -n 30 $(UNIT)/logs/5_7_eco_hold.log; false; }
-	grep -E '^(swaps|worst)' $(UNIT)/logs/5_7_eco_hold.log
-	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_7_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
-
-# A sixth round clocks a top register that launches into a tile pin and
-# misses setup there from one level up its clock tree (eco_skew.tcl). The
-# tile's reset input, which opens every checkpoint row gate inside the tile,
-# asks for its value early enough that the reset synchronizer missed it at
-# the farthest tiles after the other rounds.
-UNIT_ECO_ROUND_6 := ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_SKEW_SETUP_MARGIN=10 ECO_SKEW_HOLD_MARGIN=10
-$(eval $(call unit_extract,extract_eco_5,5_7_eco))
-$(eval $(call unit_eco,eco_6,5_7_eco,5_8_eco,eco_skew.tcl,$(UNIT_ECO_ROUND_6)))
-
-# A seventh round edits the clock tree (eco_clock.tcl): the registers on port
-# paths whose clock comes more than ECO_CLOCK_EARLY ps ahead of the mean go
-# behind a chain of buffers on their leaf net, and a register's clock pin
-# with more than ECO_CLOCK_PIN_SLEW ps of slew at WC gets a buffer halfway
-# from its leaf buffer. The free lists' count registers, on the leaves of
-# their list's clock gate, came about 80 ps ahead of the mean.
-UNIT_ECO_ROUND_7 := ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco ECO_CLOCK_EARLY=47 ECO_CLOCK_TARGET=10 \
-  ECO_CLOCK_SETUP_MARGIN=20 ECO_CLOCK_PIN_SLEW=60
-$(eval $(call unit_extract,extract_eco_6,5_8_eco))
-$(eval $(call unit_eco,eco_7,5_8_eco,5_9_eco,eco_clock.tcl,$(UNIT_ECO_ROUND_7)))
-
-# An eighth round repairs setup and hold on the seventh round's routed wires,
-# as the fourth does: the later clocks shorten the hold paths into the
-# registers that moved.
-UNIT_ECO_ROUND_8 := ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=none ECO_SPEF_FIRST=1
-$(eval $(call unit_extract,extract_eco_7,5_9_eco))
-$(eval $(call unit_eco,eco_8,5_9_eco,5_10_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_8),flow/rename_unit/eco.tcl))
-
-# A ninth round takes out hold buffers on paths that keep less than
-# ECO_UNBUFFER_SETUP_MARGIN ps of setup at WC where every hold path through
-# them keeps ECO_UNBUFFER_HOLD_MARGIN ps at BC without them
-# (eco_unbuffer.tcl). The eighth round's hold buffers left four group
-# enable flops 1.1 ps short of setup.
-UNIT_ECO_ROUND_9 := ECO_INPUT=5_10_eco ECO_OUTPUT=5_11_eco ECO_UNBUFFER_SETUP_MARGIN=8 ECO_UNBUFFER_HOLD_MARGIN=10
-$(eval $(call unit_extract,extract_eco_8,5_10_eco))
-$(eval $(call unit_eco,eco_9,5_10_eco,5_11_eco,eco_unbuffer.tcl,$(UNIT_ECO_ROUND_9)))
+	$(UNIT_ECO_FLAT) ECO_CORNER=SS $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_4_eco_setup.log 2>&1 \
+	  || { tail -n 30 $(UNIT)/logs/5_4_eco_setup.log; false; }
+	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_setup.log
+	$(UNIT_ECO_FLAT) ECO_CORNER=FF $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_4_eco_hold.log 2>&1 \
+	  || { tail -n 30 $(UNIT)/logs/5_4_eco_hold.log; false; }
+	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_hold.log
+	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
 
 # FINISH
 # The flow's stream step merges the GDS from the DEF, the cell layouts and
 # the tile's own GDS, with the tile's abstract among the LEFs.
 rename_unit-final: $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_11_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(UNIT_STAMPS)/finish,$(UNIT_RESULTS)/5_4_eco.odb flow/rename_unit/finish.tcl flow/common/open.tcl))
 $(UNIT_RESULTS)/6_final.odb $(UNIT_RESULTS)/6_final.def $(UNIT_RESULTS)/6_final.v $(UNIT_RESULTS)/6_final.spef &: $(UNIT_STAMPS)/finish
 	$(call run_openroad,flow/rename_unit/finish.tcl,$(UNIT)/logs/6_finish.log,$(UNIT_RUN))
 
@@ -278,7 +232,7 @@ rename_unit-picture: $(UNIT_RESULTS)/3_place.odb
 
 # The routed picture is drawn from the database before fill, whose filler
 # cells would fill the heat map.
-rename_unit-final-picture: $(UNIT_RESULTS)/5_11_eco.odb
+rename_unit-final-picture: $(UNIT_RESULTS)/5_4_eco.odb
 	mkdir -p $(UNIT)/logs
 	$(UNIT_RUN) QT_QPA_PLATFORM=offscreen DATABASE=$< CLOCK_WIRES=1 PICTURE=runs/rename_unit_final.png \
 	  timeout 10m openroad -gui -no_init -exit flow/rename_unit/picture.tcl > $(UNIT)/logs/final_picture.log 2>&1 \

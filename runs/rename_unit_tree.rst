@@ -1,0 +1,176 @@
+Top clock tree built to the limits
+==================================
+
+The routed top of flow commit e0d3496 passed sign-off only after nine ECO
+rounds on its routed database. Four of them patched what the tree stage had
+left: the reset synchronizer missed setup into the far tiles (sixth round),
+the free lists' count registers came about 80 ps ahead of the mean clock
+arrival and ``d_valid``'s clock pin saw 108 ps of slew (seventh), and the
+repairs that those edits called for (eighth and ninth). We moved each fix to
+the stage where its cause lies and rebuilt the top from placement in build
+``top-tree`` (commits 5e101d1 and 9c9fc6a), with the tile's views as they
+were.
+
+Causes
+------
+
+We read the tree stage's database of e0d3496 in one session a corner, with
+placement parasitics, as sign-off takes the mean (midway between early and
+late arrival at each register clock pin of the top):
+
+* 67 of the 4,048 ``clk`` registers on port paths lay more than 35 ps off
+  the mean at WC, from -84.3 ps (``u_int_free.g_column[4].count[2]``). The
+  60 column counts share their list gate's leaves with the bank and column
+  gates, one gate level ahead of the registers that set the group's mean, so
+  trimming the group by its mean left them early.
+* The builder takes clock gates for macros and left several at the end of
+  long wires: ``u_d_gate`` 148 um from its driver (111.1 ps at WC, 108.7 ps
+  at TT), and the vector list gate on a twelve-load net 150 um wide (93.6
+  and 83.9 ps).
+* The reset synchronizer sat 30 um south of the spine's middle on an
+  ordinary leaf, 240 um from tile 0's ``rst_n``. The tile asks for ``rst_n``
+  about 565 ps ahead of its clock. Its setup read +7.6 ps at the tree and
+  -40.7 ps after repair at global route.
+* The tree stage held 8,853 hold cells (``hold*``): 6,435 on scan paths,
+  2,255 on input-port paths, 162 on paths between registers and one on a
+  scan input. The chains were stitched by place, so almost every scan path
+  crossed between clock leaves. Global route added 1,293 and the first ECO
+  round, with 20 ps of hold in hand, 4,247 more.
+
+Fixes
+-----
+
+* Placement holds both synchronizer flops at the middle of the spine
+  (``place.tcl``).
+* The tree stage splits tree nets whose buffer inputs see more than 150 ps,
+  and gives every clock pin, gates included, with more than 45 ps at WC a
+  ``BUFx8`` halfway from its driver, before the groups are trimmed. It found
+  30 gate pins over the limit on the builder's top nets (75.4 ps on
+  ``g_retire[0].u_gate``, 85.9 ps on ``u_axi_regs.g_counter[0].u_gate``).
+  Its log line gives each pin's slew when it is buffered, so after the first
+  pin of a net the figure is read without that net's wires, and is low.
+* After the groups and branches are balanced, the synchronizer's second
+  stage gets a leaf buffer of its own, fed from the first net up its tree at
+  which setup into the tiles keeps 70 ps at WC. That came 112.8 ps earlier,
+  from ``clk_group_11_delay_1``.
+* The port registers of ``clk`` more than 25 ps ahead of the mean at WC go
+  behind a chain of ``BUFx4`` on their leaf net, with the fewest buffers
+  that bring the earliest within 25 ps. Twelve leaves of the two list gates
+  got two or three buffers each (27 in all), for their 60 counts.
+* The chains are stitched again by clock leaf (``chains.tcl``): the leaves
+  are cut into five chains by their centroids from west to east, each chain
+  runs east through its southern leaves and back through its northern ones,
+  and keeps the first and last flop that placement gave it, so that the
+  paths to and from the scan ports keep their buffers. The tree stage now
+  writes ``scan_chains.txt``; placement writes ``3_scan_chains.txt``.
+* Hold keeps 10 ps in hand at the tree and at global route, as before, and
+  the single ECO round 8 ps (see Hold margins).
+
+Tree and global route
+---------------------
+
+===================================  ======================  ======================
+Figure                               e0d3496                 this build
+===================================  ======================  ======================
+Port registers over 35 ps, tree WC   67 of 4,048             0 of 4,050
+Farthest port register, tree WC      -84.3 ps                +30.0 ps
+Farthest port register, tree TT      -68.0 ps                +21.7 ps
+Clock pin slew with gates, tree WC   111.1 ps (``u_d_gate``)  43.4 ps
+Clock pin slew with gates, tree TT   108.7 ps                37.7 ps (``d_valid``)
+Reset setup into tiles, tree WC      +7.6 ps                 +97.5 ps
+Hold cells after the tree            8,853                   3,135
+Of them on scan paths                6,435                   353
+Tree setup / hold (WC / BC)          +7.56 / -6.13 ps        +11.01 / +7.82 ps
+Global route setup after repair      -40.71 ps (TNS -137.6)  -21.26 ps (TNS -68.1)
+Global route hold after repair       +7.20 ps                +2.31 ps
+Hold cells after global route        10,146                  4,486
+Overflow                             0                       0
+===================================  ======================  ======================
+
+The tree figures of this build come from ``make rename_unit-cts`` and probes
+of its database, one corner a session. The global route's misses are
+``dec_ready`` (-21.3 ps), ``scan_out[19]`` (-19.0 ps), ``scan_out[20]``
+(-4.3 ps) and the group enable flops (-3.5 ps); the tiles' ``rst_n`` pins
+are no longer among them. The project's scan shift check
+(``scripts/scan_shift.py``) passed on the tree stage's netlist with the new
+order file, 22 of 22 chains.
+
+A probe of the global route's database with its own global route read the
+port registers within 30.3 ps of the mean at WC and 29.1 ps at TT, and the
+worst clock pin slew at TT 62.7 ps on ``u_int_free.g_bank[13].u_gate`` and
+60.0 ps on ``d_valid``: the placement estimate reads these pins about 20 ps
+better than the global route does.
+
+Hold margins
+------------
+
+We timed the routed database of e0d3496 (``5_route``) three ways at BC and
+compared each endpoint's hold slack with the extracted parasitics against
+the estimates, for the endpoints that the estimate put under 30 ps:
+
+===========================  ============  ======  ======  ========  ==============
+Estimate                     Endpoints     Median  5%      1%        Below -10 ps
+===========================  ============  ======  ======  ========  ==============
+Placement (tree stage)       6,328         +0.1    -9.1    -15.3     4.2%
+Global route                 7,859         +0.8    -5.4    -11.1     1.2%
+===========================  ============  ======  ======  ========  ==============
+
+The 10 ps that the tree and global-route stages keep in hand cover all but a
+few percent of the endpoints, and the global-route stage repairs those.
+With the parasitics read before the SDC, the final report of e0d3496 read
+hold at BC within 0.1 ps of sign-off's at FF, so the ECO round keeps 8 ps.
+The first round of e0d3496 kept 20 ps, read with the SDC first, and added
+4,247 hold cells.
+
+Most hold cells left at the tree are on input ports (2,559), whose minimum
+input delay of 0 ps counts from the mean clock arrival, so every input
+register later than the mean needs its lateness, plus the hold time, the
+8 ps of uncertainty and the margin, as delay. The port budgets are the
+chip's and stay as they are.
+
+Route and the ECO round
+-----------------------
+
+The detailed route (``make rename_unit-route``) closed in six passes, from
+25,694 violations to 0. A probe of its database with the extracted
+parasitics, one corner a session and the SDC read after them as sign-off
+reads it, gave:
+
+==============================  ==================  ==================
+Figure, routed, before the ECO  WC (SS)             TT
+==============================  ==================  ==================
+Mean ``clk`` arrival            408.4 ps            314.0 ps
+Farthest port register          +38.1 ps, 5 over    +31.2 ps, none
+                                35 ps               over 35 ps
+Clock pin slew with gates       59.2 ps             56.1 ps
+                                                    (``u_int_free.g_bank[13].u_gate``)
+Clock pin slew, registers       53.0 ps             48.4 ps
+                                                    (``u_int_free.offer_valid[6]``)
+Reset setup into the tiles      +49.3 ps (tile 4)   not read
+Setup                           -46.88 ps           +71.42 ps
+Hold                            not read            +2.97 ps (BC: -14.32 ps)
+==============================  ==================  ==================
+
+No clock pin was over 60 ps at TT, gates included, so the round makes no
+clock edit. The late port registers are the commit group enable flops
+(``g_commit_hold[4..7].enable``), +30.0 ps at the tree; the early side
+stays inside 30 ps.
+
+Setup missed on 242 endpoints at WC: 219 from ``flush_valid`` into the
+free lists' column entries (-39.4 ps at ``u_int_free.g_column[5].entry``)
+and the group enable flops from the decode inputs (-46.9 ps). The flow's own
+stages had read these paths about 40 ps better, because the tree and
+global-route stages read the SDC before their parasitics and so count the
+port budgets from another reference register than sign-off's (the global
+route reported -3.5 ps at the group enable flops). Their hold repair put up
+to three hold buffers ahead of ``dec_src_valid[14]``'s input buffer, which
+held 40 to 70 ps of hold in hand under sign-off's reading.
+
+The round (``eco.tcl`` through ``eco_fallback.tcl``) therefore first takes
+out hold buffers on paths short of 10 ps of setup at WC where every hold path
+through them keeps 10 ps at BC without them, one at a time. It took out 40
+(its limit), from -45.43 to -38.00 ps, then repaired 56 slew nets, resized
+481 cells for setup to +5.59 ps (five endpoints short of the 10 ps margin,
+``d_group_hold[0].enable`` the worst) and added 84 hold buffers to +8.03 ps,
+all in its own session before its route of 1,736 nets.
+
