@@ -174,3 +174,76 @@ through them keeps 10 ps at BC without them, one at a time. It took out 40
 ``d_group_hold[0].enable`` the worst) and added 84 hold buffers to +8.03 ps,
 all in its own session before its route of 1,736 nets.
 
+Its first run's detailed route stopped on DRT-1231 at
+``u_vec_free.g_bank[0].free_bits[2]/SE``, after two passes (5,390 and 729
+violations); make ran the round again with that pin's net, the scan enable,
+among the nets routed again. The second run repeated the same repair.
+
+Rounds
+------
+
+``unit.mk`` now chains the detailed route, this round (``5_3_eco``) and the
+flat round (``5_4_eco``), which swaps cells to SLVT without routing where
+flat timing with the tile's netlist misses setup into the tiles; finish and
+the routed picture read ``5_4_eco``. The rounds of e0d3496 are gone for
+these reasons:
+
+==============================  ==============================================
+Round of e0d3496                Now
+==============================  ==============================================
+1 and 2, repair with the SDC    one repair round, with the parasitics read
+read before the parasitics      first and hold buffers on setup paths taken
+                                out first
+3, edits by place               not needed: global route split no tree net,
+                                the routed top had no output short of setup
+                                and no clock pin over 60 ps at TT
+4, repair with parasitics       the repair round
+first
+5, flat SLVT swaps              kept, as the second round
+6, reset synchronizer           tree stage, +49.3 ps into the tiles routed
+7, clock chains and slow pins   tree stage
+8, repair after the clock       not needed, no clock edit after routing
+edits
+9, hold buffer removal          first step of the repair round
+==============================  ==============================================
+
+Figures
+-------
+
+================================  =====================  =======================
+Figure                            e0d3496                this build
+================================  =====================  =======================
+ECO rounds after the route        9                      1 and the flat swaps
+Port register skew, routed        79.5 ps before round   38.1 ps at WC, 31.2 ps
+                                  7, 49.2 ps at         at TT, before the ECO
+                                  sign-off (SS)
+Worst clock pin slew at TT,       91.2 ps (vector list   56.1 ps, before the ECO
+gates included, routed            gate, final)
+Hold cells before the ECO         10,146                 4,486
+Hold cells added by the ECO       4,291 (rounds 1 to 9)  84 added, 40 removed
+                                                         (in the round's session)
+================================  =====================  =======================
+
+Not run or not checked
+----------------------
+
+* The repair round's second run had not finished its detailed route at the
+  end of the session, so the flat round, finish, the final reports and
+  ``signoff run`` were not run on this build; the round's figures above are
+  from its own session before the route. Whether sign-off passes, and its
+  port skew and clock slew on the final database, are open.
+* The late commit group enable flops read +38.1 ps from the mean at WC on
+  the routed top before the ECO, over the 35 ps aimed at and inside
+  sign-off's 55.5 ps. They were +30.0 ps at the tree, so the tree's limit
+  of 25 ps does not hold late registers, which it does not move.
+* The tree's clock pin limit of 45 ps at WC was read on placement
+  parasitics; the routed top read up to 59.2 ps at WC and 56.1 ps at TT on
+  the integer list's bank gates, close to the 60 ps limit.
+* The tree and global-route stages still read the SDC before their
+  parasitics (``grt.tcl`` belongs to another task), which is why the repair
+  round takes out hold buffers first. Reading it after them at both stages
+  is the fix at the cause and was not made.
+* Flat timing, the scan shift check on the final netlist and the power
+  ratios were not run. The scan shift check passed on the tree stage's
+  netlist with the new chain file.
+
