@@ -176,8 +176,14 @@ all in its own session before its route of 1,736 nets.
 
 Its first run's detailed route stopped on DRT-1231 at
 ``u_vec_free.g_bank[0].free_bits[2]/SE``, after two passes (5,390 and 729
-violations); make ran the round again with that pin's net, the scan enable,
-among the nets routed again. The second run repeated the same repair.
+violations). make ran the round again with that pin's net, the scan enable,
+among the nets routed again. The second run repeated the same repair and
+stopped the same way at ``u_vec_free.g_bank[8].free_bits[3]/SE`` (5,417 and
+727 violations). The third run was stopped at the end of the session, so the
+round has no routed database yet. Each run costs about 37 minutes, 13 of
+them before the route; the stops on scan enable pins, which the edits did
+not touch, are what a further run pays for, and the pins are in
+``5_3_eco.access`` for the next one.
 
 Rounds
 ------
@@ -227,11 +233,12 @@ Hold cells added by the ECO       4,291 (rounds 1 to 9)  84 added, 40 removed
 Not run or not checked
 ----------------------
 
-* The repair round's second run had not finished its detailed route at the
-  end of the session, so the flat round, finish, the final reports and
-  ``signoff run`` were not run on this build; the round's figures above are
-  from its own session before the route. Whether sign-off passes, and its
-  port skew and clock slew on the final database, are open.
+* The repair round did not finish: two runs stopped on DRT-1231 and the
+  third was stopped at the end of the session. The flat round, finish, the
+  final reports, the routed picture and ``signoff run`` were not run on this
+  build, and ``runs/rename_unit_final.png`` is still e0d3496's. The round's
+  figures above are from its own session before its route. Whether sign-off
+  passes, and its port skew and clock slew on the final database, are open.
 * The late commit group enable flops read +38.1 ps from the mean at WC on
   the routed top before the ECO, over the 35 ps aimed at and inside
   sign-off's 55.5 ps. They were +30.0 ps at the tree, so the tree's limit
