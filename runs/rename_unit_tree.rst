@@ -75,7 +75,7 @@ Figure                               e0d3496                 this build
 Port registers over 35 ps, tree WC   67 of 4,048             0 of 4,050
 Farthest port register, tree WC      -84.3 ps                +30.0 ps
 Farthest port register, tree TT      -68.0 ps                +21.7 ps
-Clock pin slew with gates, tree WC   111.1 ps (``u_d_gate``)  43.4 ps
+Clock pin slew with gates, tree WC   111.1 ps, ``u_d_gate``   43.4 ps
 Clock pin slew with gates, tree TT   108.7 ps                37.7 ps (``d_valid``)
 Reset setup into tiles, tree WC      +7.6 ps                 +97.5 ps
 Hold cells after the tree            8,853                   3,135
@@ -221,7 +221,7 @@ Figure                            e0d3496                this build
 ================================  =====================  =======================
 ECO rounds after the route        9                      1 and the flat swaps
 Port register skew, routed        79.5 ps before round   38.1 ps at WC, 31.2 ps
-                                  7, 49.2 ps at         at TT, before the ECO
+                                  7, 49.2 ps at          at TT, before the ECO
                                   sign-off (SS)
 Worst clock pin slew at TT,       91.2 ps (vector list   56.1 ps, before the ECO
 gates included, routed            gate, final)
