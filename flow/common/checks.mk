@@ -14,7 +14,7 @@ CHECK_TILE_NETLIST := $(CHECKS)/rename_tile/$(CHECK_STAGE).v
 CHECK_TILE_NETLIST_ALL := $(CHECKS)/rename_tile/$(CHECK_STAGE)_all.v
 
 CHECK_UNIT_DB := build/rename_unit/results/$(CHECK_STAGE).odb
-CHECK_UNIT_CHAINS := build/rename_unit/results/scan_chains.txt
+CHECK_UNIT_CHAINS := build/rename_unit/results/$(if $(filter 3_place,$(CHECK_STAGE)),3_scan_chains.txt,scan_chains.txt)
 CHECK_UNIT_NETLIST := $(CHECKS)/rename_unit/$(CHECK_STAGE).v
 CHECK_UNIT_NETLIST_ALL := $(CHECKS)/rename_unit/$(CHECK_STAGE)_all.v
 
