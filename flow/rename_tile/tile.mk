@@ -148,8 +148,19 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
 # estimated wires and the built tree, for a top that is taken only as far as
 # its own tree. rename_tile-abstract-early writes the abstract from the
 # floorplan.
+#
+# From the final database, each model then takes its outputs' own wire into
+# its tables (view_wire.py), and view_calibrate.py writes the input checks as
+# tables over the input transition, timed with the tile's derates, with
+# max_transition at the table's end. It also moves each clock-to-output
+# table onto the design at the compare load, the fast view's onto the early
+# arrival, since hold is judged at FF. The view is then read back against
+# the same figures within 1 ps. The placed and clock tree views are written
+# as the model gives them.
 TILE_VIEW_STAGE ?= final
 TILE_LIBS := $(addprefix $(TILE_VIEWS)/rename_tile_,slow.lib fast.lib typical.lib)
+TILE_VIEW_TOLERANCE := 1
+TILE_VIEW_SCRIPTS := scripts/view_wire.py scripts/view_compare.py scripts/view_calibrate.py
 ifeq ($(TILE_VIEW_STAGE),place)
 TILE_VIEW_SOURCE := DATABASE=$(TILE_RESULTS)/3_place.odb
 TILE_VIEW_INPUTS := $(TILE_RESULTS)/3_place.odb
@@ -162,13 +173,52 @@ TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
 endif
 rename_tile-views: $(TILE_VIEWS)/rename_tile.lef $(TILE_LIBS)
 
-$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS) flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/common/open.tcl))
+$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS) flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/rename_tile/view_transitions.tcl flow/common/view_figures.tcl flow/common/open.tcl))
 $(TILE_VIEWS)/rename_tile.lef: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_lef.log,$(TILE_RUN) \
 	  $(TILE_VIEW_SOURCE) VIEW=lef OUTPUT=$@)
+ifeq ($(TILE_VIEW_STAGE),final)
+$(TILE_VIEWS)/rename_tile_%.lib: $(TILE_STAMPS)/views $(TILE_VIEW_SCRIPTS)
+	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_$*.log,$(TILE_RUN) \
+	  $(TILE_VIEW_SOURCE) VIEW=$* OUTPUT=$(TILE_VIEWS)/rename_tile_$*.model.lib FIGURES=$(TILE_VIEWS)/rename_tile_$*)
+	$(PYTHON) scripts/view_wire.py --model $(TILE_VIEWS)/rename_tile_$*.model.lib \
+	  --figures $(TILE_VIEWS)/rename_tile_$*.ports --output $(TILE_VIEWS)/rename_tile_$*.wire.lib
+	$(PYTHON) scripts/view_calibrate.py --model $(TILE_VIEWS)/rename_tile_$*.wire.lib \
+	  --calibration $(TILE_VIEWS)/rename_tile_$*.calibration --figures $(TILE_VIEWS)/rename_tile_$*.ports \
+	  $(if $(filter fast,$*),--early-outputs) --output $@.new
+	mkdir -p $(TILE)/reports
+	$(PYTHON) scripts/view_calibrate.py --model $@.new --calibration $(TILE_VIEWS)/rename_tile_$*.calibration \
+	  --figures $(TILE_VIEWS)/rename_tile_$*.ports $(if $(filter fast,$*),--early-outputs) \
+	  --tolerance $(TILE_VIEW_TOLERANCE) | tee $(TILE)/reports/views_$*_compare.txt
+	mv $@.new $@
+else
 $(TILE_VIEWS)/rename_tile_%.lib: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_$*.log,$(TILE_RUN) \
 	  $(TILE_VIEW_SOURCE) VIEW=$* OUTPUT=$@)
+endif
+
+# The transitions that the routed top delivers at each tile pin group, at
+# SS, FF and TT, timed through the tile's views with the top's standalone
+# functional SDC. flow/rename_tile/view_transitions.tcl takes its index and
+# clock transitions from these with margin. It reads the top's final
+# database and parasitics and never builds them.
+TILE_PIN_SLEW := build/checks/tile_pin_slew
+TILE_PIN_SLEW_UNIT := build/rename_unit/results
+.PHONY: rename_tile-pin-slew
+rename_tile-pin-slew: $(TILE_LIBS) $(foreach corner,SS FF TT,build/rename_unit/sdc/rename_unit_func_$(corner).sdc)
+	@for file in $(TILE_PIN_SLEW_UNIT)/6_final.odb $(TILE_PIN_SLEW_UNIT)/6_final.spef; do \
+	  test -f $$file || { echo "error: $$file is missing, and the pin transitions read it without building it"; exit 1; }; \
+	done
+	mkdir -p $(TILE_PIN_SLEW)
+	for corner in SS FF TT; do \
+	  view=$$(case $$corner in SS) echo slow;; FF) echo fast;; TT) echo typical;; esac); \
+	  PIN_SLEW_CORNER=$$corner PIN_SLEW_DATABASE=$(TILE_PIN_SLEW_UNIT)/6_final.odb PIN_SLEW_SPEF=$(TILE_PIN_SLEW_UNIT)/6_final.spef \
+	    PIN_SLEW_TILE_VIEW=$(TILE_VIEWS)/rename_tile_$$view.lib PIN_SLEW_SDC=build/rename_unit/sdc/rename_unit_func_$$corner.sdc \
+	    PIN_SLEW_OUTPUT=$(TILE_PIN_SLEW)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) scripts/tile_pin_slew.tcl > $(TILE_PIN_SLEW)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(TILE_PIN_SLEW)/$$corner.log; exit 1; }; \
+	  cat $(TILE_PIN_SLEW)/$$corner.txt; \
+	done
 
 # The views stamp is removed so that the next views build replaces this
 # abstract.

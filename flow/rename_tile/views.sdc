@@ -1,7 +1,9 @@
 # CLOCK
-# The top applies its own uncertainty, derates and port drivers to the tile's
-# arcs, so the views carry none of them. A driving cell here would be counted
-# into every arc of the model.
+# The top applies its own uncertainty and port drivers to the tile's arcs,
+# and its own derates to the clock-to-output arcs, so the model is written
+# without them. views.tcl sets the transitions and, for the input checks
+# alone, the tile's derates. A driving cell here would be counted into every
+# arc of the model.
 create_clock -name clk -period 1111 [get_ports clk]
 
 # LOADS
