@@ -62,9 +62,11 @@ View                                Written from                     Leaves out
                                     corners SS, FF and TT
 ``LEVEL.lef``                       ``write_abstract_lef`` of        Everything inside the block but pins and
                                     ``6_final.odb``                  blockages
-``LEVEL_slow.lib``,                 ``write_timing_model`` of        Paths inside the block, power, derates,
-``LEVEL_fast.lib``,                 ``6_final.odb`` and its SPEF,    uncertainty and port drivers. The tile's
-``LEVEL_typical.lib``               at SS, FF and TT                 also leave out its outputs' own wire
+``LEVEL_slow.lib``,                 ``write_timing_model`` of        Paths inside the block, power,
+``LEVEL_fast.lib``,                 ``6_final.odb`` and its SPEF,    uncertainty and port drivers. The top's
+``LEVEL_typical.lib``               at SS, FF and TT                 leave out derates and input transitions,
+                                                                     which the tile's carry (see Tile timing
+                                                                     views)
 ==================================  ===============================  ==========================================
 
 The tile's abstract and timing views are written by the tile's flow
@@ -205,17 +207,13 @@ clocks, is left out of the comparison.
 
 Open points:
 
-* The tile's views are handed off as the top was built with them, without the
-  outputs' own wire. Read against the tile's final database (``make
-  rename_tile-views-compare``), they match setup and hold within 0.01 ps, but
-  their clock-to-output arcs are up to 13.09 ps early at SS (537 of 784 arcs
-  more than 3 ps early), 8.87 ps at TT and 6.46 ps at FF, worst at
-  ``res_src_entry[27]``, whose own wire is 4.60 fF. The top was built and
-  signed off with these views, so its own timing of paths out of the tiles can
-  read up to that much better than flat timing of both netlists (``make
-  signoff-checks``), which does not use them. With the wire folded in, as in
-  the top's views, the same comparison reads at most 1.14 ps early (SS,
-  ``res_src_entry[29]``).
+* The tile's views now fold each output's own wire into their tables and
+  move each clock-to-output table onto the tile's own arrival at 3 fF. ``make
+  rename_tile-views-compare`` reads every arc back against the figures of
+  the sessions that wrote it, within 1 ps. The top's routed database was
+  built with the first tile views, whose clock-to-output arcs read up to
+  13.09 ps early at SS (``res_src_entry[27]``, 4.60 fF of own wire), so the
+  top takes the new views from placement on at its next build.
 * The SDC views come from each level's ``sdc`` target, which this flow does not
   define yet, so ``make handoff`` fails on them as missing.
 * The GDS is checked for its header and its structures only. LVS is
@@ -339,23 +337,33 @@ written again from each final database.
 Tile timing views
 -----------------
 
-The tile's Liberty views give each tile input one setup and one hold value
-against ``clk``, taken from the routed tile with no transition on its pins
-and without its own derates. Against flat timing of both netlists they read
-paths into a tile up to 55.8 ps better at SS, and more where the transition
-at the pin is larger, by about 0.2 ps for every ps. A parent that times the
-tile through these views must keep the following slack through them, or time
-the path flat with the tile's netlist and parasitics:
+The tile's Liberty views give each tile input setup and hold tables over the
+transition at the pin, timed on the routed tile with its own 5% derates, and
+each output clock-to-output tables that take the tile's own wire to the pin.
+Every input carries ``max_transition`` at the end of its table: 320 ps in the
+slow view, 260 ps in the fast view and 280 ps in the typical view. A parent
+must keep every tile pin within it, and its own derates then apply to the
+tile's clock-to-output arcs as to any cell. The slow and typical views give
+the late clock-to-output and the fast view the early one, since one Liberty
+table serves both.
+
+Against flat timing of both netlists on the routed top, a parent that times
+the tile through these views must keep the following slack through them, or
+time the path flat with the tile's netlist and parasitics:
 
 =========================  =====  ======  =======
 Paths                      Check  Corner  Margin
 =========================  =====  ======  =======
-Into a tile                setup  SS      60 ps
-Out of a tile              setup  SS      15 ps
-Into or out of a tile      hold   FF      12 ps
+Into a tile                setup  SS      1 ps
+Out of a tile              setup  SS      none
+Into a tile                hold   FF      1 ps
+Out of a tile              hold   FF      10 ps
 =========================  =====  ======  =======
 
-The margins are derived in "Rename unit design plan", Tile timing views.
+Hold out of a tile at SS and TT, through the late clock-to-output, can read up
+to 22.1 and 15.9 ps better than the tile's early arrival and has no measured
+margin. The margins are derived in "Rename unit design plan", Tile timing
+views.
 
 Power
 -----

@@ -646,56 +646,103 @@ at FF is +7.38 ps, as in sign-off (``runs/rename_unit_flat_reference.rst``).
 Tile timing views
 ~~~~~~~~~~~~~~~~~
 
-The top is placed, repaired and signed off with the tile's Liberty views.
-Each view gives a tile input one setup and one hold value against ``clk``,
-which ``write_timing_model`` takes from the routed tile with no transition on
-the input or on the clock and without the tile's 5% derates, since it ignores
-derates. The top's SDC takes the tiles' setup checks 18% longer. Flat timing
-of the routed top shows what this leaves out. The two paths that miss setup
-flat at SS, from ``scan_in[7]`` into tile 3 and from ``d_dst_reg[59]`` into
-tile 7, are split below. Each row is the tile's setup requirement at its pin,
-in ps after the edge at its ``clk`` pin, timed on the tile alone with the
-named effect added to the row above. The transitions are those at the pins on
-the routed top.
+The top is placed, repaired and signed off with the tile's Liberty views, so
+a view must read every path through a tile pin as flat timing of both
+netlists would. ``write_timing_model`` alone does not. It gives each input one
+setup and one hold value at the session's input transitions, it ignores
+derates (a view written with the tile's 5% derates set has the same arcs),
+and it indexes an output's tables by the whole net's capacitance, the tile's
+own wire to the pin included. The first views, written with no transition
+and an 18% check derate on the tiles in the top's SDC, read the two paths
+that miss flat setup at SS as follows. Each row is the tile's setup
+requirement at its pin in ps after the edge at its ``clk`` pin, timed on the
+tile alone with the named effect added to the row above, at the transitions
+that the routed top delivers.
 
 =============================================  ===================  ======================
 Requirement (ps)                               ``scan_in[1]``,      ``grp_dst_entry[92]``,
                                                tile 3               tile 7
 =============================================  ===================  ======================
-View, as the top reads it (arc x 1.18)         -54.50               -18.37
-View's own arc                                 -46.19               -15.57
+First view, as the top read it (arc x 1.18)    -54.50               -18.37
+First view's own arc                           -46.19               -15.57
 With the tile's derates                        -30.91               +1.15
 With the transition at the pin                 -5.32 (113.7 ps)     +18.88 (66.2 ps)
 With the transition at ``clk``                 -10.47 (18.7 ps)     +13.93 (17.9 ps)
-Flat less view, tile alone                     44.0                 32.3
-Flat less view, slack on the routed top        45.6                 33.2
+New slow view at the pin's transition          -9.01                +15.12
+(``clk`` at 13 ps, below)
 =============================================  ===================  ======================
 
 In the slow view 228 of the 572 inputs have a negative setup arc, because
-their paths inside the tile are shorter than its clock insertion. The 18%
-check derate makes such an arc more negative, so there it adds to the error
-instead of covering the derates. The rest grows with the transition at the
-pin. Over the 4,544 timed tile inputs on the
-routed top the view reads setup at SS up to 55.8 ps better than flat timing
-(``scan_in[1]`` of tile 5, 194 ps at the pin), by 11.1 ps on average where the
-pin sees 50 to 100 ps and by 17.8 ps where it sees 100 to 150 ps. It reads
-the tiles' outputs up to 12.1 ps better at SS, and hold up to 10.9 ps better
-into a tile and 11.5 ps out of one at FF (``make rename_unit-view-margin``).
-The margins of the views are rounded up from these figures: 60 ps of setup
-into a tile, 15 ps of setup out of one and 12 ps of hold either way. A path
-through a tile pin that keeps less through the view is met only when the flat
-check passes it. On the routed top 249 tile inputs keep less than 60 ps at
-SS, and two of them miss flat.
+their paths inside the tile are shorter than its clock insertion, and the
+check derate made those more optimistic. Over all tile inputs the first views
+read setup at SS up to 55.8 ps better than flat timing, and hold at FF up to
+10.9 ps better, with margins of 60 and 12 ps stated for them.
 
-Views that carry the derates and a limit on the input transition would
-replace the margins. Because ``write_timing_model`` ignores derates (a view
-written with them set has the same arcs), their arcs would be timed again pin
-by pin and written into the Liberty, and a transition limit such as 120 ps
-would lengthen every input's setup arc by about 0.2 ps for each ps of the
-limit. The views are inputs of every stage of the top from placement on, and
-the top's SDC of every stage from synthesis on, so that change needs a new top
-and a new closure. It is left for the next rebuild of the top, and the
-margins stand until then.
+The views now carry these effects themselves (``flow/rename_tile/views.tcl``,
+``scripts/view_calibrate.py``):
+
+* Each input's setup and hold checks are tables over the transition at the
+  pin, timed on the routed tile with its own derates at every point of the
+  index, with every port at zero external delay.
+* The clock transition is the least at the tiles' ``clk`` pins for setup
+  into the tile and the largest for hold and for clock to output, each with
+  25% of margin, since a slower clock edge lowers the setup requirement and
+  delays the tile's outputs.
+* Every input has ``max_transition`` at the end of the index, so the top's
+  repair and sign-off keep each tile pin inside the table.
+* Each output's own wire is folded into its tables as for the top's views,
+  and each clock-to-output table is then moved onto the tile's own arrival at
+  3 fF, which takes the remaining wire delay (1.14 ps at most).
+* The top derates the tile's clock-to-output arcs with its own cell derates
+  (a fast-view arc of 194.81 ps was read as 184.98 ps), so those arcs carry
+  no derate of their own.
+* A Liberty arc has one table for early and late. The slow and typical
+  views take the late arrival, and the fast view the early one, because
+  hold is judged at FF. The tile's late and early clock-to-output differ by
+  15.8 to 22.1 ps at SS, 11.4 to 15.9 at TT and 8.4 to 11.6 at FF.
+
+The index and clock transitions come from ``make rename_tile-pin-slew``,
+which times the routed top through the views at each corner and reads the
+transition at every tile input. The largest data transition is on
+``grp_load`` in each corner, and the index ends 20% above it, rounded up.
+
+======  =====================  ==================  ===================  ===================
+Corner  Largest at a data pin  Index (ps)          ``clk`` pins (ps)    ``clk`` in the view
+======  =====================  ==================  ===================  ===================
+SS      261.8 ps               0 to 320, 7 points  18.3 to 19.2         13 early, 24 late
+FF      216.2 ps               0 to 260, 7 points  10.8 to 11.4         8 early, 15 late
+TT      231.0 ps               0 to 280, 7 points  13.1 to 13.9         9 early, 18 late
+======  =====================  ==================  ===================  ===================
+
+With these views and no check derate in the top's SDC, the routed top of flow
+commit e0d3496 reads through the tiles (tile of flow commit 69f9537, ``make
+rename_unit-view-margin``) as follows. A positive difference means the view
+reads the pin better than flat timing.
+
+======================  =====  ======  ==================  ==================
+Paths                   Check  Corner  First views, worst  New views, worst
+                                       view less flat      view less flat
+======================  =====  ======  ==================  ==================
+Into a tile             setup  SS      +55.81 ps           +0.56 ps
+Out of a tile           setup  SS      +12.08 ps           -1.83 ps
+Into a tile             hold   FF      +10.92 ps           +0.66 ps
+Out of a tile           hold   FF      +11.45 ps           +9.44 ps
+======================  =====  ======  ==================  ==================
+
+The top's worst setup through the views is now -6.82 ps at
+``u_tile_7/grp_dst_entry[92]``, against -6.80 ps flat. The margins are
+rounded up from the new figures: 1 ps of setup and hold into a tile, none of
+setup out of one, and 10 ps of hold out of one at FF. The hold out of a tile
+is left because the top's timer looks the tile's outputs up at the whole
+capacitance of the top's net, while flat timing sees the tile's output
+buffer drive that net through its wire resistance. On
+``u_tile_0/res_src_entry[15]`` at FF the buffer takes 19.5 ps flat before the
+early derate, against 22.5 ps into the tile's own wire and 3 fF, and the
+view reads the pin's hold 9.27 ps better. The same
+effect makes setup out of a tile read 1.8 to 23.0 ps worse through the view.
+Hold out of a tile at SS and TT is not measured. There the views give the
+late clock-to-output, so they can read it up to 22.1 and 15.9 ps better than
+the tile's own early arrival.
 
 Tile budgets for hold
 ~~~~~~~~~~~~~~~~~~~~~

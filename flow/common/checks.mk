@@ -178,7 +178,7 @@ rename_unit-view-margin: rename_unit-flat-inputs
 	mkdir -p $(VIEW_MARGIN)
 	for corner in SS FF; do \
 	  view=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
-	  margins=$$(case $$corner in SS) echo 60 15;; FF) echo 12 12;; esac); \
+	  margins=$$(case $$corner in SS) echo 1 0;; FF) echo 1 10;; esac); \
 	  $(call PIN_SLACK,$$corner) PIN_SLACK_VIEW=1 PIN_SLACK_TILE_VIEW=$(TILE_VIEWS)/rename_tile_$$view.lib \
 	    PIN_SLACK_OUTPUT=$(VIEW_MARGIN)/view_$$corner.txt \
 	    timeout 1h openroad -no_init -threads 4 -exit scripts/tile_pin_slack.tcl > $(VIEW_MARGIN)/view_$$corner.log 2>&1 \

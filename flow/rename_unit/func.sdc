@@ -18,12 +18,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The tiles' timing views leave out the tiles' own derates, since
-# write_timing_model ignores them, and at the routed top their setup arcs at
-# the commit pins read 57 to 65 ps better than flat timing of both netlists.
-# Their setup checks are therefore taken 18% longer.
-set_timing_derate -cell_check -late 1.18 [get_cells u_tile_*]
-
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
