@@ -45,7 +45,7 @@ and ``scripts/view_calibrate.py`` writes the view:
   view.
 
 The transitions come from ``scripts/tile_pin_slew.tcl`` (``make
-rename_tile-pin-slew``) on the routed top, through the first views:
+rename_tile-pin-slew``) on the routed top:
 
 .. code-block:: text
 
@@ -142,7 +142,10 @@ Not done
   budgets (``runs/rename_tile_hold.rst``) gets its own views from the same
   rule, and the top takes them from placement on at its next build. Neither
   the top nor sign-off was run again here.
-* The standalone SDCs at TT were not written again, and ``make
-  rename_tile-pin-slew`` was run as a direct session on the first views before
-  its make target was written. The transitions at the pins depend on the
-  views' pin capacitance, which the new views keep.
+* The transitions were first read in a direct session through the first
+  views. ``make rename_tile-pin-slew``, run afterwards through the new views
+  and the new standalone SDCs, gave the same file at every corner.
+* ``make checks-tests`` in this build folder passed 55 of 57 tests, the nine
+  new ones included. The two scan shift tests that read the placed tile's
+  chain file stopped with an error, because the copied folder holds no
+  ``3_place.chains``. They were not run elsewhere.
