@@ -114,7 +114,9 @@ Out of a tile           hold   FF      +11.45 ps        +9.44 ps
 
 The margins that the plan and the integration notes state, and that the
 comparison counts against, are now 1 ps of setup and hold into a tile, none
-of setup out of one and 10 ps of hold out of one.
+of setup out of one and 10 ps of hold out of one. Run again with them, the
+comparison counts 4 tile inputs under 1 ps of setup at SS, the two that miss
+flat among them, and no other pin under its margin.
 
 ``make rename_unit-flat-timing`` does not read the views and gives the same
 figures as before: func SS setup -6.80 ps (2 endpoints, FAIL), func FF hold
