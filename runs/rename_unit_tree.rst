@@ -254,3 +254,39 @@ Not run or not checked
   ratios were not run. The scan shift check passed on the tree stage's
   netlist with the new chain file.
 
+
+Port reference after parasitics
+-------------------------------
+
+The global-route stage read the SDC when it opened the tree's database, so
+``at_mean_arrival`` chose its reference register from arrivals without wires,
+and the stage then timed and repaired every port path against that register.
+Sign-off chooses it with its extracted parasitics. The tree stage read the SDC
+before each placement estimate in the same way. Both now estimate first and
+read the SDC after, and the global-route stage reads it again on the routes'
+parasitics and before its timing repair.
+
+A probe of this build's ``5_1_grt.odb`` with placement parasitics at WC showed
+the size of the choice. Read before the estimate, the SDC took
+``u_int_free.g_column[0].count[0]`` and gave a worst setup of -6.08 ps. Read
+after it, the SDC took ``u_queue.g_entry[2].stored[116]`` and gave -31.27 ps
+on ``d_group_hold[4].enable``.
+
+The tree and global-route stages were run again with the change from this
+build's ``3_place.odb``, with the same tile views, on four threads. The tree
+stage gave the same figures as before (3,135 hold buffers, +11.01 ps setup and
++7.82 ps hold at the end), since every read there already followed an
+estimate that a later step had made. The global route changed:
+
+==================================  ===============  ===============
+Global route                        SDC read first   SDC read after
+==================================  ===============  ===============
+Setup before repair (WC)            -96.78 ps        -69.10 ps
+Hold before repair (BC)             -37.84 ps        -17.38 ps
+Hold buffers the repair reported    1,101            502
+Setup after repair (WC)             -21.26 ps        +8.82 ps
+Hold after repair (BC)              +2.31 ps         +9.55 ps
+==================================  ===============  ===============
+
+The routed database of the new global route has not been built, so the
+change has not yet been compared with sign-off's reading.

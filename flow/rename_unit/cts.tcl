@@ -56,8 +56,8 @@ detailed_placement
 # These come first, since the groups below are trimmed from the arrivals
 # that they change. Gate clock pins count as well as registers', and the
 # limit of 45 ps at WC leaves room for routing under sign-off's 60 ps at TT.
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 foreach net [slow_tree_nets 150.0] {
   split_tree_net $net
 }
@@ -65,8 +65,8 @@ buffer_slow_clock_pins 45.0
 detailed_placement
 
 # CLOCK GROUPS
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 trim_groups clk
 trim_groups axi_clk
 set axi_net [[$block findBTerm axi_clk] getNet]
@@ -113,14 +113,14 @@ detailed_placement
 # registers are brought to one mean arrival at WC, so that the crossings and
 # the tile ports keep their budgets. The early branches get a chain of
 # buffers at their root.
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 dict set branches tiles [list [[$block findInst tile_clock_root_buffer] findITerm A]]
 balance_branches $branches $tiles
 detailed_placement
 
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 report_branches $tiles
 report_clock_skew
 report_worst_slack -max
@@ -143,8 +143,8 @@ set port_names [port_registers]
 delay_early_port_registers 25.0 $port_names
 buffer_slow_clock_pins 45.0
 detailed_placement
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 report_port_offsets $port_names
 utl::info FLW 41 [format "Worst clock pin slew at WC: %.1f ps, %s." {*}[worst_clock_pin_slew]]
 
@@ -187,8 +187,8 @@ dict set chain_flops 21 [place_first_stages [lindex [leaf_chains [remove_first_s
 set removed [restitch $chain_flops $::env(BUILD)/results/scan_chains.txt]
 utl::info FLW 42 "Stitched [dict size $chain_flops] chains by clock leaf, removing $removed buffers of the old scan paths."
 
-read_sdc_after_tree flow/rename_unit/func.sdc
 estimate_parasitics -placement
+read_sdc_after_tree flow/rename_unit/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 

@@ -17,6 +17,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The SDC is read again on the routes' parasitics, here and before timing
+# repair, so that the port budgets count from the register that sign-off
+# would take as the mean. Read on the tree's database without wires, it took
+# another register, and repair worked to budgets that sign-off does not use.
+read_sdc_after_tree flow/rename_unit/func.sdc
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -94,6 +100,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
+read_sdc_after_tree flow/rename_unit/func.sdc
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
