@@ -396,7 +396,15 @@ proc worst_clock_pin_slew {} {
 # Gives every clock pin, gates' included, that sees more than limit of slew
 # a BUFx8 of its own halfway from the driver of its net. The builder takes
 # the clock gates for macros, and left the list gates and the decode gate at
-# the end of wires up to 150 um long, with 84 to 109 ps at TT.
+# the end of wires up to 150 um long, with 84 to 109 ps at TT. A register's
+# buffer is fed from the input of its leaf buffer, beside which it stands,
+# so that its clock comes about as early as its leaf's other registers: fed
+# from the leaf itself, d_valid came 78.0 ps after the mean at WC, against
+# sign-off's 55.5. A gate's registers are trimmed as a group afterwards, so a
+# gate's buffer stays on its net. Once a net has lost a load to a buffer, its
+# parasitics are estimated again before its next pin is measured, since the
+# session drops a changed net's wire: four of the ten retire gates on one
+# net then read 38.7 to 43.6 ps and keep their pin.
 proc buffer_slow_clock_pins {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -407,19 +415,40 @@ proc buffer_slow_clock_pins {limit} {
       lappend slow $iterm
     }
   }
+  set changed {}
+  set count 0
   foreach sink $slow {
     set net [$sink getNet]
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    lassign [[$sink getInst] getLocation] x y
+    if {[dict exists $changed [$net getName]]} {
+      estimate_parasitics -placement
+      dict unset changed [$net getName]
+    }
     set slew [get_property [sta_pin $sink] slew_max_rise]
+    if {$slew <= $limit} {
+      utl::info FLW 43 [format "%s: %.1f ps of clock slew at WC on %s once its net is unloaded, left there." \
+        [[$sink getInst] getName] $slew [$net getName]]
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set source $net
+    if {![is_gate [$sink getInst]] && [is_repeater $driver]} {
+      set source [[$driver findITerm A] getNet]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$sink getInst] getLocation] x y
     set name clock_pin_[incr ::clock_pin_buffers]
-    set near [clock_buffer $name BUFx8_ASAP7_75t_L [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}] $net]
+    set near [clock_buffer $name BUFx8_ASAP7_75t_L [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}] $source]
     $sink disconnect
     $sink connect $near
-    utl::info FLW 36 [format "%s: %.1f ps of clock slew at WC on %s, now behind %s." [[$sink getInst] getName] \
-      $slew [$net getName] $name]
+    dict set changed [$net getName] 1
+    incr count
+    utl::info FLW 36 [format "%s: %.1f ps of clock slew at WC on %s, now behind %s on %s." [[$sink getInst] getName] \
+      $slew [$net getName] $name [$source getName]]
   }
-  return [llength $slow]
+  if {$count} {
+    estimate_parasitics -placement
+  }
+  return $count
 }
 
 # PORT REGISTERS
@@ -650,6 +679,10 @@ proc report_port_offsets {names} {
 # 565 ps ahead of their clock, and global routing took 48 ps from this path
 # in the last build, so its clock must come early rather than its data
 # faster. Hold out of it shrinks by the same step at BC and is reported.
+# The buffer stands beside the driver of the net that feeds it, and drives
+# the wire to the synchronizer itself: standing at the synchronizer, its
+# 89 um of wire loaded the ungated group's delay chain, whose registers then
+# came 35 to 43 ps after the mean at WC, every one a port register.
 proc early_reset_clock {target} {
   set block [ord::get_db_block]
   set sync ""
@@ -677,7 +710,7 @@ proc early_reset_clock {target} {
 
   set dbu [$block getDbUnitsPerMicron]
   lassign [$sync getLocation] x y
-  set net [clock_buffer reset_clock BUFx4_ASAP7_75t_L [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $leaf]
+  set net [clock_buffer reset_clock BUFx8_ASAP7_75t_L [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $leaf]
   set buffer [$block findInst reset_clock_buffer]
   $clock_iterm disconnect
   $clock_iterm connect $net
@@ -690,6 +723,7 @@ proc early_reset_clock {target} {
     set candidate [[$driver findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $candidate
+    $buffer setLocation {*}[[[$candidate getFirstOutput] getInst] getLocation]
     estimate_parasitics -placement
     if {[reset_setup $name] >= $target} {
       break
