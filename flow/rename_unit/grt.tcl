@@ -94,8 +94,15 @@ if {$edited} {
 # tiles' views read hold 4 to 6 ps better than flat timing. Setup keeps 10 ps,
 # since the second incremental route took 21 ps from a 5 ps margin, and is
 # repaired again after hold.
+# No wire runs more than 100 um without a buffer. Placement buffered the
+# scan ports' nets to the far tiles every 150 um or so on its estimate, and
+# on the global routes their buffers' inputs saw 166 to 219 ps of slew and
+# 54 to 72 ps of wire delay each: scan_in[14] to u_tile_7 read -30.53 ps
+# after repair, which timing repair did not mend. With the limit the repair
+# added 2,867 buffers on 2,666 nets and the stage ended at +2.95 ps of setup
+# and +5.61 ps of hold (build integ, 1,924 s against 764 s).
 free_scan_enable
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -max_wire_length 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
