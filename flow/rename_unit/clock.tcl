@@ -400,8 +400,12 @@ proc worst_clock_pin_slew {} {
 # buffer is fed from the input of its leaf buffer, beside which it stands,
 # so that its clock comes about as early as its leaf's other registers: fed
 # from the leaf itself, d_valid came 78.0 ps after the mean at WC, against
-# sign-off's 55.5. A gate's registers are trimmed as a group afterwards, so a
-# gate's buffer stays on its net. Once a net has lost a load to a buffer, its
+# sign-off's 55.5. A register alone behind a buffer of its own, such as the
+# reset synchronizer, has no leaf to keep up with, and its buffer stays on
+# its net: fed from above, the synchronizer's second buffer put 45 um of
+# wire on the ungated group's delay chain again, and d_valid read +43.1 ps.
+# A gate's registers are trimmed as a group afterwards, so a gate's buffer
+# stays on its net. Once a net has lost a load to a buffer, its
 # parasitics are estimated again before its next pin is measured, since the
 # session drops a changed net's wire: four of the ten retire gates on one
 # net then read 38.7 to 43.6 ps and keep their pin.
@@ -431,7 +435,7 @@ proc buffer_slow_clock_pins {limit} {
     }
     set driver [[$net getFirstOutput] getInst]
     set source $net
-    if {![is_gate [$sink getInst]] && [is_repeater $driver]} {
+    if {![is_gate [$sink getInst]] && [is_repeater $driver] && [llength [net_loads $net]] > 1} {
       set source [[$driver findITerm A] getNet]
     }
     lassign [$driver getLocation] driver_x driver_y
