@@ -290,3 +290,74 @@ Hold after repair (BC)              +2.31 ps         +9.55 ps
 
 The routed database of the new global route has not been built, so the
 change has not yet been compared with sign-off's reading.
+
+
+Late port registers and long wires
+----------------------------------
+
+A first run of the current flow's top through the tree stage, on the views
+of the rebuilt tile (build ``integ``, flow of commit 0994ed9), left 42 port
+registers more than 35 ps off the mean at WC, the farthest ``d_valid`` at
++78.0 ps against sign-off's 55.5 ps. A probe of its ``4_cts.odb`` (the SDC
+read after a placement estimate with the clocks propagated, one session)
+named two causes:
+
+* ``d_valid`` sits 70 um west of its leaf buffer and read 67.0 ps of clock
+  slew there. Its halfway ``BUFx8`` was fed from the leaf itself, so its
+  clock came one buffer later than the leaf's other registers.
+* The reset synchronizer's leaf buffer stood at the synchronizer and was fed
+  from ``clk_group_11_delay_1``, the ungated group's delay chain, 89 um away.
+  That wire raised the chain's slew to 58.9 ps and its delay, and the whole
+  ungated group came 35 to 43 ps after the mean at WC: every one of the
+  other 41 registers over 35 ps was on it.
+
+The probe also showed why an earlier probe of the same database read the
+retire registers 62 ps late: with the clocks ideal, ``estimate_parasitics
+-placement`` leaves the clock nets without wires; the stages propagate the
+clocks before they estimate.
+
+Fixes (``clock.tcl``, commits 1faf1d8 and 5930f4e):
+
+* A register's slow-pin buffer is fed from the input of its leaf buffer, so
+  that its clock comes about as early as the leaf's other registers, unless
+  the register is alone behind a buffer of its own, as the synchronizer is.
+  A gate's buffer stays on its net, since its registers are trimmed as a
+  group after.
+* Before each slow pin is measured, a net that has lost a load to a buffer
+  is estimated again: the session drops a changed net's wires, so the old
+  log line read the later pins low. Four of the ten retire gates on one net
+  then read 38.7 to 43.6 ps and keep their pin.
+* The synchronizer's clock buffer is a ``BUFx8`` that stands beside the
+  driver of the net that feeds it and drives the wire itself.
+
+The same build's global route read -30.53 ps after repair at
+``u_tile_7/scan_in[0]``: ``scan_in[14]`` reaches tile 7, 350 um east, through
+three buffers that placement put about 150 um apart on its own estimate, and
+on the global routes their inputs saw 166 to 219 ps of slew and 54 to 72 ps
+of wire delay each, which timing repair did not mend. The global-route stage's
+electrical repair now buffers every wire over 100 um (``grt.tcl``, commit
+b6087e4).
+
+=========================================  =================  =================  =================
+Build ``integ``, the tree stage run again  0994ed9            1faf1d8            with 100 um wires
+=========================================  =================  =================  =================
+Port registers over 35 ps, tree WC         42 of 4,048        1 of 4,048         same tree
+Farthest port register, tree WC            +78.0 ps           +38.5 ps           same tree
+                                           (``d_valid``)      (``d_valid``)
+Worst clock pin slew, tree WC              42.0 ps            42.0 ps            same tree
+Tree setup / hold after repair             not kept           -6.78 / +4.60 ps   same tree
+Global route setup after repair (WC)       -18.80 ps          -30.53 ps          +2.95 ps
+Global route hold after repair (BC)        +7.51 ps           +6.30 ps           +5.61 ps
+Buffers from the electrical repair         not kept           not kept           2,867 on 2,666
+                                                                                 nets
+Global-route stage wall time               not kept           764 s              1,924 s
+=========================================  =================  =================  =================
+
+The 0994ed9 global route's worst endpoint was not kept (its log was
+overwritten by the next run). The change of 5930f4e (the synchronizer alone
+behind its buffer) came from the clean run's tree stage, where the
+synchronizer read 65.9 ps of clock slew behind its new buffer and its second
+buffer, fed from above, put 45 um of wire on the delay chain again
+(``d_valid`` +43.1 ps, six port registers over 35 ps); that tree stage was
+stopped and run again with the change. Its figures are in the clean run's
+record.
