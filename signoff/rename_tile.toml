@@ -73,6 +73,27 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
+# INPUT CLOCK GATE
+# The input gate's enable shows at no port of the unit, so this build of the
+# bench binds a probe into the kit's clock gate cells and checks every tile's
+# input gate in a mixed, an integer-only and the directed run. The bench's
+# own runs and the netlist runs build it without the probe.
+[[extra_bench]]
+top = "rename_unit_tb"
+files = [
+  "rtl/reset_sync.sv",
+  "rtl/rename_free_list.sv",
+  "rtl/rename_checkpoints.sv",
+  "rtl/rename_dispatch_queue.sv",
+  "rtl/rename_axi_regs.sv",
+  "rtl/rename_merge_column.sv",
+  "rtl/rename_unit.sv",
+  "tb/tile_input_gates.sv",
+  "tb/rename_unit_tb.sv",
+]
+defines = ["TILE_INPUT_GATES"]
+plusargs = ["+test=workload", "+test=intonly", "+test=directed"]
+
 # SCAN
 # The placement stage swaps every flop for SDFH and stitches two chains by
 # location, so the RTL's tied-off scan outputs are rewired in the layout.

@@ -1519,6 +1519,94 @@ module rename_unit_tb;
   endfunction
 `endif
 
+  // TILE INPUT GATES
+  // A tile's input gate must be open in exactly the cycles in which the D
+  // register holds a group with a register of the tile in a valid slot, as a
+  // source or a destination. A group transferred at one edge sits in D until
+  // the next, so each edge compares the enable with the group transferred at
+  // the edge before. Cycles from the fall of the core reset pin until four
+  // cycles after its rise are skipped, since the reset opens every gate. The
+  // enables are read through tb/tile_input_gates.sv in the tile's extra
+  // sign-off bench (TILE_INPUT_GATES), and other builds print a note.
+  localparam int OWNER_LSB = $clog2(REGS_PER_TILE);
+  localparam int OWNER_W = REG_W - OWNER_LSB;
+
+  bit               tile_expect_known = 1'b0;
+  bit               tile_expect_load = 1'b0;
+  logic [TILES-1:0] tile_expect_owned = '0;
+  int               tile_owned_cycles [TILES];
+  int               tile_unowned_cycles [TILES];
+  int               tile_quiet_cycles [TILES];
+  int               tile_wrong_cycles [TILES];
+
+`ifdef TILE_INPUT_GATES
+  function automatic void check_tile_gates(int at_edge);
+    logic [TILES-1:0] owned;
+
+    // the cycle that ends at this edge
+    if (tile_expect_known && !core_pin_low()) begin
+      for (int t = 0; t < TILES; t++) begin
+        logic enable;
+        bit   expected;
+        enable = tile_gate_probe::input_enable[t];
+        expected = tile_expect_load && tile_expect_owned[t];
+        if (!tile_expect_load) tile_quiet_cycles[t]++;
+        else if (expected) tile_owned_cycles[t]++;
+        else tile_unowned_cycles[t]++;
+        if (enable !== expected) begin
+          string cycle_kind;
+          if (!tile_expect_load) cycle_kind = "without a group";
+          else if (expected) cycle_kind = "whose group holds a register of the tile";
+          else cycle_kind = "whose group holds no register of the tile";
+          if (tile_wrong_cycles[t] == 0)
+            fail($sformatf("u_tile_%0d input clock gate enable %b in a cycle %s", t, enable, cycle_kind));
+          tile_wrong_cycles[t]++;
+        end
+      end
+    end
+
+    // the group that D holds in the next cycle
+    owned = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (dec_slot_valid[i] && dec_dst_valid[i])
+        owned[dec_dst_reg[i*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
+      for (int s = 0; s < SRCS; s++)
+        if (dec_slot_valid[i] && dec_src_valid[i*SRCS + s])
+          owned[dec_src_reg[(i*SRCS + s)*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
+    end
+    tile_expect_known = !core_pin_low() && !core_in_reset(at_edge) && at_edge > core_rise_edge + 4;
+    tile_expect_load = dec_valid && dec_ready && !flush_valid;
+    tile_expect_owned = owned;
+  endfunction
+
+  function automatic void report_tile_gates();
+    int owned_total = 0;
+    int unowned_total = 0;
+    for (int t = 0; t < TILES; t++) begin
+      owned_total += tile_owned_cycles[t];
+      unowned_total += tile_unowned_cycles[t];
+      if (tile_gate_probe::input_gates[t] != 1)
+        fail($sformatf("%0d clock gates named u_tile_%0d.u_input_gate found, one expected",
+                       tile_gate_probe::input_gates[t], t));
+      else if (tile_wrong_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d input clock gate wrong in %0d of %0d cycles", t, tile_wrong_cycles[t],
+                       tile_owned_cycles[t] + tile_unowned_cycles[t] + tile_quiet_cycles[t]));
+      $display("u_tile_%0d input clock gate: open in %0d owned group cycles, closed in %0d unowned and %0d quiet",
+               t, tile_owned_cycles[t], tile_unowned_cycles[t], tile_quiet_cycles[t]);
+    end
+    if (owned_total == 0 || unowned_total == 0)
+      fail($sformatf("%0d owned and %0d unowned group cycles over the tiles, so the input gates went unchecked",
+                     owned_total, unowned_total));
+  endfunction
+`else
+  function automatic void check_tile_gates(int at_edge);
+  endfunction
+
+  function automatic void report_tile_gates();
+    note("tile input clock gates not checked, since this build has no TILE_INPUT_GATES probe");
+  endfunction
+`endif
+
   // CYCLE PROCESS
   // Everything is sampled on the rising edge of clk before any flop updates,
   // and the bench drives its inputs with nonblocking assignments.
@@ -1529,6 +1617,7 @@ module rename_unit_tb;
     if (axi_clk) axi_cycle(at_edge);
     core_cycle(at_edge);
     if (list_check_on) check_list_gates(at_edge);
+    check_tile_gates(at_edge);
     decoder_drive(at_edge);
     back_end_drive(at_edge);
 
@@ -3028,6 +3117,7 @@ module rename_unit_tb;
     $display("groups accepted %0d, dispatched %0d, squashed %0d, dropped %0d, flushes %0d, core resets %0d",
              accepted_groups, dispatched_groups, squashed_groups, dropped_groups, flushes_seen, core_resets_seen);
     if (list_check_on) report_list_gates();
+    report_tile_gates();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
