@@ -5,10 +5,10 @@ We verify ``rename_unit`` with the tiles in RTL, from the *Rename unit
 interface* note. The self-checking testbench (``tb/rename_unit_tb.sv``) drives
 every port from its own decoder, back end and AXI4-Lite master and checks the
 unit from the ports, with a scoreboard in SystemVerilog that keeps the rules
-of the note. Only the free list clock gates are read from inside (see
-Testbench). A Python reference model, written from the same note, holds
-those rules in executable form, checks the directed decode cases that the
-bench replays, and has its own tests. The bench does not call the model, since
+of the note. Only the clock gates of the free lists and of the tiles' input
+registers are read from inside (see Testbench). A Python reference model,
+written from the same note, holds those rules in executable form, checks the
+directed decode cases that the bench replays, and has its own tests. The bench does not call the model, since
 the sign-off bench runs in Verilator without DPI.
 
 Testbench
@@ -23,8 +23,8 @@ both reset windows and the stall counters. After a drain it uses up the tags of
 each class with frees held and compares the free count with the count measured
 after reset, which checks tag conservation from the ports.
 
-Two checks go beyond the interface note and hold the free lists to the power
-intent of the plan (section Free lists).
+Three checks go beyond the interface note and hold the free lists and the
+tiles to the power intent of the plan (sections Free lists and Clock gates).
 
 * The directed run begins with twelve groups that each take one vector tag in
   slot 0, decoded apart, so that column 0 is refilled once after each group
@@ -45,6 +45,20 @@ intent of the plan (section Free lists).
   while a free closes the gate by the fourth cycle. The bench's own runs,
   the netlist runs and the power flow build the bench without the probe and
   print a note that the gates were not checked.
+* A tile's input register must be clocked only for a group that names a
+  register of the tile. The tile's sign-off configuration has an extra bench
+  of its own, built with ``tb/tile_input_gates.sv`` and ``TILE_INPUT_GATES``,
+  whose probe picks out each tile's ``u_input_gate`` by its instance path in
+  the same way and samples the enable on the falling edge of the clock. At
+  each edge the bench compares every tile's enable with the group that it saw
+  transferred at the edge before, which sits in the D register for the cycle.
+  The gate must be open if that group has a register of the tile in a valid
+  slot, as a source or a destination, and closed if it has none or if no
+  group was transferred. Cycles from the fall of the core reset pin to four
+  cycles after its rise are not checked. The workload, intonly and directed
+  runs of that bench check the gates. A run fails if it finds other than one
+  input gate in a tile, or if the eight tiles saw no group cycle with a
+  register of the tile or none without one.
 
 In the intonly run the vector list clock stops for good once the columns are
 full after reset, so its start bank cannot move there whatever its enable.
@@ -105,13 +119,13 @@ Mutants
 
 Sign-off plants 30 mutants over all modules and 20 more in control logic.
 At the top, with the tiles in RTL, the bench kills all 50 (sign-off on commit
-289d923). The tile's own run on the signed-off tile kills 30 of 30 and 19 of
+289d923). By the bench alone, the tile's own run kills 30 of 30 and 19 of
 20. The survivor is mutant 104, ``|dst_owned`` stuck at 1 in
 ``tile_touched``. It opens the input register's clock gate for a group that
 touches no register of the tile. The loaded fields are then never used,
-because ``r_src_owned`` and ``r_dst_owned`` load as zero, so the mutant
-changes only the gate's activity and no port shows it. A test that catches it
-must observe the clock gate, which the bench does not do.
+because ``r_src_owned`` and ``r_dst_owned`` load as zero, so in the unit the
+mutant changes only the gate's activity and no port shows it. The input gate
+check of the tile's extra bench catches it (see Input gate check below).
 
 On the capture skip branch, the tile's mutant 21 inverts ``r_active`` in the
 skip condition of row 21 alone. It survived every run until the flushes to
@@ -178,6 +192,75 @@ captures into row 20 of tile 5 on every checkpoint fails with wrong source
 tags in tile 5. With 23 idle checkpoints between writers instead of 24, the
 writers take 11 of the 22 IDs and the run fails on that count. The copies
 are not kept.
+
+Input gate check
+~~~~~~~~~~~~~~~~
+
+The tile's sign-off run on flow commit 2fb5e33 left survivor 108, which is
+mutant 104 above under its current number. We added the input gate check of
+the Testbench section for it, and ``signoff run signoff/rename_tile.toml
+--only lock,design,bench,coverage,mutants -j 4`` on commit 73683db draws the
+same 50 mutants as that run and catches all of them. Mutant 108 falls
+to the extra bench's intonly run, in which every vector tile's gate opens in
+all 1,222 group cycles, none of which holds a register of the tile. The
+twelve runs of the bench and the three of the extra bench pass without a
+mutant, and lines and branches stay at 100%. The top's run of the same
+groups on that commit still passes its twelve runs with 30 of 30 and 20 of
+20, and its bench prints a note that the tile gates were not checked.
+
+=====================  ============  ============  ===========================================
+Run                    All           Control       Survivors
+=====================  ============  ============  ===========================================
+Tile, before           30 of 30      19 of 20      108
+Tile, after            30 of 30      20 of 20      none (108 by the bench alone)
+=====================  ============  ============  ===========================================
+
+Without a mutant, the extra bench's runs see each tile's gate in these
+cycles, with no error.
+
+==========  ======================  ======================  ========
+Run         Group with a register   Group without one       No group
+==========  ======================  ======================  ========
+workload    1,190 to 1,204          18 to 32                32
+intonly     1,222 (tiles 0 to 3)    1,222 (tiles 4 to 7)    32
+directed    428 to 514              271 to 357              671
+==========  ======================  ======================  ========
+
+Scratch builds of the extra bench, made as sign-off builds it, show the check
+failing. With ``|dst_owned`` replaced by 1 in a copy of the tile, the
+workload, intonly and directed runs fail at the first group without a
+register of some tile, at edge 18. With the probe pointed at each tile's
+result gate, which opens a cycle later, the workload run fails at edge 18,
+and with a probe that matches no gate it fails on the count of gates. The
+copies are not kept.
+
+The check has these limits.
+
+* It runs in three runs of the RTL. The flush, reset and backpressure runs
+  and the netlists do not check the gates. The tree stage splits the input
+  gate into several copies, so the probe would not find one gate per tile in
+  a netlist after it.
+* ``scan_en`` stays low, as in every bench run.
+* Sign-off does not count an extra bench at a release, so by the bench alone
+  the tile's control draw stays at 19 of 20, with mutant 108 left.
+
+At the tile's own pins the mutant is not free of effects. A random
+simulation ran the tile beside a mutated copy in lockstep on the same port
+stimulus, with groups, restores, commits and reset pulses of random length,
+in three runs of a million cycles for each range of pulse lengths. With
+pulses of one to four cycles the results differed in 72 cycles, each after a
+pulse of one cycle. With pulses of two to five and of four to seven cycles
+they never differed. A one-cycle pulse that meets a valid group of the tile
+in R loads that group's results in the reset cycle and clears
+``results_held``, so the tile keeps driving them until its next group of its
+own, while the mutant loads zeros at the next group whether the group holds
+a register of the tile or not. The tile therefore needs ``rst_n`` low for at
+least two cycles. The unit holds ``rst_n`` low for at least four cycles
+("Rename unit interface", Resets) and its synchronizer passes that length
+on, so no tile in the unit sees a shorter pulse. Sign-off's own proof, which
+starts from zeros with free inputs at the tile's pins, also reports the
+mutant not equivalent. The lockstep simulation was a scratch run and is not
+kept.
 
 Reference model and cases
 -------------------------
