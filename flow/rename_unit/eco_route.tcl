@@ -137,6 +137,18 @@ proc eco_route {before output reports} {
     }
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
+  # With ECO_FULL_ROUTE set, every net loses its wires and the router routes
+  # the whole top again on the global route's guides. On the top, each
+  # incremental run stopped on DRT-1231 at a scan enable pin in the second
+  # pass, where the router rips up wired nets around its violations: run
+  # again with the scan enable among the nets above, it stopped at two others.
+  if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
