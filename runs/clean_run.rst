@@ -1,0 +1,163 @@
+First clean run
+===============
+
+We ran the flow from a fresh clone of main into an empty build folder
+(``/var/cache/ozarkridge-clean1``) at the pinned thread counts, to see whether
+one ``make signoff`` closes both levels without hand work. The tile closed.
+The top reached a clean detailed route, and its ECO round stopped on DRT-1231
+in every incremental run, so the top's sign-off has not run yet.
+
+Sequence
+--------
+
+The tile's stages (``make rename_tile``, the first step of ``make
+signoff``) ran from the clone at commit 0994ed9, while the top's tree stage
+was being fixed in another build. The clone was then moved forward to the
+commits below, none of which touches a tile input, and ``make signoff
+SIGNOFF_FLAGS=--record`` found the tile's stages up to date by their content
+stamps and went on with the top.
+
+=====================  ========================================================
+Commit                 Change, and why the run was moved to it
+=====================  ========================================================
+0994ed9                the clone; the tile's stages
+14330a4                tree stage: a register's slow-pin buffer fed from its
+                       leaf's input, the synchronizer's buffer at its tap
+                       (1faf1d8, ``rename_unit_tree.rst``). The first ``make
+                       signoff`` started here and was stopped in the top's
+                       placement.
+b43ce06                global route buffers wires over 100 um (b6087e4). The
+                       second ``make signoff`` was stopped at the top's global
+                       route, because its tree had put 45 um of wire on the
+                       ungated delay chain again (``d_valid`` +43.1 ps, six
+                       port registers over 35 ps at WC).
+2fb5e33                the synchronizer's own slew buffer stays on its net
+                       (5930f4e). The third ``make signoff`` ran the top from
+                       its tree to the ECO round, and was stopped there after
+                       two runs had stopped on DRT-1231 (below).
+730865c                the top's ECO round routes the whole top on its guides.
+                       The fourth ``make signoff`` started here.
+=====================  ========================================================
+
+Stage times
+-----------
+
+Wall times from ``stage_times.txt`` and the logs' times, tile at eight threads
+for routing and four otherwise, top likewise.
+
+===========================  ==========  ==========
+Stage                        Tile        Top
+===========================  ==========  ==========
+Synthesis to floorplan       31 s        about 80 s
+Grid                         6 s         111 s
+Placement                    34 s        236 s
+Tree                         41 s        536 s
+Global route                 25 s        1,591 s
+Detailed route               1,993 s     3,768 s
+ECO round, incremental       1,457 s,    about 1,200 s a run,
+                             two runs    stopped twice
+Finish, views, reports       about 10    not reached
+                             min
+Sign-off                     271 s       not reached
+===========================  ==========  ==========
+
+The tile's views took 192 s, 198 s and 185 s (slow, fast, typical), each in
+a session of its own.
+
+Tile
+----
+
+``signoff run signoff/rename_tile.toml --record``: SIGNOFF PASS, 27 checks
+passed, in 271 s. Figures from its ``report.json``:
+
+==============================  ========================  ========================
+Figure                          Tile of flow 69f9537      This run
+==============================  ========================  ========================
+Setup, func SS                  +25.8 ps                  +48.8 ps
+Hold, func FF                   +9.8 ps                   +10.1 ps
+Placed cells                    21,545                    17,616
+Hold buffers                    5,128                     1,200 (6.8%)
+Cells at synthesis              15,927                    15,927
+Die                             4,723.9 um2               4,723.9 um2
+                                                          (97.2 x 48.6 um)
+Utilization                     not recorded              57.8%
+Power, full load (TT)           not recorded              5.56 mW
+Static IR drop                  0.32%                     0.32% (2.2 mV)
+Clock slew, worst               not recorded              27.2 ps
+Port register skew              not recorded              12.1 ps
+DRC, LVS, routing               clean                     clean
+==============================  ========================  ========================
+
+The tile's ECO round stopped once on DRT-1231 at
+``r_dst_entry[69]/SE`` and passed on its second run, with the scan enable's
+net among the 78 nets routed again. Sign-off's mutant check passed with one
+control survivor (108, ``|dst_owned`` stuck at 1), which the tile's new input
+gate check now catches (``doc/verification.rst``).
+
+Top
+---
+
+=================================  ====================  ====================
+Figure                             e0d3496               This run
+=================================  ====================  ====================
+Port registers over 35 ps, tree    67 of 4,048           0 of 4,048 (farthest
+WC                                                       ``d_valid`` +26.6 ps)
+Worst clock pin slew, tree WC      111.1 ps              42.7 ps
+Tree setup / hold after repair     +7.56 / -6.13 ps      -9.51 / +4.10 ps
+Global route after repair          -40.71 / +7.20 ps     -8.87 / +9.32 ps
+(setup WC / hold BC)                                     (``u_axi_regs``
+                                                         stall events)
+Detailed route                     0 violations          0 violations, seven
+                                                         passes
+Routed, before the ECO             not comparable        -32.00 ps setup
+                                                         (131 endpoints),
+                                                         -0.64 ps hold, four
+                                                         slew misses to
+                                                         328.8 ps
+Cells after placement              not recorded          41,064
+Cells after the tree               not recorded          44,630 (2,668 hold)
+Cells after global route           not recorded          48,161 (3,082 hold,
+                                                         6.4%)
+Cells routed, signed off           57,359 (14,437 hold)  not reached
+=================================  ====================  ====================
+
+The whole block after the top's detailed route holds 189,089 placed cells
+(eight tiles of 17,616 and a top of 48,161), against 229,719 signed off on
+e0d3496 and about 176,000 planned. The repair round would add about 46.
+
+ECO round
+---------
+
+The round's repair, in its own session, took the routed top from -32.00 ps
+to +4.44 ps of setup (86 cells resized, 73 of them to a faster flavor), added
+26 buffers for slew and 20 hold buffers (hold +8.04 ps), and changed 126
+cells. Its incremental detailed route then stopped in its second pass both
+times:
+
+* Run 1 (586 nets routed again): 5,446 violations after the first pass and
+  799 after the second, then DRT-1231 at
+  ``u_vec_free.g_bank[13].free_bits[2]/SE``.
+* Run 2, with the scan enable among the nets (587): 5,476 and 800, then
+  DRT-1231 at ``u_int_free.g_bank[14].free_bits[3]/SE`` and
+  ``u_int_free.g_column[9].entry[0][7]/SE``.
+
+The router gives access points only to the pins of nets without wires when it
+starts. In the second pass it rips up every net around a violation, wired or
+not, and a scan enable pin next to a violation then has no access point.
+Destroying the scan enable's wires only moved the stop to other scan enable
+pins, and a third run with the same nets would repeat run 2 exactly. The
+round now destroys every wire and routes the whole top on the global route's
+guides (``ECO_FULL_ROUTE``, commit 730865c), which takes about an hour. That
+run was started and has not finished in this record.
+
+Not run
+-------
+
+* The top's ECO round with the whole route, the flat round, finish, the top's
+  sign-off, the own checks (scan shift, four-state reset, flat timing,
+  utilization, SLVT share, power ratios) and the reports were not reached.
+  ``signoff/pending`` keeps flat timing with the figures of e0d3496.
+* The tile's sign-off with the extra input gate bench ran on branch commit
+  73683db with ``--only lock,design,bench,coverage,mutants``, not in this run.
+* The logs of the stopped ECO runs were replaced by the next make; the figures
+  above were read from them before that.
