@@ -88,6 +88,12 @@ Port register skew              not recorded              12.1 ps
 DRC, LVS, routing               clean                     clean
 ==============================  ========================  ========================
 
+The fourth ``make signoff`` ran the tile's sign-off again on commit 730865c,
+which adds the tile's input gate bench: SIGNOFF PASS, 27 checks, in 418 s, with
+the same figures, no surviving mutant, and control mutants at 95.0% by the
+design's own bench alone. ``runs/signoff.csv`` holds that run's tile rows; its
+top rows are still those of e0d3496.
+
 The tile's ECO round stopped once on DRT-1231 at
 ``r_dst_entry[69]/SE`` and passed on its second run, with the scan enable's
 net among the 78 nets routed again. Sign-off's mutant check passed with one
@@ -157,7 +163,5 @@ Not run
   sign-off, the own checks (scan shift, four-state reset, flat timing,
   utilization, SLVT share, power ratios) and the reports were not reached.
   ``signoff/pending`` keeps flat timing with the figures of e0d3496.
-* The tile's sign-off with the extra input gate bench ran on branch commit
-  73683db with ``--only lock,design,bench,coverage,mutants``, not in this run.
 * The logs of the stopped ECO runs were replaced by the next make; the figures
   above were read from them before that.

@@ -1,18 +1,18 @@
 name,figure,value
 rename_tile,bench_cycles,1267
 rename_tile,bench_group_rate_pct,100
-rename_tile,cell_area_um2,2821.99
+rename_tile,cell_area_um2,2535.33
 rename_tile,core_area_um2,4413.66
 rename_tile,die_area_um2,4723.92
 rename_tile,excepted_endpoints,0
 rename_tile,exceptions,2
-rename_tile,hold_slack_ns,0.009843
+rename_tile,hold_slack_ns,0.010123
 rename_tile,period_ns,1.111
-rename_tile,power_mw,5.78947
-rename_tile,setup_slack_ns,0.025832
+rename_tile,power_mw,5.55904
+rename_tile,setup_slack_ns,0.048797
 rename_tile,synth_cells,15927
 rename_tile,timed_endpoints,11278
-rename_tile,wire_length_um,145586
+rename_tile,wire_length_um,139921
 rename_unit,bench_cycles,1267
 rename_unit,bench_group_rate_pct,100
 rename_unit,cell_area_um2,7101.74
