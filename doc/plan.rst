@@ -365,8 +365,8 @@ The first synthesis of the tile, with 20 checkpoints, has fewer and larger
 cells: 12,823 cells (2,418 flops) of 2,029 um\ :sup:`2`, and 2,206 um\ :sup:`2`
 once the scan flops are swapped in. The floorplan step sizes the die from the
 cell area at 52%, with four rows of margin on every side, and gave 95.6 x 47.8 um
-for it. With 22 checkpoints about 70 um\ :sup:`2` more is expected, which gives
-about 97 x 48 um (estimate).
+for it. With 22 checkpoints the built tile is 97.2 x 48.6 um
+(4,723.9 um\ :sup:`2`), and its routed cells fill 57.8% of the core.
 
 Utilization is kept low for the read-port wiring. Every pin is on the long south
 edge, on M5 and M3. The tile has about 965 pins (388 ``grp_*``, 7 ``restore_*``,
@@ -381,7 +381,7 @@ The tile routes on M1 to M6 and brings VDD and VSS out on M6.
 Top
 ~~~
 
-The top is about 460 x 190 um:
+The top is 460.08 x 190.08 um (87,452 um\ :sup:`2`):
 
 * The north row holds tiles 0 to 3 from west to east, unmirrored (R0), with
   their pins facing south. The south row holds tiles 4 to 7, mirrored about the x
@@ -804,40 +804,43 @@ path.
 Sizes
 -----
 
-==========================  ====================  ============  =========================
-Level                       Cells                 Flops         Main contents
-==========================  ====================  ============  =========================
-``rename_tile``             20,000 planned,       about 2,580   Maps, checkpoint rows,
-                            13,085 at the first                 40 read ports, override,
-                            synthesis                           write select, restore
-``rename_unit`` (own)       24,000 to 28,000      about 5,500   Free lists, ready
-                            (estimate)                          queues, stage A, merge,
-                                                                dispatch queue, retire,
-                                                                AXI
-Whole block                 about 129,000 to      about 26,100
-                            133,000 (estimate)
-==========================  ====================  ============  =========================
+==========================  ==================  ====================  ============  =========================
+Level                       Cells planned       Cells measured        Flops         Main contents
+==========================  ==================  ====================  ============  =========================
+``rename_tile``             20,000              15,927 synthesized,   2,600         Maps, checkpoint rows,
+                                                17,616 placed (1,200                40 read ports, override,
+                                                hold buffers)                       write select, restore
+``rename_unit`` (own)       32,000              37,989 synthesized,   5,728         Free lists, ready
+                                                48,161 placed after                 queues, stage A, merge,
+                                                global route (3,082                 dispatch queue, retire,
+                                                hold buffers)                       AXI
+Whole block                 about 176,000       189,089 placed        26,528
+==========================  ==================  ====================  ============  =========================
 
-The flop counts are derived from the package, with ``NUM_CHECKPOINTS`` at 22:
+The measured figures come from the first clean run (``runs/clean_run.rst``):
+the tile's from its signed-off database, the top's from its database after
+detailed route and before the ECO round, which adds about 46 cells. The flop
+counts are those of the synthesized netlists (``synth_cells`` reports), with
+``NUM_CHECKPOINTS`` at 22:
 
 * Tile: speculative and committed maps 160, checkpoint rows 1,760 and their
-  22 marks, input register about 270 (ownership bits and three-bit indexes of the 40 reads, ten
-  destination entries and the checkpoint ID), result register 390.
+  22 marks, input register about 270 (ownership bits and three-bit indexes of
+  the 40 reads, ten destination entries and the checkpoint ID), result
+  register 390.
 * Top: free vectors 1,024, ready queues with their counts and bank pointers
   about 790, D register and ready about 320, the R and M copies of the dispatch
   fields that the tiles do not return about 270, dispatch queue 5 x 527 = 2,635,
   retire and flush registers about 280, checkpoint state and stall counters
   about 120, AXI registers about 50.
 
-The top's cell count is above the requirements' estimate of 16,000, mostly
-because of the dispatch queue that the registered ``dec_ready`` needs and the
-free-vector set logic, which takes ten frees a cycle. The tiles came out well
-below their estimate, so the whole block is below the requirements' figure of
-about 176,000 cells. Sign-off's size check allows each level 1.5 times the cell
-count set in its limits.
+The top is larger than planned, mostly because of the dispatch queue that the
+registered ``dec_ready`` needs, the free-vector set logic, which takes ten
+frees a cycle, and the buffers of the spine's long wires (about 2,900 from
+the global route's 100 um limit). The tiles came out below their estimate,
+so the whole block is 7% over the requirements' figure of about 176,000
+cells. Hold buffers are 6.8% of a tile's cells and 6.4% of the top's. Sign-off's
+size check allows each level 1.5 times the cell count set in its limits.
 
-Each level's first synthesis decides these figures, and runs/ keeps its record.
-The tile's gave the figures above. The top's has not been run yet, so its
-figures are estimates. A later change of ``NUM_CHECKPOINTS`` is made only in the package, and
-the checkpoint limit's clamp and reset value and the ``STATUS`` field in "Rename
+A change of ``NUM_CHECKPOINTS`` is made only in the package, and the
+checkpoint limit's clamp and reset value and the ``STATUS`` field in "Rename
 unit interface" follow it.
