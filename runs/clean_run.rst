@@ -4,8 +4,9 @@ First clean run
 We ran the flow from a fresh clone of main into an empty build folder
 (``/var/cache/ozarkridge-clean1``) at the pinned thread counts, to see whether
 one ``make signoff`` closes both levels without hand work. The tile closed.
-The top reached a clean detailed route, and its ECO round stopped on DRT-1231
-in every incremental run, so the top's sign-off has not run yet.
+The top's ECO round stopped on DRT-1231 in both of its incremental runs, and
+with a whole detailed route in the round the top reached its final database
+with +6.4 ps of setup at WC and +6.9 ps of hold at BC in its own final report.
 
 Sequence
 --------
@@ -54,11 +55,14 @@ Placement                    34 s        236 s
 Tree                         41 s        536 s
 Global route                 25 s        1,591 s
 Detailed route               1,993 s     3,768 s
-ECO round, incremental       1,457 s,    about 1,200 s a run,
-                             two runs    stopped twice
-Finish, views, reports       about 10    not reached
-                             min
-Sign-off                     271 s       not reached
+ECO round                    1,457 s,    about 1,200 s a run,
+                             two runs    stopped twice; 4,354 s
+                                         with the whole route
+Flat round                   none        185 s (6 SLVT swaps)
+Finish, views, reports       about 10    53 s, and 66 to 71 s a
+                             min         corner
+Sign-off                     271 s,      see below
+                             418 s
 ===========================  ==========  ==========
 
 The tile's views took 192 s, 198 s and 185 s (slow, fast, typical), each in
@@ -124,12 +128,14 @@ Cells after placement              not recorded          41,064
 Cells after the tree               not recorded          44,630 (2,668 hold)
 Cells after global route           not recorded          48,161 (3,082 hold,
                                                          6.4%)
-Cells routed, signed off           57,359 (14,437 hold)  not reached
+Final cells                        57,359 (14,437 hold)  48,207 (3,102 hold,
+                                                         6.4%)
+Final report setup WC / hold BC    not comparable        +6.4 / +6.9 ps
+Final clock pin slew, WC           not comparable        40.4 ps
 =================================  ====================  ====================
 
-The whole block after the top's detailed route holds 189,089 placed cells
-(eight tiles of 17,616 and a top of 48,161), against 229,719 signed off on
-e0d3496 and about 176,000 planned. The repair round would add about 46.
+The whole block holds 189,135 placed cells (eight tiles of 17,616 and a top
+of 48,207), against 229,719 signed off on e0d3496 and about 176,000 planned.
 
 ECO round
 ---------
@@ -153,15 +159,14 @@ not, and a scan enable pin next to a violation then has no access point.
 Destroying the scan enable's wires only moved the stop to other scan enable
 pins, and a third run with the same nets would repeat run 2 exactly. The
 round now destroys every wire and routes the whole top on the global route's
-guides (``ECO_FULL_ROUTE``, commit 730865c), which takes about an hour. That
-run was started and has not finished in this record.
+guides (``ECO_FULL_ROUTE``, commit 730865c). In the fourth ``make signoff``
+the round repeated the same repair (it is the same session up to the route),
+and its whole route closed in five passes (26,561, 6,451, 4,975, 223 and 0
+violations) in about an hour. The flat round then swapped six cells to their
+SLVT twins.
 
 Not run
 -------
 
-* The top's ECO round with the whole route, the flat round, finish, the top's
-  sign-off, the own checks (scan shift, four-state reset, flat timing,
-  utilization, SLVT share, power ratios) and the reports were not reached.
-  ``signoff/pending`` keeps flat timing with the figures of e0d3496.
 * The logs of the stopped ECO runs were replaced by the next make; the figures
   above were read from them before that.
