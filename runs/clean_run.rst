@@ -7,6 +7,8 @@ one ``make signoff`` closes both levels without hand work. The tile closed.
 The top's ECO round stopped on DRT-1231 in both of its incremental runs, and
 with a whole detailed route in the round the top reached its final database
 with +6.4 ps of setup at WC and +6.9 ps of hold at BC in its own final report.
+``signoff run --record`` then gave SIGNOFF PASS at both levels on the same
+build. The project's own checks were still running at the end of this record.
 
 Sequence
 --------
@@ -165,8 +167,34 @@ and its whole route closed in five passes (26,561, 6,451, 4,975, 223 and 0
 violations) in about an hour. The flat round then swapped six cells to their
 SLVT twins.
 
+Top sign-off
+------------
+
+``signoff run signoff/rename_unit.toml --record`` in the fourth ``make
+signoff``, on commit 730865c: SIGNOFF PASS, 29 checks passed, in 1,952 s
+(frozen, antenna, rebuilt, faults and record not applicable).
+
+==============================  ====================  ====================
+Figure                          e0d3496               This run
+==============================  ====================  ====================
+Setup (worst, all corners)      +7.39 ps              +6.44 ps
+Hold (worst, all corners)       +7.38 ps              +6.81 ps
+Port register skew              49.2 ps               32.8 ps
+Worst clock slew                52.6 ps               35.0 ps
+Static IR drop                  1.33%                 1.29%
+Full-load power                 73.4 mW               72.2 mW
+Placed cells                    57,359                48,207
+ECO rounds after the route      9                     1 and the flat swaps
+==============================  ====================  ====================
+
 Not run
 -------
+
+* The project's own checks of ``make signoff-checks`` (scan shift, four-state
+  reset, flat timing, utilization, SLVT share and the power ratios) and
+  ``make reports`` were still running when this record was written, so
+  ``signoff/pending`` keeps flat timing with the figures of e0d3496 and the
+  README's rows for those checks still come from e0d3496.
 
 * The logs of the stopped ECO runs were replaced by the next make; the figures
   above were read from them before that.

@@ -15,16 +15,16 @@ rename_tile,timed_endpoints,11278
 rename_tile,wire_length_um,139921
 rename_unit,bench_cycles,1267
 rename_unit,bench_group_rate_pct,100
-rename_unit,cell_area_um2,7101.74
+rename_unit,cell_area_um2,6776.9
 rename_unit,core_area_um2,86052.3
 rename_unit,die_area_um2,87452
 rename_unit,excepted_endpoints,8
 rename_unit,exceptions,10
-rename_unit,hold_slack_ns,0.00738
+rename_unit,hold_slack_ns,0.006811
 rename_unit,max_delays_ns,1.111
 rename_unit,period_ns,1.111
-rename_unit,power_mw,73.355
-rename_unit,setup_slack_ns,0.007392
+rename_unit,power_mw,72.231
+rename_unit,setup_slack_ns,0.006437
 rename_unit,synth_cells,37989
 rename_unit,timed_endpoints,33332
-rename_unit,wire_length_um,1.07265e+06
+rename_unit,wire_length_um,1.08578e+06
