@@ -8,7 +8,7 @@ The top's ECO round stopped on DRT-1231 in both of its incremental runs, and
 with a whole detailed route in the round the top reached its final database
 with +6.4 ps of setup at WC and +6.9 ps of hold at BC in its own final report.
 ``signoff run --record`` then gave SIGNOFF PASS at both levels on the same
-build. The project's own checks were still running at the end of this record.
+build, and the project's own checks all passed on it afterwards (Own checks).
 
 Sequence
 --------
@@ -187,14 +187,53 @@ Placed cells                    57,359                48,207
 ECO rounds after the route      9                     1 and the flat swaps
 ==============================  ====================  ====================
 
-Not run
--------
+Own checks
+----------
 
-* The project's own checks of ``make signoff-checks`` (scan shift, four-state
-  reset, flat timing, utilization, SLVT share and the power ratios) and
-  ``make reports`` were still running when this record was written, so
-  ``signoff/pending`` keeps flat timing with the figures of e0d3496 and the
-  README's rows for those checks still come from e0d3496.
+``make signoff-checks CHECK_STAGE=6_final`` on the same build and commit
+(730865c), started after the fourth ``make signoff`` had been stopped with the
+session, read the final databases without rebuilding any (1,703 s; the power
+check's Verilator model was already built). Every check passed:
 
-* The logs of the stopped ECO runs were replaced by the next make; the figures
-  above were read from them before that.
+==============================  ============================================
+Check                           Result
+==============================  ============================================
+Scan shift, tile                2 of 2 chains (1,300 flops each) loaded and
+                                read back by name; SCAN PASS
+Scan shift, top                 22 of 22 chains, 26,528 flops, chains 0 to
+                                15 through the tiles' netlists; SCAN PASS
+Four-state reset                tile and top, every output known after the
+                                reset; XPROP PASS
+SLVT share                      tile 11.6%, top's own cells 8.3%, whole
+                                block 10.8% (20,383 of 189,135), against at
+                                most 35%
+Utilization                     tile placed 52.84% (range 49 to 55%), tile
+                                routed 57.44%, top's own cells 14.04% of
+                                the core less the tiles (reported)
+Flat timing, func SS setup      +6.44 ps (``dec_ready``), +9.71 ps into a
+                                tile (``u_tile_4``)
+Flat timing, func FF hold       +6.88 ps (``retire_tag[10]``), +13.19 ps
+                                out of a tile (``u_tile_3``)
+Flat timing, shift              setup +1,008.91 ps (SS), hold +7.10 ps (FF)
+Power, full load (TT)           74.10 mW (top's cells 28.62, tiles 0-3
+                                22.79, tiles 4-7 22.69)
+Idle / full load                5.24 mW, 7.1% (at most 15%)
+Integer-only / full load        51.84 mW, 69.96% (at most 70%)
+==============================  ============================================
+
+Flat timing reads the top's port budgets from its stand-alone SDCs, whose
+reference registers this run chose as sign-off does:
+``u_vec_free.g_bank[0].free_bits[27]`` at SS (435.95 ps late, 374.86 ps
+early) and ``u_queue.g_entry[3].stored[281]`` at FF (278.73, 239.24 ps). Its
+worst setup path equals sign-off's (+6.44 ps at ``dec_ready``). On e0d3496
+flat timing missed by 6.80 ps into ``u_tile_7``, where the tile's old views
+read the path 43 ps better than flat; the views that this top was built
+with carry the tile's derates and input transitions, and the worst path
+into a tile now has +9.71 ps. ``signoff/pending`` is empty from commit
+f42c72a on.
+
+The integer-only ratio passes by 0.04 points (0.03 mW), where e0d3496 read
+69.3%: full load fell from 75.30 to 74.10 mW and integer-only only from
+52.16 to 51.84 mW. It is the narrowest margin of the exit criteria, and a
+change that lowers full-load power more than integer-only power can break
+it.

@@ -145,11 +145,35 @@ top's in 22 minutes, its fourth equal run):
   setting  DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
   3f5cda97ff9d2fd64dbde342986d50273bc238d0e49dc72f81043b4087e47c54  build/rename_unit/results/5_1_grt.odb
 
+A third tile tree in another clone
+----------------------------------
+
+The release run's clone (``/work/rel``, flow commit 8470e6c) built the tile
+from synthesis again, beside the clean run's build (``/work/clean``, the
+tile's stages at 0994ed9; no tile input differs between the two commits).
+Its ``1_synth.v`` differs from the clean run's only in the ``src``
+attributes, which name the clone's path, and its ``3_place.odb`` and
+``3_place.chains`` are byte-identical to the clean run's. Its
+``4_cts.odb`` is not: the tree stage's log equals the clean run's line for
+line, figures included, up to the last detailed placement, whose mirroring
+step (DPL-0020) mirrored 5,819 instances against 5,820, with an HPWL of
+114,661.0 um against 114,660.8 um. The global route and the detailed route
+then differ too (195,989 guides against 195,930). Both runs had four
+threads, the same inputs by content and the same OpenROAD; the machine was
+loaded differently (the clean run's own checks ran beside the release run).
+The cause was not found. The earlier runs of this record repeated the same
+stage exactly at one, four and eight threads, also in other folders, so the
+difference is rare, and it does show that a rebuild need not land on a
+recorded database bit for bit. The release run's figures are judged on
+their own for that reason.
+
 Open and unchecked
 ------------------
 
 * The top's detailed route and ECO rounds other than the fifth were not run
-  a second time.
+  a second time from the same database.
+* The tile's tree stage once mirrored one instance fewer from the same
+  placed database (above); its cause is open.
 * SPEF files carry the date of extraction. A stage that reads one which was
   extracted again (after a change to ``extract.tcl`` alone, say) is then run
   again, although its parasitics have not changed.
