@@ -262,6 +262,65 @@ starts from zeros with free inputs at the tile's pins, also reports the
 mutant not equivalent. The lockstep simulation was a scratch run and is not
 kept.
 
+What was run on the final databases
+-----------------------------------
+
+The clean run (``runs/clean_run.rst``, flow commit 730865c) is the build on
+which every exit criterion was judged together. On its databases:
+
+=================================  ==============================================  ==========================
+Check                              What it covers                                  Result
+=================================  ==============================================  ==========================
+Sign-off bench, both levels        The twelve runs above in RTL; the tile's        all pass
+                                   sign-off runs the unit's bench with the tile
+                                   as ``u_tile_0`` and its extra bench
+Sign-off coverage                  Lines and branches of the RTL, all runs         100% and 100% at each
+                                                                                   level, by the main bench
+                                                                                   alone too
+Sign-off mutants                   30 drawn over all modules and 20 in control     30 of 30 and 20 of 20 at
+                                   logic, at each level                            each level; 19 of 20
+                                                                                   control by the main bench
+                                                                                   alone at each
+Sign-off gate-level simulation     The twelve runs on the synthesized and final    all pass at both levels
+                                   netlists, from three random start states and
+                                   from all ones, without cell delays
+Sign-off equivalence, RTL,         The netlists against the RTL and each other,    pass
+structure, crossings               latches, loops, clock domain crossings
+Scan shift (own)                   Every chain of the final netlists loaded and    tile 2 of 2, top 22 of 22
+                                   read back by flop name, in Verilator with the
+                                   kit's cells; the top with the tile's netlist
+                                   in each place
+Four-state reset (own)             Every output known after the minimum reset,     both levels pass
+                                   every flop starting at X, in Icarus on the RTL
+Flat timing (own)                  Both final netlists and parasitics in one       pass, setup +6.44 ps,
+                                   graph, SS setup and FF hold, both modes         hold +6.88 ps
+Power ratios (own)                 The workload, idle and intonly runs on the      7.1% and 69.96%
+                                   final netlists at TT
+=================================  ==============================================  ==========================
+
+Not run, or run only in part:
+
+* The bench does not wrap the stall counters at 2\ :sup:`32` and does not run
+  shift mode with ``scan_en`` high; shift is checked by the scan shift check
+  on the netlists, which loads and unloads the chains but does not capture.
+  No capture pattern and no fault coverage of the scan chains was computed.
+* Gate-level simulation runs without cell or wire delays; timing is judged
+  by static timing only. The power runs, without delays too, leave glitch
+  power out.
+* The input gate and list gate checks run on the RTL only (see Mutants and
+  Input gate check).
+* ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the
+  cells' pins, and extracts no device. The top's sign-off traces the tiles to
+  their pins and not inside; the tile's own sign-off checks inside.
+* Sign-off's DRC runs the kit's deck on a draw of windows: 188 of the top's
+  940 and 36 of the tile's 50 in the clean run; ``--seed`` draws others. It
+  does not judge 17 rules (13 in the tile) that the kit's own cells break,
+  with 132,531 markers at the top.
+* The mutants are a draw of 50 a level, not every possible mutant.
+* The handed-off netlists are traced for the scan order and checked for
+  their ports, but not compared with the GDS beyond sign-off's LVS on the same
+  databases (``doc/integration.rst``, Views).
+
 Reference model and cases
 -------------------------
 
