@@ -314,7 +314,7 @@ Not run, or run only in part:
   their pins and not inside; the tile's own sign-off checks inside.
 * Sign-off's DRC runs the kit's deck on a draw of windows: 188 of the top's
   940 and 36 of the tile's 50 in the clean run; ``--seed`` draws others. It
-  does not judge 17 rules (13 in the tile) that the kit's own cells break,
+  does not judge 17 rules (13 in the tile) that stock blocks break too,
   with 132,531 markers at the top.
 * The mutants are a draw of 50 a level, not every possible mutant.
 * The handed-off netlists are traced for the scan order and checked for
