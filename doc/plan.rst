@@ -291,6 +291,41 @@ AXI side keeps its own copy of the synchronized core reset, registered on
 ``axi_clk``. It holds the AXI ready outputs low, so the AXI port and the logic
 behind it enter and leave a core reset on the same ``axi_clk`` edge.
 
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The top's tree stage (``flow/rename_unit/cts.tcl`` and ``clock.tcl``) builds
+the ``clk`` tree in three parts, with LVT buffers only:
+
+* The tiles leave the clock net while the register trees are built and get
+  an H of their own: a ``BUFx16f`` root at the middle of the spine, one at the
+  middle of each half, a ``BUFx12`` in each of the four tile columns driving
+  its north and south tile, and a ``BUFx12`` in front of each tile's clock pin,
+  all on equal wires. The ``clk`` registers, the tiles' registers behind
+  their clock pins (timed with the tiles' insertion delay from their views)
+  and the ``axi_clk`` registers are then brought to one mean arrival at WC:
+  each early branch gets a chain of buffers at its root.
+* The ungated registers get a root buffer of their own at their centroid, and
+  the tree builder builds the register trees below it and below the clock
+  gates.
+* Each gate's tree and each largest ungated subtree is a group, and every
+  group is brought to the latest group's mean arrival at WC by a chain of
+  buffers ahead of its root. Tree nets whose buffers see more than 150 ps are
+  split, and every clock pin with more than 45 ps of slew at WC, gates
+  included, gets a buffer halfway from its driver, fed from its leaf buffer's
+  input unless it is alone behind its own buffer. Port registers more than
+  25 ps ahead of the mean at WC go behind a chain of ``BUFx4`` on their leaf.
+  The reset synchronizer's second stage gets a ``BUFx8`` leaf beside its tap,
+  fed early enough up its tree to keep 70 ps of setup into the tiles at WC.
+
+The scan chains are stitched again by clock leaf after the tree, and hold is
+repaired there with 10 ps in hand. The ``axi_clk`` tree is built by the same
+builder and trimmed by groups in the same way. On the clean run's routed top
+(``runs/clean_run.rst``) sign-off reads the ``clk`` port registers within
+32.8 ps of their mean at SS (limit 55.55 ps) and every clock pin within
+35.0 ps of slew at TT (limit 60 ps). The tile's tree is the builder's own,
+with its scan chains stitched again by clock leaf.
+
 Clock gates
 ~~~~~~~~~~~
 
