@@ -846,15 +846,14 @@ Level                       Cells planned       Cells measured        Flops     
                                                 17,616 placed (1,200                40 read ports, override,
                                                 hold buffers)                       write select, restore
 ``rename_unit`` (own)       32,000              37,989 synthesized,   5,728         Free lists, ready
-                                                48,161 placed after                 queues, stage A, merge,
-                                                global route (3,082                 dispatch queue, retire,
-                                                hold buffers)                       AXI
-Whole block                 about 176,000       189,089 placed        26,528
+                                                48,207 placed (3,102                queues, stage A, merge,
+                                                hold buffers)                       dispatch queue, retire,
+                                                                                    AXI
+Whole block                 about 176,000       189,135 placed        26,528
 ==========================  ==================  ====================  ============  =========================
 
-The measured figures come from the first clean run (``runs/clean_run.rst``):
-the tile's from its signed-off database, the top's from its database after
-detailed route and before the ECO round, which adds about 46 cells. The flop
+The measured figures come from the first clean run (``runs/clean_run.rst``),
+from the signed-off databases of both levels. The flop
 counts are those of the synthesized netlists (``synth_cells`` reports), with
 ``NUM_CHECKPOINTS`` at 22:
 
@@ -872,7 +871,7 @@ The top is larger than planned, mostly because of the dispatch queue that the
 registered ``dec_ready`` needs, the free-vector set logic, which takes ten
 frees a cycle, and the buffers of the spine's long wires (about 2,900 from
 the global route's 100 um limit). The tiles came out below their estimate,
-so the whole block is 7% over the requirements' figure of about 176,000
+so the whole block is 7.5% over the requirements' figure of about 176,000
 cells. Hold buffers are 6.8% of a tile's cells and 6.4% of the top's. Sign-off's
 size check allows each level 1.5 times the cell count set in its limits.
 
