@@ -548,37 +548,39 @@ therefore also scale the top's drops by the ratio of the block's two figures and
 the tile's drops by the ratio of the busiest tile's, and judge the larger
 result. Two level checks that pass thus leave the
 block within 3% only at sign-off's power. At the steady window's power they
-could reach 3.09%, and the block's own figure is needed.
+could reach 3.08% (clean run), and the block's own figure is needed.
 
 ``make rename_unit-ir-report`` (``scripts/ir_report.py``) reads both levels'
-sign-off reports and node voltages and does these sums. On the sign-off runs of
-the top of flow commit e0d3496 and the tile of flow commit 69f9537, with 0.70 V
-and a power of 73.36 mW for the block and 5.789 mW for a tile, it gives:
+sign-off reports and node voltages and does these sums. On the clean run's
+sign-off of both levels (``runs/clean_run.rst``, flow commit 730865c), with
+0.70 V and a power of 72.23 mW for the block and 5.559 mW for a tile, it
+gives:
 
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
 Rail  Top's worst  Worst at a     Tile's own  Closer sum    Bound at     Bound at 1.25   Limit
       (mV)         tile's pins    worst (mV)  by tile (mV)  full load    times full
                    (mV)                                     (mV)         load
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
-VDD   9.34         9.34, tile 2   2.23        11.57         11.57        2.07%, 2.12%    3%
+VDD   9.03         9.03, tile 2   2.21        11.24         11.24        2.01%, 2.06%    3%
                                                                          steady
-VSS   6.74         5.44, tile 4   2.11        7.55          8.85         1.58%, 1.62%    3%
+VSS   6.12         5.24, tile 4   2.16        7.40          8.28         1.48%, 1.52%    3%
                                                                          steady
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
 
-The steady figures scale the top's drops by 75.30 / 73.36 and the tile's by
-5.976 / 5.789. VDD has 0.88 points of margin at the steady window's power, and
-it would reach 3% at 1.77 times full load.
+The steady figures scale the top's drops by 74.10 / 72.23 and the tile's by
+5.736 / 5.559 (the busiest tile of the own power check). VDD has 0.94 points
+of margin at the steady window's power, and it would reach 3% at 1.82 times
+full load.
 
 Every tile's centre lies near a column of sites that is VSS in both tile rows
 (x = 80, 180, 280 and 380 um), and the VDD sites of those rows fall at the
 tiles' ends and in the channels. The worst VDD drop is at the pins of tiles 2
-and 6 (9.34 and 9.23 mV). The solver places a tile's pin node at the centre of
+and 6 (9.03 and 8.93 mV). The solver places a tile's pin node at the centre of
 its straps, which for tile 2 is (283.6, 157.0) um, 12 um from the VSS site at
 (280.04, 145.04) um and 48 um from the nearest VDD site at (330.04, 145.04) um.
-The worst VSS drop of the top's own cells is a hold buffer at (214.9, 7.6) um in
-the south strip, 51 um from the nearest VSS bump, since the strip lies below the
-first row of sites.
+The worst VSS drop of the top's own cells is a clock buffer of the retire
+registers at (209.8, 65.3) um in the spine, about 36 um from the nearest VSS
+sites at (230.04, 95.04) and (180.04, 45.04) um.
 
 Power and threshold voltages
 ----------------------------
