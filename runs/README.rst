@@ -72,6 +72,15 @@ tile, hold at causes        rename_tile  final      +5.7         0          +10.
                                                                                                    DRC clean)
 top, flat, own reference    rename_unit  final      -6.80        -10.50     +7.38 (FF)   0         0            rename_unit_flat_reference.rst
                             (flat)
+clean run                   rename_tile  final      +48.8        0          +10.1 (FF)   0         0 (sign-off  2,535.3, clean_run.rst
+                                                                                                   DRC clean)
+clean run                   rename_unit  cts        -9.51        not read   +4.10        not run   not run      clean_run.rst
+clean run                   rename_unit  grt        -8.87        not read   +9.32        0         not run      clean_run.rst
+clean run                   rename_unit  route      -32.00       not read   -0.64        0         0            clean_run.rst
+clean run, one ECO round    rename_unit  final      +6.44        0          +6.81 (TT)   0         0 (sign-off  6,776.9, clean_run.rst
+                                                                                                   DRC clean)
+clean run                   rename_unit  final      +6.44        0          +6.88 (FF)   0         0            clean_run.rst
+                            (flat)
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
