@@ -24,9 +24,10 @@ Netlists                           Final netlists of the top and the tile, with
 Parasitics                         SPEF of both levels
 Constraints                        Standalone SDC for each mode (``func`` and
                                    ``shift``) and corner (SS, FF and TT)
-Power and IR                       Power at the full-load workload, and the
-                                   static IR drop of each supply net at each
-                                   level
+Power and IR                       Power at the full-load, idle and
+                                   integer-only workloads by level and kind,
+                                   and the static IR drop of each supply net
+                                   at each level with the whole block's bound
 =================================  ==============================================
 
 They are built from the repository and are not committed. ``make handoff``
@@ -84,8 +85,9 @@ corner with it, so each level hands off one SPEF, which serves SS, FF and TT.
 Both levels are flat. The top's net names hold slashes from its RTL hierarchy
 (``g_column[3].u_merge/net45287``, 3,278 names), so its SPEF gives a bar as the
 hierarchy divider, as sign-off's does, and a reader then takes the slash as
-part of the name. Apart from the date line, both files equal the SPEF that
-sign-off timed on main's final databases.
+part of the name. Apart from the date line, each file equals the SPEF that
+sign-off extracted and timed at SS, FF and TT on the clean run's final
+databases (``runs/clean_run.rst``; compared with ``cmp``).
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -118,8 +120,9 @@ unless every step reaches exactly one scan flop, tile scan input or scan
 output, the chain ends at the scan output of its own number, every flop
 agrees with the order that placement stitched, every scan flop of the
 netlist is on a chain, and every scan flop's ``SE`` (and each tile's
-``scan_en``) follows ``scan_en`` through buffers and inverter pairs. On main's
-final netlists:
+``scan_en``) follows ``scan_en`` through buffers and inverter pairs. On the
+clean run's final netlists (the chains' lengths and polarities follow the
+tree stage's stitching, so they can change with each build):
 
 ===============  ======  =================  ===========  ===========
 Level            Chains  Flops each         Clock        At scan_out
@@ -128,8 +131,9 @@ Level            Chains  Flops each         Clock        At scan_out
 ``rename_unit``  0-15    1,300, through     ``clk``      true
                          ``u_tile_N`` for
                          chains 2N, 2N+1
-``rename_unit``  16-19   1,136              ``clk``      true
-``rename_unit``  20      1,137              ``clk``      inverted
+``rename_unit``  16, 18  1,136              ``clk``      true
+``rename_unit``  17      1,135              ``clk``      inverted
+``rename_unit``  19, 20  1,137              ``clk``      inverted
 ``rename_unit``  21      47                 ``axi_clk``  inverted
 ===============  ======  =================  ===========  ===========
 
@@ -172,18 +176,18 @@ block's own SDC treats them as asynchronous, bounded to one period.
 View     ``clk`` tree (ps)     ``axi_clk`` tree (ps)
          min to max            min to max
 =======  ====================  =======================
-slow     303.2 to 445.0        381.4 to 398.5
-typical  238.8 to 348.7        284.1 to 296.7
-fast     201.8 to 294.6        227.2 to 236.5
+slow     291.5 to 439.5        381.6 to 401.4
+typical  226.7 to 339.4        284.1 to 299.3
+fast     189.4 to 281.1        227.0 to 238.4
 =======  ====================  =======================
 
 ``write_timing_model`` indexes an output's delay and slew by the capacitance
 of the whole net, the block's own wire from the port driver to the pin
 included, while the chip's timer passes only the load outside the block. The
-top's views therefore fold each output's own wire (0.737 fF at most) into its
-tables with ``scripts/view_wire.py``: each table is read again at its load
-plus that wire. Without this, the slow view read ``s_axi_rdata[25]`` 2.24 ps
-early at 3 fF.
+top's views therefore fold each output's own wire (0.587 fF at most in the
+clean run) into its tables with ``scripts/view_wire.py``: each table is read
+again at its load plus that wire. Without this, the slow view of an earlier
+build (main 56b7a1f) read ``s_axi_rdata[25]`` 2.24 ps early at 3 fF.
 
 After each top view is written, the same session times the design with every
 port at zero external delay, and ``scripts/view_compare.py`` reads the view's
@@ -194,31 +198,28 @@ faster at fast than at typical, and at typical than at slow.
 =======  ============  ============  =======================
 View     Setup (ps)    Hold (ps)     Clock to output (ps)
 =======  ============  ============  =======================
-slow     0.00          0.00          -0.44
+slow     0.00          0.00          -0.45
 typical  0.00          0.00          -0.45
-fast     0.00          0.00          -0.46
+fast     0.00          0.00          -0.47
 =======  ============  ============  =======================
 
 Each figure is the worst of the view less the design. The worst clock-to-output
-is at ``dec_ready`` at every corner. The figures are from ``make handoff`` on
-main's final databases (main 56b7a1f, the hand-off flow of commit 9e6e0c2),
+is at ``dec_ready`` at every corner. The figures of both tables are from
+``make handoff`` on the clean run's final databases (flow commit 730865c),
 with 3,744 arcs compared a view. ``scan_en``, which has arcs to both
 clocks, is left out of the comparison.
 
-Open points:
+Limits of the views:
 
-* The tile's views now fold each output's own wire into their tables and
-  move each clock-to-output table onto the tile's own arrival at 3 fF. ``make
-  rename_tile-views-compare`` reads every arc back against the figures of
-  the sessions that wrote it, within 1 ps. The top's routed database was
-  built with the first tile views, whose clock-to-output arcs read up to
-  13.09 ps early at SS (``res_src_entry[27]``, 4.60 fF of own wire), so the
-  top takes the new views from placement on at its next build.
-* The SDC views come from each level's ``sdc`` target, which this flow does not
-  define yet, so ``make handoff`` fails on them as missing.
+* The views time the block at its ports only. The chip applies its own
+  derates, uncertainty and port drivers, and must keep the block's inputs
+  within the transitions that sign-off checked (every input driven by a
+  ``BUFx4_ASAP7_75t_L``, see Port budgets).
 * The GDS is checked for its header and its structures only. LVS is
   sign-off's check on the same databases. The handed-off netlist itself is not
   compared with the GDS here.
+* The tile's views are the ones the top was built and signed off with, written
+  from the routed tile before the top's placement.
 
 Clocks
 ------
@@ -277,8 +278,8 @@ Port budgets
 A budget is the input or output delay allowed outside the block, counted from
 the mean clock arrival at the block's port registers, not from the clock pin.
 Sign-off holds every port register within 5% of the period of that mean
-(55.55 ps for ``clk``); on the signed-off top the widest is 49.2 ps at SS
-(``runs/rename_unit_list_gate.rst``). The chip must
+(55.55 ps for ``clk``); on the clean run's top the widest is 32.8 ps at SS
+(``runs/clean_run.rst``). The chip must
 therefore balance its own clock to the block's insertion delay, which the
 block's timing report gives. The minimum input and output delay is 0 ps on
 every port.
@@ -312,26 +313,27 @@ negative. When a file is written, its slack on every port path, setup and
 hold, is compared with that of the block's own SDC in one session at its
 corner, and the file is not written if any differs by more than 0.01 ps.
 
-The arrivals of the top's reference registers are as follows, from the final
-database of flow commit e0d3496 (``runs/rename_unit_flat_reference.rst``):
+The arrivals of the top's reference registers are as follows, from the
+clean run's final database (flow commit 730865c), as the handed-off SDCs give
+them:
 
 ============  ======  ===============  ================
 Clock         Corner  Latest (ps)      Earliest (ps)
 ============  ======  ===============  ================
-``clk``       SS      448.9            385.0
-``clk``       FF      290.0            250.0
-``clk``       TT      346.9            298.9
-``axi_clk``   SS      431.5            378.0
-``axi_clk``   FF      253.5            223.1
-``axi_clk``   TT      319.5            280.5
-``scan_clk``  SS      448.8            384.9
-``scan_clk``  FF      289.6            249.8
-``scan_clk``  TT      347.2            298.2
+``clk``       SS      435.95           374.86
+``clk``       FF      278.73           239.24
+``clk``       TT      334.84           288.63
+``axi_clk``   SS      431.71           378.42
+``axi_clk``   FF      253.26           223.12
+``axi_clk``   TT      319.40           280.64
+``scan_clk``  SS      435.95           374.86
+``scan_clk``  FF      277.94           239.69
+``scan_clk``  TT      335.70           287.59
 ============  ======  ===============  ================
 
 A ``dec_*`` input at SS, for example, has a maximum input delay of
-720 + 448.9 = 1,168.9 ps and a minimum of 385.0 ps from the ``clk`` edge at the
-pin. The figures move with every change of the clock tree, so the files are
+720 + 435.95 = 1,155.95 ps and a minimum of 374.86 ps from the ``clk`` edge
+at the pin. The figures move with every change of the clock tree, so the files are
 written again from each final database.
 
 Tile timing views
@@ -431,22 +433,25 @@ tile's pins and the whole block's drop at 1.25 times full load, summed as
 "Rename unit design plan", Power grid, describes.
 
 The IR figures start at the M9 points under the bumps, with an ideal supply at
-each. The drop in the package and the bumps is the chip's. On the sign-off runs
-of the top of flow commit e0d3496 and the tile of flow commit 69f9537, the
-levels read:
+each. The drop in the package and the bumps is the chip's. On the clean run's
+sign-off of both levels (flow commit 730865c), the levels read:
 
 ===============  ====  ==========  ===========  =====  =================================
 Level            Rail  Worst drop  Of 0.70 V    Limit  Worst at
 ===============  ====  ==========  ===========  =====  =================================
-``rename_unit``  VDD   9.34 mV     1.33%        1.6%   Tile 2's supply pins
-``rename_unit``  VSS   6.74 mV     0.96%        1.6%   A hold buffer in the south strip
-``rename_tile``  VDD   2.23 mV     0.32%        0.8%   A leaf clock buffer of the result
+``rename_unit``  VDD   9.03 mV     1.29%        1.6%   Tile 2's supply pins
+``rename_unit``  VSS   6.12 mV     0.87%        1.6%   A clock buffer of the retire
+                                                       registers in the spine
+``rename_tile``  VDD   2.21 mV     0.32%        0.8%   A hold buffer near the pin edge
+``rename_tile``  VSS   2.16 mV     0.31%        0.8%   A leaf clock buffer of the result
                                                        register, near the pin edge
-``rename_tile``  VSS   2.11 mV     0.30%        0.8%   The same buffer
 ===============  ====  ==========  ===========  =====  =================================
 
-The power check of the same top reads 75.30 mW at full load, 5.22 mW idle and
-52.16 mW integer-only, and each tile draws 5.90 to 5.98 mW at full load.
+The power check of the same top reads 74.10 mW at full load, 5.24 mW idle and
+51.84 mW integer-only, and the busiest tile draws 5.74 mW at full load. The
+whole block's bound at 1.25 times the steady full load is 2.06% on VDD and
+1.52% on VSS, against 3%; VDD would reach 3% at 1.82 times full load
+("Rename unit design plan", How the level drops add).
 
 Scan
 ----
