@@ -97,6 +97,16 @@ signoff-rename_tile signoff-rename_unit: signoff-%:
 signoff-checks:
 	$(MAKE) -k checks rename_unit-power CHECK_STAGE=6_final
 
+# RELEASE
+# signoff run --release holds each level's main figures within 2% of
+# runs/signoff.csv and cannot write it, so a release follows a `make signoff
+# SIGNOFF_FLAGS=--record` whose runs/signoff.csv is committed. The tile goes
+# first, since the top's levels check reads the tile's report.
+.PHONY: release
+release:
+	$(MAKE) signoff-rename_tile SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-rename_unit SIGNOFF_FLAGS=--release
+
 # HAND-OFF
 # What chip integration takes from both levels, in build/handoff.
 include flow/common/handoff.mk
