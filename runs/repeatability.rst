@@ -69,7 +69,8 @@ Floorplan, pins, grid  both    4        Equal, ``power_sources.toml`` included; 
                                         top's floorplan from either netlist is equal
 Placement              both    4        Both databases and the scan chains equal
 Placement report       tile    4        Equal apart from the line naming the database
-Clock tree             both    4        Equal
+Clock tree             both    4        Equal (the tile's by chance: see The
+                                        tile's tree stage does not repeat)
 Global route           both    4        Equal
 Detailed route         tile    8        Equal, DRC report included (48.5 minutes)
 Extraction             both    4        SPEF equal apart from its ``*DATE`` line
@@ -145,35 +146,60 @@ top's in 22 minutes, its fourth equal run):
   setting  DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
   3f5cda97ff9d2fd64dbde342986d50273bc238d0e49dc72f81043b4087e47c54  build/rename_unit/results/5_1_grt.odb
 
-A third tile tree in another clone
-----------------------------------
+The tile's tree stage does not repeat
+-------------------------------------
 
 The release run's clone (``/work/rel``, flow commit 8470e6c) built the tile
 from synthesis again, beside the clean run's build (``/work/clean``, the
 tile's stages at 0994ed9; no tile input differs between the two commits).
 Its ``1_synth.v`` differs from the clean run's only in the ``src``
 attributes, which name the clone's path, and its ``3_place.odb`` and
-``3_place.chains`` are byte-identical to the clean run's. Its
-``4_cts.odb`` is not: the tree stage's log equals the clean run's line for
-line, figures included, up to the last detailed placement, whose mirroring
-step (DPL-0020) mirrored 5,819 instances against 5,820, with an HPWL of
-114,661.0 um against 114,660.8 um. The global route and the detailed route
-then differ too (195,989 guides against 195,930). Both runs had four
-threads, the same inputs by content and the same OpenROAD; the machine was
-loaded differently (the clean run's own checks ran beside the release run).
-The cause was not found. The earlier runs of this record repeated the same
-stage exactly at one, four and eight threads, also in other folders, so the
-difference is rare, and it does show that a rebuild need not land on a
-recorded database bit for bit. The release run's figures are judged on
-their own for that reason.
+``3_place.chains`` are byte-identical to the clean run's. Its ``4_cts.odb``
+is not: the tree stage's log equals the clean run's line for line, figures
+included, up to the last detailed placement, whose mirroring step (DPL-0020)
+mirrored 5,819 instances against 5,820, with an HPWL of 114,661.0 um
+against 114,660.8 um. The global and detailed routes then differ too
+(195,989 guides against 195,930).
+
+We then ran ``flow/rename_tile/cts.tcl`` from that ``3_place.odb`` in two
+scratch folders of different path lengths (``/tmp/p`` and a 34-character
+path), with the make rule's environment:
+
+=========  ============  =====================  ============================
+Threads    Folder        Runs                   Instances mirrored
+=========  ============  =====================  ============================
+4          short path    4, two at a time with  5,820, 5,820, 5,819, 5,820
+                         the other folder
+4          long path     4                      5,820, 5,819, 5,819, 5,819
+1          short path    3                      5,820 each time
+1          long path     3                      5,819 each time
+=========  ============  =====================  ============================
+
+At four threads the stage gives either result from the same input in the
+same folder; at one thread it repeats within a folder but differs between
+folders. Both point to a result that depends on memory addresses (the heap's
+layout follows the paths, and at four threads the order in which the threads
+allocate), in the detailed placer's mirroring or in a step before it whose
+log does not show the difference. The source was not read, so this is not
+proved. The earlier runs of this record that gave equal tree stages at one,
+four and eight threads were therefore equal by chance.
+
+The stages after it converge from either result: the release run's tile,
+built on the 5,819 result, passed sign-off with +5.7 ps of setup at SS and
++10.3 ps of hold at FF, against +48.8 ps and +10.1 ps for the clean run's
+tile (both worst setup paths from ``rst_n`` to a row's clock gate enable).
+The tile's setup margin therefore moves by tens of ps between rebuilds of the
+same commit, and a record's figures hold for its own databases only. The
+thread count is kept at four, since one thread would trade run time for a
+result that still changes with the folder.
 
 Open and unchecked
 ------------------
 
 * The top's detailed route and ECO rounds other than the fifth were not run
   a second time from the same database.
-* The tile's tree stage once mirrored one instance fewer from the same
-  placed database (above); its cause is open.
+* The tile's tree stage gives one of two results from the same placed
+  database (above); its cause inside the tools was not found.
 * SPEF files carry the date of extraction. A stage that reads one which was
   extracted again (after a change to ``extract.tcl`` alone, say) is then run
   again, although its parasitics have not changed.
