@@ -1,0 +1,70 @@
+Release run
+===========
+
+The release run is the second ``make signoff`` of the current flow from a
+fresh clone into an empty build folder (``/var/cache/ozarkridge-rel1``), at
+the pinned thread counts, after the clean run (``runs/clean_run.rst``) had
+passed every exit criterion. It is the run that release 1.0 names.
+
+Sequence
+--------
+
+=====================  ========================================================
+Commit                 Step
+=====================  ========================================================
+8470e6c                the clone; ``make rename_tile`` from synthesis
+f42c72a                ``signoff/pending`` emptied, once flat timing had
+                       passed on the clean run's databases; the clone was
+                       moved here while the tile routed (no stage input
+                       changes), and ``make signoff SIGNOFF_FLAGS="--release
+                       --record"`` started once the tile was built
+=====================  ========================================================
+
+``signoff run`` refuses ``--release`` together with ``--record`` ("CI and
+releases compare figures with the record; write it in a run of your own"):
+a release holds each level's main figures within 2% of ``runs/signoff.csv``,
+so the record must come from a run of its own first. The tile's sign-off in
+that ``make signoff`` therefore stopped at once, while the top's build went
+on. Each level's sign-off was then run by hand on the same databases, first
+with ``--record`` and then with ``--release``, in the order that ``make
+release`` (added for this) now follows.
+
+Tile
+----
+
+Stage wall times (``stage_times.txt``): placement 36 s, tree 45 s, global
+route 30 s, detailed route 1,986 s, ECO round 1,449 s in two runs (the first
+stopped on DRT-1231 at ``res_src_entry[207]/SE``, as in the clean run, and
+the second routed that net again with 0 violations), finish 12 s, views
+249 s, 202 s and 217 s (slow, fast, typical), 72 minutes from the clone to
+the views.
+
+The tile's tree stage mirrored 5,819 instances where the clean run's had
+mirrored 5,820 from a byte-identical placed database, so from there on the
+tile is another layout (``runs/repeatability.rst``).
+
+==============================  ====================  ====================
+Figure                          Clean run             Release run
+==============================  ====================  ====================
+``signoff run --record``        PASS, 27 checks       PASS, 27 checks
+                                                      (292 s)
+``signoff run --release``       not run               PASS, 28 checks
+                                                      with the record
+                                                      (233 s)
+Setup, func SS                  +48.8 ps              +5.7 ps (``rst_n`` to
+                                                      ``g_checkpoint[1]``'s
+                                                      gate enable)
+Hold, func FF                   +10.1 ps              +10.3 ps
+Placed cells                    17,616                17,617
+Hold buffers                    1,200                 1,201
+Wire length                     139,921 um            139,923 um
+Power, full load (TT)           5.559 mW              5.557 mW
+Static IR drop, VDD / VSS       0.32% / 0.31%         0.31% / 0.31%
+Clock slew, worst (TT)          27.2 ps               27.9 ps
+Port register skew (SS)         12.1 ps               11.5 ps
+Signal slew, worst (SS)         271.9 ps              278.0 ps
+==============================  ====================  ====================
+
+The release bars count the design's own bench alone: control mutants 95.0%
+(19 of 20) against a bar of 70%, lines and branches 100%. Sign-off's DRC ran
+the deck on 36 of the tile's 50 windows in both runs.
