@@ -1,6 +1,6 @@
 # Flat timing of the routed top, with the tile's netlist and parasitics in
 # each of its eight places, for the paths into the tiles that the tile's
-# view misjudges. At SS the top's cells on paths that miss setup are moved
+# view misjudges and the top's own paths that miss setup. At SS the top's cells on paths that miss setup are moved
 # to their SLVT twins, which have the same footprint and pins and so keep
 # every wire. At FF the list is applied and hold is reported.
 
@@ -21,8 +21,10 @@ read_verilog $::env(ECO_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design rename_unit
 
-# The parasitics are read before the SDC, whose port budgets follow the
-# clock arrivals that they give.
+# The constraints are the top's stand-alone SDC of this corner (ECO_SDC),
+# whose port budgets are numbers counted from the top's own reference
+# register through the tiles' views, as sign-off times the top. func.sdc
+# read here would take the tiles' registers into the mean arrival.
 read_spef $::env(ECO_SPEF)
 set tiles {}
 foreach inst [get_cells u_tile_*] {
@@ -34,8 +36,7 @@ foreach inst [get_cells u_tile_*] {
 if {[llength $tiles] != 8} {
   error "found [llength $tiles] tiles, not 8"
 }
-set ::clock_tree_built 1
-read_sdc flow/rename_unit/func.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc ps {seconds} {

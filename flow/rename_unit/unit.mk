@@ -161,15 +161,33 @@ UNIT_ECO_FLAT := BUILD=$(UNIT) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=
   ECO_SWAPS=$(UNIT)/reports/5_4_eco_swaps.txt ECO_FLAT_SETUP_MARGIN=8 ECO_FLAT_HOLD_MARGIN=5
 UNIT_FLAT_STA := timeout 1h sta -no_init -threads 4 -exit
 $(eval $(call unit_extract,extract_eco,5_3_eco))
-$(eval $(call stamp,$(UNIT_STAMPS)/eco_flat,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
+#
+# The flat sessions read the top's stand-alone SDC of their corner, written
+# from this database through the tiles' views as sign-off times the top
+# (flow/common/standalone_sdc.tcl), so that every port budget counts from the
+# top's own reference register. With func.sdc read in the flat graph, the
+# mean arrival took in the tiles' registers as well: in the release run the
+# round read +2.83 ps as the worst setup, while the final report and its
+# sign-off read -8.9 ps from dec_valid to u_axi_regs.stall_event[0].
+UNIT_ECO_SDC := $(UNIT)/eco
+UNIT_ECO_SDC_RUN := LEVEL=rename_unit MODE=func DATABASE=$(UNIT_RESULTS)/5_3_eco.odb SPEF=$(UNIT_RESULTS)/5_3_eco.spef \
+  FLOW_HOME=$(FLOW_HOME) timeout 1h openroad -no_init -threads 4 -exit flow/common/standalone_sdc.tcl
+$(eval $(call stamp,$(UNIT_STAMPS)/eco_flat,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/rename_tile_slow.lib $(TILE_VIEWS)/rename_tile_fast.lib flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/standalone_sdc.tcl /opt/signoff/sdc.tcl flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
 $(UNIT_RESULTS)/5_4_eco.odb: $(UNIT_STAMPS)/eco_flat
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco_netlist.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=netlist)
-	mkdir -p $(UNIT)/reports
-	$(UNIT_ECO_FLAT) ECO_CORNER=SS $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_4_eco_setup.log 2>&1 \
-	  || { tail -n 30 $(UNIT)/logs/5_4_eco_setup.log; false; }
+	mkdir -p $(UNIT)/reports $(UNIT_ECO_SDC)
+	( CORNER=SS OUTPUT=$(UNIT_ECO_SDC)/5_3_eco_func_SS.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_slow.lib \
+	    $(UNIT_ECO_SDC_RUN) > $(UNIT)/logs/5_4_eco_sdc_SS.log 2>&1 ) & slow=$$!; \
+	( CORNER=FF OUTPUT=$(UNIT_ECO_SDC)/5_3_eco_func_FF.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_fast.lib \
+	    $(UNIT_ECO_SDC_RUN) > $(UNIT)/logs/5_4_eco_sdc_FF.log 2>&1 ) & fast=$$!; \
+	status=0; wait $$slow || status=1; wait $$fast || status=1; \
+	grep -h -E '^(reference|worst_|largest_difference)' $(UNIT)/logs/5_4_eco_sdc_SS.log $(UNIT)/logs/5_4_eco_sdc_FF.log; \
+	test $$status -eq 0 || { tail -n 5 $(UNIT)/logs/5_4_eco_sdc_SS.log $(UNIT)/logs/5_4_eco_sdc_FF.log; false; }
+	$(UNIT_ECO_FLAT) ECO_CORNER=SS ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco_func_SS.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
+	  > $(UNIT)/logs/5_4_eco_setup.log 2>&1 || { tail -n 30 $(UNIT)/logs/5_4_eco_setup.log; false; }
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_setup.log
-	$(UNIT_ECO_FLAT) ECO_CORNER=FF $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl > $(UNIT)/logs/5_4_eco_hold.log 2>&1 \
-	  || { tail -n 30 $(UNIT)/logs/5_4_eco_hold.log; false; }
+	$(UNIT_ECO_FLAT) ECO_CORNER=FF ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco_func_FF.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
+	  > $(UNIT)/logs/5_4_eco_hold.log 2>&1 || { tail -n 30 $(UNIT)/logs/5_4_eco_hold.log; false; }
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_hold.log
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
 
