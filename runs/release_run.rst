@@ -68,3 +68,56 @@ Signal slew, worst (SS)         271.9 ps              278.0 ps
 The release bars count the design's own bench alone: control mutants 95.0%
 (19 of 20) against a bar of 70%, lines and branches 100%. Sign-off's DRC ran
 the deck on 36 of the tile's 50 windows in both runs.
+
+Top
+---
+
+Stage wall times: grid 102 s, placement 149 s, tree 558 s, global route
+1,825 s, detailed route 3,636 s (six passes: 26,914, 6,321, 4,875, 157, 8
+and 0 violations), the first ECO round with its whole route about 66
+minutes (to 18:07), flat round 181 s, finish 51 s, final reports 66 s a
+corner; 3 hours from the tile's views to the top's reports.
+
+The top is built on the release tile's views, so it differs from the clean
+run's from placement on.
+
+====================================  ====================  ====================
+Figure                                Clean run             Release run
+====================================  ====================  ====================
+Tree, after repair (WC setup / BC     +0.38 / +4.10 ps      -5.59 / +5.58 ps
+hold)
+Port registers over 35 ps, tree WC    0 of 4,048            0 of 4,048
+                                                            (farthest -27.3 ps)
+Worst clock pin slew, tree WC         43.2 ps               42.0 ps
+Global route after repair             -8.87 / +9.32 ps      -25.27 / +4.85 ps
+(setup WC / hold BC)                                        (``u_axi_regs``
+                                                            stall events), six
+                                                            slew misses to
+                                                            366 ps
+Routed, before the ECO                -32.00 / -0.64 ps     -50.78 / -0.10 ps
+First ECO repair, on the old wires    +4.44 ps setup        +10.38 / +8.0 ps
+First ECO, whole route                0 violations          0 violations
+Final report after the first round    +6.4 / +6.9 ps        -8.9 ps (WC,
+(setup WC / hold BC)                                        ``dec_valid`` to
+                                                            ``u_axi_regs.
+                                                            stall_event[0]``)
+                                                            / -2.2 ps (BC,
+                                                            ``g_retire[2].
+                                                            entry_q[9]/SI``)
+====================================  ====================  ====================
+
+The first round's whole route moved 19 ps of setup and 10 ps of hold the
+wrong way, where in the clean run it had gained 2 ps. Two things followed:
+
+* The flat round had read +2.83 ps as the worst setup of this database,
+  since it read ``func.sdc`` in the flat graph, where the mean arrival takes
+  in the tiles' registers and moves every port budget. It now reads the
+  top's stand-alone SDC of each corner, written from the ECO database through
+  the tiles' views (commit 0caf7b5): it then read -11.67 ps, swapped four
+  cells and ended at -8.92 ps, since SLVT swaps on ``dec_valid``'s path gain
+  little. Its hold session read -2.18 ps at FF.
+* A second ECO round, incremental, now repairs on the first round's new
+  wires (commit 7fb2077), and the flat round follows it.
+
+The tile and every stage up to the first ECO round are unchanged by these
+commits, and ``make`` ran the top again from the second round.
