@@ -116,8 +116,20 @@ wrong way, where in the clean run it had gained 2 ps. Two things followed:
   the tiles' views (commit 0caf7b5): it then read -11.67 ps, swapped four
   cells and ended at -8.92 ps, since SLVT swaps on ``dec_valid``'s path gain
   little. Its hold session read -2.18 ps at FF.
-* A second ECO round, incremental, now repairs on the first round's new
-  wires (commit 7fb2077), and the flat round follows it.
+* A second ECO round, incremental, was added to repair on the first
+  round's new wires (commit 7fb2077). Its repair needed only two pin swaps,
+  two slew buffers and one hold buffer (setup +6.23 ps, hold +5.13 ps on the
+  new wires), and it routed 16 nets again, but its detailed route stopped on
+  DRT-1231 at ``u_int_free.g_column[0].entry[3][0]/SE`` in the first rip-up
+  pass (573, then 427 violations), as every incremental route of the top has
+  since the clean run. Its second run, with that scan enable net among the
+  nets, was stopped, since in the clean run that only moved the stop to
+  other scan enable pins. The round was taken out again (commit edd64a4).
 
-The tile and every stage up to the first ECO round are unchanged by these
-commits, and ``make`` ran the top again from the second round.
+The release run's top therefore ends at its first round and the flat round
+of commit 0caf7b5, with setup -8.9 ps at WC and hold -2.2 ps at BC in its
+final report. Its sign-off and own checks were run without ``--record`` to
+measure it (below). The cause to fix is the router: an incremental route of
+the top loses the access points of scan enable pins once it rips up wired
+nets, so the top's only working ECO route is a whole one, which moves every
+wire that the repair was timed on.
