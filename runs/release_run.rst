@@ -128,8 +128,15 @@ wrong way, where in the clean run it had gained 2 ps. Two things followed:
 
 The release run's top therefore ends at its first round and the flat round
 of commit 0caf7b5, with setup -8.9 ps at WC and hold -2.2 ps at BC in its
-final report. Its sign-off and own checks were run without ``--record`` to
-measure it (below). The cause to fix is the router: an incremental route of
+final report. Its sign-off, run without ``--record`` to measure it (1,908 s),
+gave SIGNOFF FAIL with 29 checks passed and one failed, slack: setup
+-8.92 ps at SS from ``dec_valid`` to ``u_axi_regs.stall_event[0]`` (3 of
+16,076 endpoints, 19.85 ps in all) and hold -2.18 ps at FF in both modes
+from ``g_retire[5].free_q[6]`` to ``g_retire[2].entry_q[9]/SI`` (one
+endpoint). Every other check passed: port register skew 38.0 ps at SS, clock
+pin slew 44.9 ps at TT, signal slew 290.8 ps, IR drop 1.29% (VDD) and 0.88%
+(VSS), 72.52 mW, DRC, LVS and routing clean, and the record within its
+bounds of the clean run's figures. The cause to fix is the router: an incremental route of
 the top loses the access points of scan enable pins once it rips up wired
 nets, so the top's only working ECO route is a whole one, which moves every
 wire that the repair was timed on.
