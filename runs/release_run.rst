@@ -140,3 +140,38 @@ bounds of the clean run's figures. The cause to fix is the router: an incrementa
 the top loses the access points of scan enable pins once it rips up wired
 nets, so the top's only working ECO route is a whole one, which moves every
 wire that the repair was timed on.
+
+Own checks on the release databases
+-----------------------------------
+
+``make -j2 -k`` of the own checks with ``CHECK_STAGE=6_final`` (1,502 s;
+the first attempt's power check was stopped by hand and run again):
+
+==============================  ==========================  ==========================
+Check                           Clean run                   Release run
+==============================  ==========================  ==========================
+Scan shift                      tile 2 of 2, top 22 of 22   tile 2 of 2, top 22 of 22
+Four-state reset                pass                        pass
+SLVT share, tile                11.6%                       11.6%
+Flat timing, func SS setup      +6.44 ps                    -8.92 ps (``dec_valid`` to
+                                                            ``u_axi_regs.
+                                                            stall_event[0]``), +8.10 ps
+                                                            into a tile
+Flat timing, FF hold            +6.88 ps                    -2.18 ps
+                                                            (``g_retire[2].
+                                                            entry_q[9]/SI``), +4.39 ps
+                                                            out of a tile
+Flat timing, shift SS setup     pass                        pass
+Full load (TT)                  74.10 mW                    74.39 mW
+Idle / full load                7.1%                        7.1%
+Integer-only / full load        69.96%                      70.10% (52.15 mW), FAIL
+==============================  ==========================  ==========================
+
+Flat timing reads the same worst paths as sign-off, to 0.01 ps. The
+integer-only ratio, which passed by 0.04 points on the clean run, misses by
+0.10 points on the release run's databases: the top's own cells draw
+28.94 mW at full load and 24.85 mW integer-only, against 28.62 and 24.53 in
+the clean run, and the tiles are within 0.01 mW of the clean run's. The
+ratio has no margin against the layout's own variation between two builds
+of one commit, so it needs a change that saves integer-only power before the
+next release run.
