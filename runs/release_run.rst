@@ -171,7 +171,7 @@ Flat timing reads the same worst paths as sign-off, to 0.01 ps. The
 integer-only ratio, which passed by 0.04 points on the clean run, misses by
 0.10 points on the release run's databases: the top's own cells draw
 28.94 mW at full load and 24.85 mW integer-only, against 28.62 and 24.53 in
-the clean run, and the tiles are within 0.01 mW of the clean run's. The
+the clean run, and the tiles are within 0.02 mW of the clean run's. The
 ratio has no margin against the layout's own variation between two builds
 of one commit, so it needs a change that saves integer-only power before the
 next release run.
