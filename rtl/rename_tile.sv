@@ -5,6 +5,7 @@ module rename_tile
   input  logic                           clk,
   input  logic                           rst_n,     // synchronized core reset
   input  logic [2:0]                     tile_id,   // tied off at the top
+  input  logic                           class_active,  // a group or commit of the tile's class is on its way
 
   // GROUP FROM STAGE A
   input  logic                           grp_valid,
@@ -46,6 +47,7 @@ module rename_tile
   typedef logic [REGS_PER_TILE-1:0][ENTRY_W-1:0] map_t;
 
   logic reset;
+  logic tile_clock;
 
   assign reset = !rst_n;
 
@@ -88,7 +90,7 @@ module rename_tile
   logic                                 r_capture;
 
   clock_gate u_input_gate (
-    .clk         (clk),
+    .clk         (tile_clock),
     .enable      (data_load || reset),
     .test_enable (scan_en),
     .gated_clk   (input_clock)
@@ -103,7 +105,7 @@ module rename_tile
   end
 
   clock_gate u_checkpoint_id_gate (
-    .clk         (clk),
+    .clk         (tile_clock),
     .enable      ((grp_load && grp_checkpoint) || reset),
     .test_enable (scan_en),
     .gated_clk   (checkpoint_id_clock)
@@ -116,7 +118,7 @@ module rename_tile
   // The gated registers above keep their last group when they are not
   // loaded. These ungated bits are set only in a cycle that loads them, so a
   // stale destination or checkpoint ID never reaches the map.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clock) begin
     if (reset) begin
       r_active <= 1'b0;
       r_capture <= 1'b0;
@@ -207,7 +209,7 @@ module rename_tile
   logic results_held;
   logic results_clock;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clock) begin
     if (reset) begin
       results_held <= 1'b0;
     end else begin
@@ -216,7 +218,7 @@ module rename_tile
   end
 
   clock_gate u_results_gate (
-    .clk         (clk),
+    .clk         (tile_clock),
     .enable      (r_active || results_held || reset),
     .test_enable (scan_en),
     .gated_clk   (results_clock)
@@ -264,7 +266,7 @@ module rename_tile
     logic [ENTRY_W-1:0] stored;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (tile_clock),
       .enable      (commit_written[entry] || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
@@ -312,7 +314,7 @@ module rename_tile
   end
 
   clock_gate u_current_gate (
-    .clk         (clk),
+    .clk         (tile_clock),
     .enable      (r_active || restore_valid || |row_capture || reset),
     .test_enable (scan_en),
     .gated_clk   (current_clock)
@@ -337,7 +339,7 @@ module rename_tile
     map_t stored;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (tile_clock),
       .enable      (row_capture[row] || reset),
       .test_enable (scan_en),
       .gated_clk   (row_clock)
@@ -371,7 +373,7 @@ module rename_tile
     logic [ENTRY_W-1:0] stored;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (tile_clock),
       .enable      (written_before[SLOTS][entry] || restore_valid || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
@@ -389,5 +391,19 @@ module rename_tile
 
     assign spec_map[entry] = stored;
   end
+
+  // ROOT CLOCK GATE
+  // The whole tile stops while nothing of its class comes from the top, no
+  // restore is asserted, the group in R and its cleared results have gone,
+  // and every checkpoint row holds the speculative map. The gated register
+  // and flag of the checkpoint ID then go stale, which is safe: with every
+  // row current and no group in R they select no row, and they load afresh
+  // with the next checkpoint after the clock resumes.
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (class_active || restore_valid || r_active || results_held || !(&row_current) || reset),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
 
 endmodule

@@ -411,6 +411,9 @@ module rename_unit
   logic [SLOTS-1:0]           tile_commit_valid [TILES];
   logic [SLOTS*REG_W-1:0]     tile_commit_reg [TILES];
   logic [SLOTS*ENTRY_W-1:0]   tile_commit_entry [TILES];
+  logic [TILES-1:0]           group_enable;
+  logic [TILES-1:0]           commit_enable;
+  logic [TILES-1:0]           tile_class_active;
 
   // class presence
   // Slot valids are left out to keep the decode inputs' paths short. An
@@ -447,6 +450,7 @@ module rename_unit
       enable <= group_has_class[t / ROW_TILES];
     end
 
+    assign group_enable[t] = enable;
     assign tile_src_valid[t] = grp_src_valid & {SRC_PORTS{enable}};
     assign tile_src_reg[t] = grp_src_reg & {SRC_PORTS*REG_W{enable}};
     assign tile_dst_valid[t] = grp_dst_valid & {SLOTS{enable}};
@@ -469,10 +473,17 @@ module rename_unit
       end
     end
 
+    assign commit_enable[t] = enable;
     assign tile_commit_valid[t] = commit_valid & {SLOTS{enable}};
     assign tile_commit_reg[t] = commit_reg & {SLOTS*REG_W{enable}};
     assign tile_commit_entry[t] = commit_entry & {SLOTS*ENTRY_W{enable}};
   end
+
+  // tile clock wake
+  // A tile gates its own clock off unless this flag or its own state calls
+  // for it. The flag covers every cycle in which the held fields can load
+  // the tile's input register or write its committed map.
+  assign tile_class_active = (group_enable & {TILES{grp_load}}) | (commit_enable & {TILES{|commit_valid}});
 
   // TILES
   logic [SRC_PORTS*ENTRY_W-1:0] res_src_entry [TILES];
@@ -482,6 +493,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd0),
+    .class_active  (tile_class_active[0]),
     .grp_src_valid (tile_src_valid[0]),
     .grp_src_reg   (tile_src_reg[0]),
     .grp_dst_valid (tile_dst_valid[0]),
@@ -500,6 +512,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd1),
+    .class_active  (tile_class_active[1]),
     .grp_src_valid (tile_src_valid[1]),
     .grp_src_reg   (tile_src_reg[1]),
     .grp_dst_valid (tile_dst_valid[1]),
@@ -518,6 +531,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd2),
+    .class_active  (tile_class_active[2]),
     .grp_src_valid (tile_src_valid[2]),
     .grp_src_reg   (tile_src_reg[2]),
     .grp_dst_valid (tile_dst_valid[2]),
@@ -536,6 +550,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd3),
+    .class_active  (tile_class_active[3]),
     .grp_src_valid (tile_src_valid[3]),
     .grp_src_reg   (tile_src_reg[3]),
     .grp_dst_valid (tile_dst_valid[3]),
@@ -554,6 +569,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd4),
+    .class_active  (tile_class_active[4]),
     .grp_src_valid (tile_src_valid[4]),
     .grp_src_reg   (tile_src_reg[4]),
     .grp_dst_valid (tile_dst_valid[4]),
@@ -572,6 +588,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd5),
+    .class_active  (tile_class_active[5]),
     .grp_src_valid (tile_src_valid[5]),
     .grp_src_reg   (tile_src_reg[5]),
     .grp_dst_valid (tile_dst_valid[5]),
@@ -590,6 +607,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd6),
+    .class_active  (tile_class_active[6]),
     .grp_src_valid (tile_src_valid[6]),
     .grp_src_reg   (tile_src_reg[6]),
     .grp_dst_valid (tile_dst_valid[6]),
@@ -608,6 +626,7 @@ module rename_unit
     .*,
     .rst_n         (core_rst_n),
     .tile_id       (3'd7),
+    .class_active  (tile_class_active[7]),
     .grp_src_valid (tile_src_valid[7]),
     .grp_src_reg   (tile_src_reg[7]),
     .grp_dst_valid (tile_dst_valid[7]),

@@ -37,7 +37,7 @@ modes = ["func"]
 input_ns = [0.052, 0.333]
 
 [[timing.port]]
-name = ["restore_*", "commit_*", "tile_id*"]
+name = ["restore_*", "commit_*", "class_active", "tile_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 

@@ -37,9 +37,9 @@ set_input_delay {*}$outside -max 667 $stage_a_results
 set_input_delay {*}$outside -min 14 $stage_a_results
 
 # FLUSH AND COMMITS
-# The top's flush and retire registers drive these across the spine.
-set_input_delay {*}$outside -max 333 [get_ports {restore_* commit_*}]
-set_input_delay {*}$outside -min 0 [get_ports {restore_* commit_*}]
+# The top's flush, retire and hold registers drive these across the spine.
+set_input_delay {*}$outside -max 333 [get_ports {restore_* commit_* class_active}]
+set_input_delay {*}$outside -min 0 [get_ports {restore_* commit_* class_active}]
 
 # RESET AND TILE NUMBER
 # rst_n comes from the top's reset synchronizer across the spine. tile_id is

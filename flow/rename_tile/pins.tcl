@@ -32,7 +32,8 @@ proc bits {port first count} {
 # INPUTS ON M3
 # In data-flow order: the group slot by slot, then the commits slot by slot,
 # then the restore. tile_id sits between the group and the commits, since
-# both compare their register numbers with it.
+# both compare their register numbers with it, and the clock wake beside it
+# nearest the root clock gate.
 set inputs [list grp_valid grp_load grp_checkpoint {*}[bits grp_checkpoint_id 0 5]]
 for {set slot 0} {$slot < 10} {incr slot} {
   lappend inputs {*}[bits grp_src_valid [expr {3 * $slot}] 3]
@@ -41,7 +42,7 @@ for {set slot 0} {$slot < 10} {incr slot} {
   lappend inputs {*}[bits grp_dst_reg [expr {6 * $slot}] 6]
   lappend inputs {*}[bits grp_dst_entry [expr {10 * $slot}] 10]
 }
-lappend inputs {*}[bits tile_id 0 3]
+lappend inputs {*}[bits tile_id 0 3] class_active
 for {set slot 0} {$slot < 10} {incr slot} {
   lappend inputs "commit_valid\[$slot\]"
   lappend inputs {*}[bits commit_reg [expr {6 * $slot}] 6]

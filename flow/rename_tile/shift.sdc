@@ -26,7 +26,7 @@ set outside [at_mean_arrival scan_clk]
 # registers on the same tree in shift, so these keep their functional
 # minimum delays.
 set inputs [get_ports {grp_valid grp_load grp_src_valid* grp_src_reg* grp_dst_valid* grp_dst_reg* grp_checkpoint
-  restore_* commit_* tile_id* scan_en scan_in*}]
+  restore_* commit_* class_active tile_id* scan_en scan_in*}]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 

@@ -12,6 +12,7 @@ module rename_tile_xprop_tb;
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
   logic [2:0]                    tile_id = '0;
+  logic                          class_active = 1'b0;
   logic                          grp_valid = 1'b0;
   logic                          grp_load = 1'b0;
   logic [SRC_PORTS-1:0]          grp_src_valid = '0;
