@@ -206,6 +206,70 @@ dict for {name net} $cone {
 }
 utl::info FLW 9 "Held [dict size $cone] nets of the enable cone and split off $branches register loads."
 
+# ROOT GATE RESET
+# The root gate's clock pin is a whole tree ahead of the registers, and its
+# enable read rst_n behind two levels of the placer's reset tree (fanout 40,
+# 160 ps at SS). The enable's gates take the reset from the first buffer
+# after the pin instead.
+set reset_port [[$block findBTerm rst_n] getNet]
+set port_buffers [lmap iterm [$reset_port getITerms] {$iterm getInst}]
+if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
+  error "rst_n does not drive a single buffer"
+}
+set reset_source [[[lindex $port_buffers 0] findITerm Y] getNet]
+
+proc from_reset {net source} {
+  for {set level 0} {$level < 6} {incr level} {
+    if {$net eq $source} {
+      return 1
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set inst [driver $net]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set root_gate [$block findInst u_root_gate.u_icg]
+set frontier [list [[$root_gate findITerm ENA] getNet]]
+set moved 0
+for {set depth 0} {$depth < 6} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inst [driver $net]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set input [$iterm getNet]
+      if {$input ne $reset_source && [from_reset $input $reset_source]} {
+        $iterm disconnect
+        $iterm connect $reset_source
+        incr moved
+      } else {
+        lappend next $input
+      }
+    }
+  }
+  set frontier $next
+}
+if {$moved == 0} {
+  error "the root gate's enable has no reset term behind the reset tree"
+}
+utl::info FLW 12 "Moved $moved reset inputs of the root gate's enable to [$reset_source getName]."
+
 global_connect
 detailed_placement
 
