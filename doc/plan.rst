@@ -338,6 +338,9 @@ checkpoint pointers are not gated.
 =========================  ===================================================
 Gated flops                Enable
 =========================  ===================================================
+Whole tile (root gate)     ``class_active``, a restore, a group in R or its
+                           results still held, a checkpoint row that does not
+                           hold the map, or reset
 Tile input register        ``grp_load`` and the group names a register of the
                            tile
 Tile checkpoint ID         ``grp_load`` and ``grp_checkpoint``
@@ -362,9 +365,21 @@ AXI read data              An accepted read
 Stall counter              A stalled cycle of its cause, registered first
 =========================  ===================================================
 
+Each tile has a root gate at its ``clk`` pin, ahead of its own tree and of
+the gates above. The top drives the tile's ``class_active`` input from the
+enables that hold the tile's group and commit fields, qualified by a valid
+group in D and a valid commit, so the input is set in every cycle in which the
+tile can load a group or write its committed map. With ``class_active`` low, no
+restore, no group in R and every checkpoint row current, no register of the
+tile would change except the checkpoint ID register and its capture flag.
+Those two then keep stale values, but a capture needs a group in R or a row
+that is not current, so they select nothing before they load again.
+
 In the integer-only stream the vector tiles see no reads or writes. Their rows
-all hold the reset map, so only the checkpoint ID register is clocked, once per
-checkpoint.
+all hold the reset map, so their root gates stay closed and their trees stop
+below the ``clk`` pin. Before the root gate was added, their trees up to the
+leaf gates drew 1.47 mW of the integer-only 52.16 mW in the power report of
+``runs/rename_unit_power_report.rst``.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -405,7 +420,8 @@ for it. With 22 checkpoints the built tile is 97.2 x 48.6 um
 
 Utilization is kept low for the read-port wiring. Every pin is on the long south
 edge, on M5 and M3. The tile has about 965 pins (388 ``grp_*``, 7 ``restore_*``,
-170 ``commit_*``, 390 ``res_*`` and ten for clock, reset, ``tile_id`` and scan),
+170 ``commit_*``, 390 ``res_*`` and eleven for clock, clock wake, reset,
+``tile_id`` and scan),
 or ten per um of edge, against about 28 M3 and 21 M5 tracks per um.
 
 Inside the tile the map entries and the 40 read selects sit along the pin edge,
@@ -643,7 +659,8 @@ Ports                  Dir     Budget       Derivation
                                             has 1,111 - 667 - 30 - 40 = 374 ps to its
                                             input register.
 ``restore_*``,         in      333 ps       0.30 T from the top's flush and retire
-``commit_*``                                registers across the spine, 253 ps after
+``commit_*``,                               registers across the spine, 253 ps after
+``class_active``
                                             their clock-to-output. The tile has 1,111 -
                                             333 - 30 - 40 = 708 ps for the commit
                                             select, the committed restore and the
