@@ -8,7 +8,7 @@ scan_swap scan_en
 
 # OUTLINE
 # The die is an exact 2:1 rectangle whose core holds the scan netlist at 52%
-# utilization. The core keeps 4 rows on every side for the pin escapes.
+# utilization or a little above. The core keeps 4 rows on every side for the pin escapes.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -26,8 +26,10 @@ set site_width [expr {double([$site getWidth]) / $units}]
 set margin [expr {4 * $row_height}]
 
 # The core is h by 2h + 2 margins wide, so its height solves 2h^2 + 2mh = area.
+# The row count is rounded down, so that the die stays within the outline of
+# 4,750 um2 and the utilization starts at 52% or a little above.
 set core_area [expr {$cell_area / 0.52}]
-set rows [expr {round((sqrt($margin * $margin + 2 * $core_area) - $margin) / 2 / $row_height)}]
+set rows [expr {int(floor((sqrt($margin * $margin + 2 * $core_area) - $margin) / 2 / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
