@@ -238,6 +238,7 @@ proc from_reset {net source} {
 set root_gate [$block findInst u_root_gate.u_icg]
 set frontier [list [[$root_gate findITerm ENA] getNet]]
 set moved 0
+set direct 0
 for {set depth 0} {$depth < 6} {incr depth} {
   set next {}
   foreach net $frontier {
@@ -254,7 +255,9 @@ for {set depth 0} {$depth < 6} {incr depth} {
         continue
       }
       set input [$iterm getNet]
-      if {$input ne $reset_source && [from_reset $input $reset_source]} {
+      if {$input eq $reset_source} {
+        incr direct
+      } elseif {[from_reset $input $reset_source]} {
         $iterm disconnect
         $iterm connect $reset_source
         incr moved
@@ -265,10 +268,10 @@ for {set depth 0} {$depth < 6} {incr depth} {
   }
   set frontier $next
 }
-if {$moved == 0} {
-  error "the root gate's enable has no reset term behind the reset tree"
+if {$moved + $direct == 0} {
+  error "the root gate's enable has no reset term"
 }
-utl::info FLW 12 "Moved $moved reset inputs of the root gate's enable to [$reset_source getName]."
+utl::info FLW 12 "Moved $moved reset inputs of the root gate's enable to [$reset_source getName], $direct already there."
 
 global_connect
 detailed_placement
