@@ -241,7 +241,8 @@ proc prune_buffers {net} {
 # Stitches each chain of the dict {chain flops} again in its new order, from
 # the net that fed its old first flop to the buffer at its scan output port,
 # and writes the order file. A chain that keeps its last flop keeps the path
-# from it to the port as it is.
+# from it to the port as it is. Returns the names of the nets of the old
+# order, on which buffers may now drive nothing (prune_old_nets).
 proc restitch {chain_flops order_path} {
   set block [ord::get_db_block]
   set heads {}
@@ -287,9 +288,20 @@ proc restitch {chain_flops order_path} {
     }
   }
   close $order_file
+  return [dict keys $old_nets]
+}
 
+# Removes the buffers that drive nothing on the nets of the old order, and
+# returns how many went. The tree stage calls it after its last repair. The
+# resizer keeps its list of drivers from the tree builder's repair until it
+# edits the netlist itself, and a buffer destroyed in the database before
+# then stays on that list: repair_design read a freed pin and crashed
+# (signal 11). The resizer's own remove_buffers stopped on EST-0104
+# (inconsistent parasitics) in the tree stage's session.
+proc prune_old_nets {names} {
+  set block [ord::get_db_block]
   set before [llength [$block getInsts]]
-  foreach name [dict keys $old_nets] {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       prune_buffers $net

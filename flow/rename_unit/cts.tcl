@@ -184,8 +184,8 @@ foreach chain $chains members [keep_ends [leaf_chains [remove_first_stages $core
   dict set chain_flops $chain [place_first_stages $members $stages]
 }
 dict set chain_flops 21 [place_first_stages [lindex [leaf_chains [remove_first_stages $axi_flops $stages] 1] 0] $stages]
-set removed [restitch $chain_flops $::env(BUILD)/results/scan_chains.txt]
-utl::info FLW 42 "Stitched [dict size $chain_flops] chains by clock leaf, removing $removed buffers of the old scan paths."
+set old_nets [restitch $chain_flops $::env(BUILD)/results/scan_chains.txt]
+utl::info FLW 42 "Stitched [dict size $chain_flops] chains by clock leaf."
 
 estimate_parasitics -placement
 read_sdc_after_tree flow/rename_unit/func.sdc
@@ -202,6 +202,10 @@ repair_design
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 repair_timing -setup -setup_margin 20
+
+# OLD SCAN PATHS
+set removed [prune_old_nets $old_nets]
+utl::info FLW 44 "Removed $removed buffers of the old scan paths."
 
 # DETAILED PLACEMENT
 detailed_placement
