@@ -61,6 +61,73 @@ guide dispatch_queue [list \
   [list $east_edge [$core yMin] [$core xMax] [$core yMax]] \
   [list $east_tile $spine_bottom $east_edge $spine_top]] {u_queue.*}
 
+# STALL EVENTS
+# The stall event registers in u_axi_regs sample dec_valid, which arrives
+# 720 ps into the cycle. Left to their connections they sat beside the stall
+# counters and the ready flop, 314 um east of the pin, and were the top's
+# worst setup endpoints in the release run, -25.27 ps after global-route
+# repair and -8.92 ps at sign-off. They and the gates between them and the
+# pin therefore join stage D's guide.
+# Their other inputs, the ready flop and the stall causes, and the counter
+# gates that they enable are registers with a whole cycle for the wire.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential]}]
+}
+
+# Logic cells reached from a net within depth cells, towards its loads
+# (forward) or towards its driver (backward).
+proc logic_cone {net direction depth} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_logic $inst]} {
+      continue
+    }
+    if {$direction eq "forward" && [$iterm isInputSignal]} {
+      set next [lmap pin [$inst getITerms] {if {![$pin isOutputSignal]} continue; set pin}]
+    } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+      set next [lmap pin [$inst getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+    } else {
+      continue
+    }
+    lappend found $inst
+    foreach pin $next {
+      if {[$pin getNet] ne "NULL"} {
+        lappend found {*}[logic_cone [$pin getNet] $direction [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set stall_events {}
+foreach inst [$block getInsts] {
+  if {[string match {u_axi_regs.stall_event*} [$inst getName]]} {
+    lappend stall_events $inst
+  }
+}
+set from_pin [logic_cone [[$block findBTerm dec_valid] getNet] forward 6]
+set stall_logic {}
+foreach flop $stall_events {
+  foreach inst [logic_cone [[$flop findITerm D] getNet] backward 6] {
+    if {$inst in $from_pin && $inst ni $stall_logic} {
+      lappend stall_logic $inst
+    }
+  }
+}
+if {[llength $stall_events] == 0 || [llength $stall_logic] == 0} {
+  error "no stall event registers or no logic from dec_valid to them"
+}
+set stage_d [$block findGroup stage_d]
+foreach inst [concat $stall_events $stall_logic] {
+  $stage_d addInst $inst
+}
+utl::info FLW 23 "Stage D's guide also holds [llength $stall_events] stall event flops and [llength $stall_logic] cells from dec_valid to them."
+
 # GLOBAL PLACEMENT
 # A first pass without the pins places the cells inside their guides, and
 # the pins are then ordered along their edges. The guides are removed before
@@ -94,6 +161,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 21 "Holding [llength $group_enables] group enable flops."
 
+# The stall event flops and their logic from dec_valid are held likewise.
+# Free, the timing-driven pass pulls them back toward the counters.
+set stall_cells [concat $stall_events $stall_logic]
+foreach inst $stall_cells {
+  $inst setPlacementStatus FIRM
+}
+
 # RESET SYNCHRONIZER
 # The core reset synchronizer drives rst_n of all eight tiles, which ask for
 # it about 565 ps ahead of their clock, so it is held at the middle of the
@@ -117,7 +191,7 @@ utl::info FLW 22 "Holding [llength $reset_flops] reset synchronizer flops at the
 global_placement -skip_initial_place -timing_driven -density $density
 
 # Legalization may still move them by a site or a row.
-foreach inst [concat $group_enables $reset_flops] {
+foreach inst [concat $group_enables $stall_cells $reset_flops] {
   $inst setPlacementStatus PLACED
 }
 
@@ -174,7 +248,8 @@ utl::redirectFileEnd
 
 # Where the guided flops ended, as x in um: least, mean and greatest.
 set places [open $::env(BUILD)/reports/3_place_groups.rpt w]
-foreach {label pattern} {stage_d d_* group_enables d_group_hold* free_lists u_*_free.* dispatch_queue u_queue.*} {
+foreach {label pattern} {stage_d d_* group_enables d_group_hold* stall_events u_axi_regs.stall_event* \
+                           free_lists u_*_free.* dispatch_queue u_queue.*} {
   set xs {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
