@@ -131,9 +131,38 @@ proc repair_slews {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# A net that the repair splits keeps its extracted wire to every old load,
+# and the nets of new cells have no wire at all. In the release run the slew
+# repair moved nine loads of g_retire[5].free_q[6] behind a buffer, the
+# session still read 14.8 fF on its output and +27 ps of hold on its scan
+# hop to g_retire[2].entry_q[9], and the whole route left 3.8 fF and
+# -2.18 ps at FF. The nets of every added cell are therefore estimated from
+# placement before each timing repair.
+proc estimate_new_nets {before} {
+  set nets {}
+  foreach inst [eco_changed $before] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+  utl::info FLW 83 "Estimated the wires of [dict size $nets] nets on added cells."
+}
+
 limit_tile_inputs
 repair_slews
+estimate_new_nets $before
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+estimate_new_nets $before
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 repair_slews
 
