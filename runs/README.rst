@@ -81,6 +81,9 @@ clean run, one ECO round    rename_unit  final      +6.44        0          +6.8
                                                                                                    DRC clean)
 clean run                   rename_unit  final      +6.44        0          +6.88 (FF)   0         0            clean_run.rst
                             (flat)
+top, stall event guide      rename_unit  place      +0.16        0          +11.00       not run   not run      rename_unit_stall_events.rst
+top, stall event guide      rename_unit  cts        +16.51       0          +5.69        not run   not run      rename_unit_stall_events.rst
+top, stall event guide      rename_unit  grt        +0.01        0          +8.78        0         not run      rename_unit_stall_events.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
