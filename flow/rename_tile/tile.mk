@@ -176,12 +176,12 @@ TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
 endif
 rename_tile-views: $(TILE_VIEWS)/rename_tile.lef $(TILE_LIBS)
 
-$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS) flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/rename_tile/view_transitions.tcl flow/common/view_figures.tcl flow/common/open.tcl))
+$(eval $(call stamp,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS) flow/rename_tile/views.tcl flow/rename_tile/views.sdc flow/rename_tile/view_transitions.tcl flow/common/view_figures.tcl flow/common/open.tcl $(TILE_VIEW_SCRIPTS)))
 $(TILE_VIEWS)/rename_tile.lef: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_lef.log,$(TILE_RUN) \
 	  $(TILE_VIEW_SOURCE) VIEW=lef OUTPUT=$@)
 ifeq ($(TILE_VIEW_STAGE),final)
-$(TILE_VIEWS)/rename_tile_%.lib: $(TILE_STAMPS)/views $(TILE_VIEW_SCRIPTS)
+$(TILE_VIEWS)/rename_tile_%.lib: $(TILE_STAMPS)/views
 	$(call run_openroad,flow/rename_tile/views.tcl,$(TILE)/logs/views_$*.log,$(TILE_RUN) \
 	  $(TILE_VIEW_SOURCE) VIEW=$* OUTPUT=$(TILE_VIEWS)/rename_tile_$*.model.lib FIGURES=$(TILE_VIEWS)/rename_tile_$*)
 	$(PYTHON) scripts/view_wire.py --model $(TILE_VIEWS)/rename_tile_$*.model.lib \
