@@ -137,11 +137,31 @@ proc eco_route {before output reports} {
     }
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
+  # Every net on a scan flop's SE pin loses its wires too. That pin is an M2
+  # bar across the cell, and a wired net that enters it on M2 from the east
+  # ends in a patch 12 nm west of its access point. Where a router worker's
+  # edge falls under that patch, the run stopped on DRT-1231 at the pin as
+  # soon as that pass ripped the net up. Nets routed in the same session never
+  # stopped so, and each incremental run of the top stopped at another pin of
+  # this kind.
+  set scan_enable 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr scan_enable
+    }
+  }
+  utl::info FLW 14 "Routing $scan_enable scan enable nets again."
   # With ECO_FULL_ROUTE set, every net loses its wires and the router routes
-  # the whole top again on the global route's guides. On the top, each
-  # incremental run stopped on DRT-1231 at a scan enable pin in the second
-  # pass, where the router rips up wired nets around its violations: run
-  # again with the scan enable among the nets above, it stopped at two others.
+  # the whole top again on the global route's guides.
   if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -168,7 +188,7 @@ proc eco_route {before output reports} {
   # in the same session reopened the whole design on the tile, so the round
   # names the pins in its access file and stops, and make runs it again from
   # the start with those pins' nets among the nets above.
-  if {[catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
     set log [open $::env(BUILD)/logs/$name.log]
     set text [read $log]
     close $log

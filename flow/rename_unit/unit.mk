@@ -143,10 +143,11 @@ UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_COR
 # synchronizer's earlier clock, chains for early port registers, buffers for
 # slow clock pins) are made at the tree stage, and hold keeps a few ps in
 # hand, since the tree and global-route stages repair it with 10 ps. Its
-# route is a whole detailed route on the global route's guides, about an
-# hour, because every incremental route of the top stopped on DRT-1231.
+# route is incremental and keeps the wires that the repair was timed on,
+# apart from the edited cells' nets, their neighbours' and the scan enable
+# nets (eco_route.tcl).
 UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=15 \
-  ECO_UNBUFFER_SETUP_MARGIN=10 ECO_UNBUFFER_HOLD_MARGIN=10 ECO_FULL_ROUTE=1
+  ECO_UNBUFFER_SETUP_MARGIN=10 ECO_UNBUFFER_HOLD_MARGIN=10
 $(eval $(call unit_extract,extract_route,5_route))
 $(eval $(call unit_eco,eco,5_route,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),flow/rename_unit/eco.tcl))
 
