@@ -151,6 +151,16 @@ UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=10 ECO
 $(eval $(call unit_extract,extract_route,5_route))
 $(eval $(call unit_eco,eco,5_route,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),flow/rename_unit/eco.tcl))
 
+# A second round repairs on the first round's new wires. The first round
+# times the pins that its pin swaps and load splits move with the old wires'
+# parasitics, which leave those pins out, so a repaired path can read tens of
+# ps better than it routes. The second round needs a few edits, and its
+# route is incremental too.
+UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=15 \
+  ECO_UNBUFFER_SETUP_MARGIN=5 ECO_UNBUFFER_HOLD_MARGIN=10
+$(eval $(call unit_extract,extract_eco,5_3_eco))
+$(eval $(call unit_eco,eco2,5_3_eco,5_3_eco2,eco_fallback.tcl,$(UNIT_ECO_ROUND_2),flow/rename_unit/eco.tcl))
+
 # A second round times the routed top flat, with the tile's netlist and
 # parasitics in its eight places, and moves the top's cells on paths into the
 # tiles that miss setup there to their SLVT twins (eco_flat.tcl). The tile's
@@ -158,10 +168,10 @@ $(eval $(call unit_eco,eco,5_route,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),
 # negative. A swap keeps the footprint and the pins, so nothing is routed
 # again.
 UNIT_ECO_FLAT := BUILD=$(UNIT) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-  ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_NETLIST=$(UNIT_RESULTS)/5_3_eco.v ECO_SPEF=$(UNIT_RESULTS)/5_3_eco.spef \
+  ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_4_eco ECO_NETLIST=$(UNIT_RESULTS)/5_3_eco2.v ECO_SPEF=$(UNIT_RESULTS)/5_3_eco2.spef \
   ECO_SWAPS=$(UNIT)/reports/5_4_eco_swaps.txt ECO_FLAT_SETUP_MARGIN=8 ECO_FLAT_HOLD_MARGIN=5
 UNIT_FLAT_STA := timeout 1h sta -no_init -threads 4 -exit
-$(eval $(call unit_extract,extract_eco,5_3_eco))
+$(eval $(call unit_extract,extract_eco2,5_3_eco2))
 #
 # The flat sessions read the top's stand-alone SDC of their corner, written
 # from this database through the tiles' views as sign-off times the top
@@ -171,23 +181,23 @@ $(eval $(call unit_extract,extract_eco,5_3_eco))
 # round read +2.83 ps as the worst setup, while the final report and its
 # sign-off read -8.9 ps from dec_valid to u_axi_regs.stall_event[0].
 UNIT_ECO_SDC := $(UNIT)/eco
-UNIT_ECO_SDC_RUN := LEVEL=rename_unit MODE=func DATABASE=$(UNIT_RESULTS)/5_3_eco.odb SPEF=$(UNIT_RESULTS)/5_3_eco.spef \
+UNIT_ECO_SDC_RUN := LEVEL=rename_unit MODE=func DATABASE=$(UNIT_RESULTS)/5_3_eco2.odb SPEF=$(UNIT_RESULTS)/5_3_eco2.spef \
   FLOW_HOME=$(FLOW_HOME) timeout 1h openroad -no_init -threads 4 -exit flow/common/standalone_sdc.tcl
-$(eval $(call stamp,$(UNIT_STAMPS)/eco_flat,$(UNIT_RESULTS)/5_3_eco.odb $(UNIT_RESULTS)/5_3_eco.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/rename_tile_slow.lib $(TILE_VIEWS)/rename_tile_fast.lib flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/standalone_sdc.tcl /opt/signoff/sdc.tcl flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
+$(eval $(call stamp,$(UNIT_STAMPS)/eco_flat,$(UNIT_RESULTS)/5_3_eco2.odb $(UNIT_RESULTS)/5_3_eco2.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/rename_tile_slow.lib $(TILE_VIEWS)/rename_tile_fast.lib flow/rename_unit/eco_flat.tcl flow/rename_unit/eco_flat_db.tcl flow/rename_unit/func.sdc flow/common/standalone_sdc.tcl /opt/signoff/sdc.tcl flow/common/open.tcl,'$(UNIT_ECO_FLAT)'))
 $(UNIT_RESULTS)/5_4_eco.odb: $(UNIT_STAMPS)/eco_flat
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco_netlist.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=netlist)
 	mkdir -p $(UNIT)/reports $(UNIT_ECO_SDC)
-	( CORNER=SS OUTPUT=$(UNIT_ECO_SDC)/5_3_eco_func_SS.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_slow.lib \
+	( CORNER=SS OUTPUT=$(UNIT_ECO_SDC)/5_3_eco2_func_SS.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_slow.lib \
 	    $(UNIT_ECO_SDC_RUN) > $(UNIT)/logs/5_4_eco_sdc_SS.log 2>&1 ) & slow=$$!; \
-	( CORNER=FF OUTPUT=$(UNIT_ECO_SDC)/5_3_eco_func_FF.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_fast.lib \
+	( CORNER=FF OUTPUT=$(UNIT_ECO_SDC)/5_3_eco2_func_FF.sdc TILE_VIEW=$(TILE_VIEWS)/rename_tile_fast.lib \
 	    $(UNIT_ECO_SDC_RUN) > $(UNIT)/logs/5_4_eco_sdc_FF.log 2>&1 ) & fast=$$!; \
 	status=0; wait $$slow || status=1; wait $$fast || status=1; \
 	grep -h -E '^(reference|worst_|largest_difference)' $(UNIT)/logs/5_4_eco_sdc_SS.log $(UNIT)/logs/5_4_eco_sdc_FF.log; \
 	test $$status -eq 0 || { tail -n 5 $(UNIT)/logs/5_4_eco_sdc_SS.log $(UNIT)/logs/5_4_eco_sdc_FF.log; false; }
-	$(UNIT_ECO_FLAT) ECO_CORNER=SS ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco_func_SS.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
+	$(UNIT_ECO_FLAT) ECO_CORNER=SS ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco2_func_SS.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
 	  > $(UNIT)/logs/5_4_eco_setup.log 2>&1 || { tail -n 30 $(UNIT)/logs/5_4_eco_setup.log; false; }
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_setup.log
-	$(UNIT_ECO_FLAT) ECO_CORNER=FF ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco_func_FF.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
+	$(UNIT_ECO_FLAT) ECO_CORNER=FF ECO_SDC=$(UNIT_ECO_SDC)/5_3_eco2_func_FF.sdc $(UNIT_FLAT_STA) flow/rename_unit/eco_flat.tcl \
 	  > $(UNIT)/logs/5_4_eco_hold.log 2>&1 || { tail -n 30 $(UNIT)/logs/5_4_eco_hold.log; false; }
 	grep -E '^(swaps|worst)' $(UNIT)/logs/5_4_eco_hold.log
 	$(call run_openroad,flow/rename_unit/eco_flat_db.tcl,$(UNIT)/logs/5_4_eco.log,$(UNIT_RUN) $(UNIT_ECO_FLAT) ECO_FLAT_STEP=swap)
