@@ -81,6 +81,10 @@ clean run, one ECO round    rename_unit  final      +6.44        0          +6.8
                                                                                                    DRC clean)
 clean run                   rename_unit  final      +6.44        0          +6.88 (FF)   0         0            clean_run.rst
                             (flat)
+top, incremental ECO 1      rename_unit  final      +1.94        0          -2.15 (FF)   0         0            6,844.7,
+                                                                                                                rename_unit_eco_route.rst
+top, incremental ECO 2      rename_unit  final      +2.90        0          +7.49 (FF)   0         0            6,845.6,
+                                                                                                                rename_unit_eco_route.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

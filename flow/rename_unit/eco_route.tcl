@@ -138,12 +138,12 @@ proc eco_route {before output reports} {
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
   # Every net on a scan flop's SE pin loses its wires too. That pin is an M2
-  # bar across the cell, and a wired net that enters it on M2 from the east
-  # ends in a patch 12 nm west of its access point. Where a router worker's
-  # edge falls under that patch, the run stopped on DRT-1231 at the pin as
-  # soon as that pass ripped the net up. Nets routed in the same session never
-  # stopped so, and each incremental run of the top stopped at another pin of
-  # this kind.
+  # bar across the cell, which wires often meet on M2 itself, and the router
+  # cuts a wire where it crosses the edge of one of its boxes. Where such a
+  # cut lies on the bar, a later route stopped on DRT-1231 at the pin in the
+  # pass with that edge, once it ripped the net up. Nets routed in the same
+  # session never stopped so, and routing a stopped pin's net again only
+  # moved the stop to another such pin.
   set scan_enable 0
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
