@@ -5,10 +5,10 @@ Every incremental detailed route of the top had stopped on DRT-1231 (a pin
 without an access point) at the SE pin of a scan flop, on a net that the ECO
 had not touched, so the first ECO round routed the whole top again. In the
 release run (``runs/release_run.rst``) the repair read +10.38 ps of setup
-and +8.0 ps of hold on the old wires, and sign-off read -8.92 ps and
--2.18 ps after the whole route. The runs below are on a copy of the release run's build
-(``/var/cache/ozarkridge-ecoroute``, stages equal to commit e73086b), from
-its routed database on.
+and +8.0 ps of hold on the old wires, and sign-off read -8.92 ps and -2.18
+ps after the whole route. The runs below are on a copy of the release run's
+build (``/var/cache/ozarkridge-ecoroute``, stages equal to commit e73086b),
+from its routed database on.
 
 Cause
 -----
@@ -36,19 +36,20 @@ Pin (``/SE``)                                         Level  Pass   Net's M2 wir
 ====================================================  =====  =====  ================================
 
 In every case the wire's M2 segment ends exactly on a box edge that lies on
-the bar, and the route stopped in the pass whose boxes have that edge: the
-first pass's edges lie at multiples of 7 gcells and the third pass's
-5 gcells earlier, which is where each edge above falls. The whole route that
-left the wire had run the same passes, so an ECO route meets the same edges.
-Once that pass rips the net up, the pin is found without an access point in
-the box. Nets that were routed in the same session never stopped like this,
-in any whole route of either level. Of the 5,728 SE pins (147 nets) of the
-release run's first-round database, about 1,460 have a box edge of each of
-the first three passes on the bar, and 4 to 11 a pass have it 29 nm inside
-the east end, as at its stop.
-Routing one stopped pin's net again only moved the stop to the next such
-pin, which is why the retry in ``unit.mk`` could not get the top through,
-while the tile, with fewer of them, needed one retry.
+the bar, and the route stopped in the pass whose boxes have that edge. The
+first pass's edges lie at multiples of 7 gcells and the third pass's 5
+gcells earlier, which is where each edge above falls. The whole route that
+left the wire had run the same passes, so an ECO route meets the same edges,
+and the router reports the pin without an access point once that pass rips
+the net up. We did not read the router's source to see why. Nets routed in
+the same session never stopped like this, in any whole route of either
+level. Of the 5,728 SE pins (147 nets) of the release run's first-round
+database, about 1,460 have a box edge of each of the first three passes on
+the bar, and 4 to 11 a pass have it 29 nm inside the east end, as at its
+stop. Routing one stopped pin's net again only moved the stop to the next
+such pin, which is why the retry in ``unit.mk`` could not get the top
+through, while the tile (2,600 SE pins) got through with one retry in each
+build.
 
 Fix
 ---
@@ -65,11 +66,11 @@ the first round's new wires (commit c93a148, below).
 Round 1, incremental
 --------------------
 
-``make rename_unit-eco`` and ``make rename_unit`` on commit 922440e. The
-repair is the release run's, to the cell: two hold buffers out, 25 slew
-buffers, 99 cells resized and two pin swaps for setup (+10.38 ps at WC on
-the old wires), 36 hold buffers (+8.0 ps at BC), 147 cells changed. The
-route then ran once, with no DRT-1231:
+``make rename_unit-eco`` and ``make rename_unit`` on commit 922440e. Up to
+the route, the round's log is the release run's line for line: two hold
+buffers out, 25 slew buffers, 99 cells resized and two pin swaps for setup
+(+10.38 ps at WC on the old wires), 36 hold buffers (+8.0 ps at BC), 147
+cells changed. The route then ran once, with no DRT-1231:
 
 .. code-block:: text
 
@@ -87,7 +88,7 @@ After the second and the third pass, 319 of the violations were metal
 spacing between the rails and wires at clock buffer inputs (232 on M2, 87 on
 M1), mostly on nets that the round had not destroyed. The fourth pass routed
 those nets again and cleared them. The release run's second round read 104
-and 309 metal spacing violations on M1 and M2 after two passes; no report of
+and 309 metal spacing violations on M1 and M2 after two passes. No report of
 them was kept, so whether they were the same is not known.
 
 Why the repaired paths moved
@@ -168,8 +169,27 @@ modes:
      to g_retire[2].entry_q[9]$_DFF_P_/SI; 1 of 16074 endpoints miss
    figures: period_ns=1.111 setup_slack_ns=0.001938 hold_slack_ns=-0.002145
 
+The whole sign-off, ``signoff run signoff/rename_unit.toml`` on round 2's
+database (3,420 s), passed 28 checks, routing, DRC, LVS, slack, clocks,
+electrical and IR among them. It failed levels and record, because this
+build has no sign-off run of the tile under ``build/signoff``: levels finds
+no run of the tile's own on its GDS, and power without the tiles' runs read
+28.071 mW against the recorded 72.231 mW.
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rename_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 28.071, recorded as 72.231 (within 1.44)
+   SIGNOFF FAIL rename_unit (not signed off): 28 passed; failed: levels, record;
+     not applicable: frozen, antenna, rebuilt, faults
+
 Not checked
 -----------
+
+* The tile's sign-off was not run in this build, so levels and the top's
+  power with the tiles were not judged, and ``make release`` was not run.
 
 * The retry on DRT-1231 did not run, since nothing stopped, so it was not
   seen to work again after this change.
