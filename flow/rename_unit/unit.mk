@@ -161,7 +161,7 @@ UNIT_ECO_ROUND_2 := ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 ECO_SETUP_MARGIN=5 ECO
 $(eval $(call unit_extract,extract_eco,5_3_eco))
 $(eval $(call unit_eco,eco2,5_3_eco,5_3_eco2,eco_fallback.tcl,$(UNIT_ECO_ROUND_2),flow/rename_unit/eco.tcl))
 
-# A second round times the routed top flat, with the tile's netlist and
+# A last round times the routed top flat, with the tile's netlist and
 # parasitics in its eight places, and moves the top's cells on paths into the
 # tiles that miss setup there to their SLVT twins (eco_flat.tcl). The tile's
 # view reads those paths better than they are where its setup arc is
