@@ -84,6 +84,10 @@ clean run                   rename_unit  final      +6.44        0          +6.8
 top, stall event guide      rename_unit  place      +0.16        0          +11.00       not run   not run      rename_unit_stall_events.rst
 top, stall event guide      rename_unit  cts        +16.51       0          +5.69        not run   not run      rename_unit_stall_events.rst
 top, stall event guide      rename_unit  grt        +0.01        0          +8.78        0         not run      rename_unit_stall_events.rst
+top, incremental ECO 1      rename_unit  final      +1.94        0          -2.15 (FF)   0         0            6,844.7,
+                                                                                                                rename_unit_eco_route.rst
+top, incremental ECO 2      rename_unit  final      +2.90        0          +7.49 (FF)   0         0            6,845.6,
+                                                                                                                rename_unit_eco_route.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
