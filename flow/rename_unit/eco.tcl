@@ -161,7 +161,12 @@ proc estimate_new_nets {before} {
 limit_tile_inputs
 repair_slews
 estimate_new_nets $before
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+
+# A pin swap moves a net onto an input that the extracted wire has no node
+# for, so the repair reads it without wire delay. In the release build one
+# swap read +76.3 ps and routed at -12.64 ps, with 62 ps of wire on the new
+# pin. The repair therefore swaps no pins.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap
 estimate_new_nets $before
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 repair_slews
