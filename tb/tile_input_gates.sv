@@ -1,10 +1,12 @@
 // TILE INPUT GATE PROBE
 // The input gate's enable reaches no port, so a probe is bound into every
 // instance of the kit's clock gate cell and picks out each tile's input gate
-// by its own instance path, as the free list probe does. The enable is
-// sampled on the falling edge of the gate's clock, while the latch is open
-// and the enable has settled, so the bench reads at a rising edge the value
-// that the gate used for it.
+// by its own instance path, as the free list probe does. The probe follows
+// the enable while the gate's clock is low, as the gate's latch does, so the
+// bench reads at a rising edge the value that the gate used for it. A probe
+// that samples on the falling edge of the gate's clock reads a stale enable
+// in the cycle that wakes a tile, because the tile's root gate holds that
+// clock low until the edge.
 package tile_gate_probe;
 
   localparam int TILES = 8;
@@ -35,8 +37,8 @@ module tile_input_gate_probe (
     if (tile >= 0) tile_gate_probe::input_gates[tile]++;
   end
 
-  always @(negedge clk)
-    if (tile >= 0) tile_gate_probe::input_enable[tile] = enable;
+  always @(clk or enable or tile)
+    if (tile >= 0 && clk === 1'b0) tile_gate_probe::input_enable[tile] = enable;
 
 endmodule
 
