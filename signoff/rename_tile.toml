@@ -94,6 +94,42 @@ files = [
 defines = ["TILE_INPUT_GATES"]
 plusargs = ["+test=workload", "+test=intonly", "+test=directed"]
 
+# ROOT CLOCK GATE
+# The root gate and the gates below it show at no port of the unit either,
+# so this build binds a probe of its own into the clock gate cells. In every
+# run no gate below a closed root may be open but the checkpoint ID gate,
+# the root must be open whenever the ports or the core reset need the tile,
+# and a stopped tile may wake only for its class or a restore. Each run
+# prints every tile's share of cycles with the root open.
+[[extra_bench]]
+top = "rename_unit_tb"
+files = [
+  "rtl/reset_sync.sv",
+  "rtl/rename_free_list.sv",
+  "rtl/rename_checkpoints.sv",
+  "rtl/rename_dispatch_queue.sv",
+  "rtl/rename_axi_regs.sv",
+  "rtl/rename_merge_column.sv",
+  "rtl/rename_unit.sv",
+  "tb/tile_root_gates.sv",
+  "tb/rename_unit_tb.sv",
+]
+defines = ["TILE_ROOT_GATES"]
+plusargs = [
+  "+test=workload",
+  "+test=idle",
+  "+test=intonly",
+  "+test=directed",
+  "+test=flush +seed=1",
+  "+test=backpressure +seed=2",
+  "+test=exhaust +seed=3",
+  "+test=retire +seed=4",
+  "+test=reset_core +seed=5",
+  "+test=reset_axi +seed=6",
+  "+test=reset_both +seed=7",
+  "+test=axi +seed=8",
+]
+
 # SCAN
 # The placement stage swaps every flop for SDFH and stitches two chains by
 # location, so the RTL's tied-off scan outputs are rewired in the layout.

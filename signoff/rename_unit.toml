@@ -47,6 +47,30 @@ files = ["tb/free_list_gates.sv", "tb/rename_unit_tb.sv"]
 defines = ["FREE_LIST_GATES"]
 plusargs = ["+test=workload", "+test=idle", "+test=intonly"]
 
+# TILE ROOT CLOCK GATES
+# The tiles' root gates are woken by the top, and neither they nor the gates
+# below them reach a port, so this build binds the tile's root gate probe
+# into the clock gate cells and checks every tile in the same runs as the
+# tile's own configuration does.
+[[extra_bench]]
+top = "rename_unit_tb"
+files = ["tb/tile_root_gates.sv", "tb/rename_unit_tb.sv"]
+defines = ["TILE_ROOT_GATES"]
+plusargs = [
+  "+test=workload",
+  "+test=idle",
+  "+test=intonly",
+  "+test=directed",
+  "+test=flush +seed=1",
+  "+test=backpressure +seed=2",
+  "+test=exhaust +seed=3",
+  "+test=retire +seed=4",
+  "+test=reset_core +seed=5",
+  "+test=reset_axi +seed=6",
+  "+test=reset_both +seed=7",
+  "+test=axi +seed=8",
+]
+
 # SCAN
 # The placement stage swaps every flop of the top for SDFH and stitches its
 # own chains 16 to 21 by location, so those six scan outputs, which the RTL

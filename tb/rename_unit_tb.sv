@@ -773,8 +773,10 @@ module rename_unit_tb;
       int delay;
       rob_t entry;
       for (int r = 0; r < REGS; r++) spec_map[r] = map_work[r];
-      if (g.checkpoint && id >= 0)
+      if (g.checkpoint && id >= 0) begin
         for (int r = 0; r < REGS; r++) checkpoint_map[id][r] = map_work[r];
+        note_capture(id, p.accept_edge);
+      end
       delay = be_delay_min + random_below(be_delay_max - be_delay_min + 1);
       for (int i = 0; i < SLOTS; i++)
         if (g.slot_valid[i] && g.dst_valid[i]) begin
@@ -875,6 +877,7 @@ module rename_unit_tb;
     if (live) begin
       while (live_q.size() > position + 1) void'(live_q.pop_back());
       for (int r = 0; r < REGS; r++) spec_map[r] = checkpoint_map[flush_checkpoint][r];
+      flush_target_gated = checkpoint_gated[flush_checkpoint];
       start_epoch((int'(flush_checkpoint) + 1) % NUM_CHECKPOINTS);
     end else begin
       live_q.delete();
@@ -1539,6 +1542,19 @@ module rename_unit_tb;
   int               tile_quiet_cycles [TILES];
   int               tile_wrong_cycles [TILES];
 
+  function automatic logic [TILES-1:0] owned_tiles();
+    logic [TILES-1:0] owned;
+    owned = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (dec_slot_valid[i] && dec_dst_valid[i])
+        owned[dec_dst_reg[i*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
+      for (int s = 0; s < SRCS; s++)
+        if (dec_slot_valid[i] && dec_src_valid[i*SRCS + s])
+          owned[dec_src_reg[(i*SRCS + s)*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
+    end
+    return owned;
+  endfunction
+
 `ifdef TILE_INPUT_GATES
   function automatic void check_tile_gates(int at_edge);
     logic [TILES-1:0] owned;
@@ -1566,14 +1582,7 @@ module rename_unit_tb;
     end
 
     // the group that D holds in the next cycle
-    owned = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (dec_slot_valid[i] && dec_dst_valid[i])
-        owned[dec_dst_reg[i*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
-      for (int s = 0; s < SRCS; s++)
-        if (dec_slot_valid[i] && dec_src_valid[i*SRCS + s])
-          owned[dec_src_reg[(i*SRCS + s)*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
-    end
+    owned = owned_tiles();
     tile_expect_known = !core_pin_low() && !core_in_reset(at_edge) && at_edge > core_rise_edge + 4;
     tile_expect_load = dec_valid && dec_ready && !flush_valid;
     tile_expect_owned = owned;
@@ -1607,6 +1616,222 @@ module rename_unit_tb;
   endfunction
 `endif
 
+  // TILE ROOT GATES
+  // A tile's root gate may close only when no register of the tile would
+  // load under an ungated clock, so in every cycle with the root closed each
+  // gate below it must be closed too. The checkpoint ID gate is left out,
+  // since that register and the capture flag may go stale while every row
+  // holds the map. The ungated flags of stage R and of the held results need
+  // no check of their own: the result gate is closed only while both are low,
+  // and the stage R flag would load only with the input gate open.
+  //
+  // From the ports, the root must also be open at the edge that loads a
+  // group of the tile into its input register, at the two edges after it,
+  // which load the group's results and then clear them, at the edge that
+  // writes a commit of the tile and at the edge of every restore. Cycles from
+  // the fall of the core reset pin until four cycles after its rise are not
+  // checked, except that the root must be open while the core reset acts.
+  //
+  // A tile whose root has closed holds still, so from then on until a group
+  // of its own or a restore it may be clocked only at an edge with a group
+  // of its class in D, a commit of its class or a restore. The class of a
+  // group is taken from its fields without the slot valids, as the top takes
+  // it. The enables are read through tb/tile_root_gates.sv in the extra
+  // sign-off benches (TILE_ROOT_GATES), and other builds print a note.
+  localparam int ROOT_HISTORY = 256;
+  localparam int GATES_BELOW_ROOT = 3 + 2 * REGS_PER_TILE + NUM_CHECKPOINTS;  // input, result, row-current, entries, rows
+
+  logic [TILES-1:0] root_owned_seen [3] = '{default: '0};  // groups into D at the last three edges, newest first
+  logic [TILES-1:0] root_commit_seen = '0;     // commits taken at the edge before
+  logic [TILES-1:0] root_class_seen = '0;      // tiles of the classes of the group into D and of the commits at the edge before
+  logic [TILES-1:0] root_settled = '0;         // closed since the tile's last group or restore
+  bit               root_flush_seen = 1'b0;
+  bit               root_before_known = 1'b0;
+  logic [TILES-1:0] root_open_before = '0;
+  logic [TILES-1:0] root_open_history [ROOT_HISTORY];
+  int               root_history_edge [ROOT_HISTORY];
+  logic [TILES-1:0] checkpoint_gated [NUM_CHECKPOINTS];   // tiles whose root was closed at the row's last capture
+  logic [TILES-1:0] flush_target_gated = '0;
+  int               root_counted_cycles [TILES];
+  int               root_open_cycles [TILES];
+  int               root_unsafe_cycles [TILES];
+  int               root_missed_cycles [TILES];
+  int               root_reset_cycles [TILES];
+  int               root_idle_cycles [TILES];
+  int               root_group_wakes [TILES];
+  int               root_commit_wakes [TILES];
+  int               root_restore_wakes [TILES];
+  int               root_class_wakes [TILES];
+
+`ifdef TILE_ROOT_GATES
+  localparam bit ROOT_PROBE = 1'b1;
+
+  function automatic void check_root_gates(int at_edge);
+    logic [TILES-1:0] open;
+    logic [TILES-1:0] committed;
+    logic [CLASSES-1:0] classes;
+    bit honoured;
+    bit checked;
+    bit transferred;
+
+    honoured = !core_pin_low() && !core_in_reset(at_edge);
+    checked = honoured && at_edge > core_rise_edge + 4 && at_edge > 3 && scan_en === 1'b0;
+    for (int t = 0; t < TILES; t++) open[t] = tile_root_probe::root_enable[t] === 1'b1;
+    root_open_history[at_edge % ROOT_HISTORY] = open;
+    root_history_edge[at_edge % ROOT_HISTORY] = at_edge;
+
+    // the core reset must reach every register of a tile
+    if (core_in_reset(at_edge) && at_edge > 3)
+      for (int t = 0; t < TILES; t++)
+        if (tile_root_probe::root_enable[t] !== 1'b1) begin
+          if (root_reset_cycles[t] == 0) fail($sformatf("u_tile_%0d root clock gate closed during the core reset", t));
+          root_reset_cycles[t]++;
+        end
+
+    // the cycle that ends at this edge
+    if (checked) begin
+      for (int t = 0; t < TILES; t++) begin
+        logic             enable;
+        logic [tile_root_probe::GATES-1:0] below;
+        logic [tile_root_probe::GATES-1:0] present;
+        string            reason;
+        enable = tile_root_probe::root_enable[t];
+        present = (tile_root_probe::GATES'(1) << tile_root_probe::other_gates[t]) - 1;
+        below = tile_root_probe::other_enable[t] & present;
+        root_counted_cycles[t]++;
+        if (enable === 1'b1) root_open_cycles[t]++;
+        if (enable !== 1'b0 && enable !== 1'b1) begin
+          if (root_unsafe_cycles[t] == 0) fail($sformatf("u_tile_%0d root clock gate enable %b", t, enable));
+          root_unsafe_cycles[t]++;
+        end else if (enable === 1'b0 && below !== '0) begin
+          if (root_unsafe_cycles[t] == 0) begin
+            string names;
+            names = "";
+            for (int g = 0; g < tile_root_probe::GATES; g++)
+              if (below[g] !== 1'b0) names = {names, " ", tile_root_probe::other_name[t][g]};
+            fail($sformatf("u_tile_%0d root clock gate closed while gates below it are open:%s", t, names));
+          end
+          root_unsafe_cycles[t]++;
+        end
+
+        reason = "";
+        if (root_flush_seen) reason = "restores the map";
+        else if (root_commit_seen[t]) reason = "writes a commit of the tile";
+        else if (root_owned_seen[0][t]) reason = "loads a group of the tile";
+        else if (root_owned_seen[1][t]) reason = "loads the results of a group of the tile";
+        else if (root_owned_seen[2][t]) reason = "clears the results of the tile's last group";
+        if (reason != "" && enable !== 1'b1) begin
+          if (root_missed_cycles[t] == 0)
+            fail($sformatf("u_tile_%0d root clock gate closed at an edge that %s", t, reason));
+          root_missed_cycles[t]++;
+        end
+
+        if (root_settled[t] && enable === 1'b1 && !root_class_seen[t] && !root_flush_seen) begin
+          if (root_idle_cycles[t] == 0)
+            fail($sformatf("u_tile_%0d root clock gate open with no group, commit or restore of its class since it closed", t));
+          root_idle_cycles[t]++;
+        end
+
+        if (root_before_known && enable === 1'b1 && !root_open_before[t]) begin
+          if (root_owned_seen[0][t]) root_group_wakes[t]++;
+          else if (root_commit_seen[t]) root_commit_wakes[t]++;
+          else if (root_flush_seen) root_restore_wakes[t]++;
+          else root_class_wakes[t]++;
+        end
+
+        if (root_owned_seen[0][t] || root_flush_seen) root_settled[t] = 1'b0;
+        else if (enable === 1'b0) root_settled[t] = 1'b1;
+      end
+    end else begin
+      root_settled = '0;
+    end
+    root_before_known = checked;
+    root_open_before = open;
+
+    // what the ports ask of the next edges
+    committed = '0;
+    classes = '0;
+    if (honoured)
+      for (int i = 0; i < SLOTS; i++)
+        if (retire_valid[i] && !retire_squash[i]) begin
+          committed[retire_reg[i*REG_W + OWNER_LSB +: OWNER_W]] = 1'b1;
+          classes[retire_reg[i*REG_W + REG_W - 1]] = 1'b1;
+        end
+    transferred = honoured && dec_valid && dec_ready && !flush_valid;
+    if (transferred)
+      for (int i = 0; i < SLOTS; i++) begin
+        if (dec_dst_valid[i]) classes[dec_dst_reg[i*REG_W + REG_W - 1]] = 1'b1;
+        for (int k = 0; k < SRCS; k++)
+          if (dec_src_valid[i*SRCS + k]) classes[dec_src_reg[(i*SRCS + k)*REG_W + REG_W - 1]] = 1'b1;
+      end
+    root_owned_seen[2] = root_owned_seen[1];
+    root_owned_seen[1] = root_owned_seen[0];
+    root_owned_seen[0] = transferred ? owned_tiles() : '0;
+    root_commit_seen = committed;
+    root_class_seen = {{TILES / 2{classes[1]}}, {TILES / 2{classes[0]}}};
+    root_flush_seen = honoured && flush_valid;
+  endfunction
+
+  // A group taken at one edge captures its row two edges later.
+  function automatic void note_capture(int id, int accept_edge);
+    int slot;
+    slot = (accept_edge + 2) % ROOT_HISTORY;
+    if (root_history_edge[slot] == accept_edge + 2) checkpoint_gated[id] = ~root_open_history[slot];
+    else checkpoint_gated[id] = '0;
+  endfunction
+
+  function automatic void report_root_gates();
+    for (int t = 0; t < TILES; t++) begin
+      real share;
+      if (tile_root_probe::root_gates[t] != 1 || tile_root_probe::id_gates[t] != 1
+          || tile_root_probe::other_gates[t] != GATES_BELOW_ROOT) begin
+        fail($sformatf("u_tile_%0d: %0d root gates, %0d checkpoint ID gates and %0d other gates found, 1, 1 and %0d expected",
+                       t, tile_root_probe::root_gates[t], tile_root_probe::id_gates[t],
+                       tile_root_probe::other_gates[t], GATES_BELOW_ROOT));
+        continue;
+      end
+      if (root_counted_cycles[t] == 0) begin
+        fail($sformatf("u_tile_%0d root clock gate never checked", t));
+        continue;
+      end
+      if (root_unsafe_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d root clock gate closed over an open gate in %0d cycles", t, root_unsafe_cycles[t]));
+      if (root_missed_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d root clock gate closed at %0d edges that the ports need", t, root_missed_cycles[t]));
+      if (root_reset_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d root clock gate closed in %0d cycles of core reset", t, root_reset_cycles[t]));
+      if (root_idle_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d root clock gate open in %0d cycles with nothing of its class", t, root_idle_cycles[t]));
+      share = 100.0 * root_open_cycles[t] / root_counted_cycles[t];
+      $display("ROOT_GATE run=%s tile=%0d open=%0d cycles=%0d open_pct=%0.2f wakes_group=%0d wakes_commit=%0d wakes_restore=%0d wakes_class=%0d",
+               test_name, t, root_open_cycles[t], root_counted_cycles[t], share, root_group_wakes[t],
+               root_commit_wakes[t], root_restore_wakes[t], root_class_wakes[t]);
+    end
+
+    // With no group of a class and every row at the reset map, nothing in
+    // the class's tiles can change.
+    for (int t = 0; t < TILES; t++) begin
+      if (test_name == "idle" && root_open_cycles[t] > 0)
+        fail($sformatf("u_tile_%0d root clock gate open in %0d cycles of the idle run", t, root_open_cycles[t]));
+      if (test_name == "intonly" && t >= TILES / 2 && root_open_cycles[t] > 0)
+        fail($sformatf("vector tile u_tile_%0d root clock gate open in %0d cycles of the integer-only run", t,
+                       root_open_cycles[t]));
+    end
+  endfunction
+`else
+  localparam bit ROOT_PROBE = 1'b0;
+
+  function automatic void check_root_gates(int at_edge);
+  endfunction
+
+  function automatic void note_capture(int id, int accept_edge);
+  endfunction
+
+  function automatic void report_root_gates();
+    note("tile root clock gates not checked, since this build has no TILE_ROOT_GATES probe");
+  endfunction
+`endif
+
   // CYCLE PROCESS
   // Everything is sampled on the rising edge of clk before any flop updates,
   // and the bench drives its inputs with nonblocking assignments.
@@ -1618,6 +1843,7 @@ module rename_unit_tb;
     core_cycle(at_edge);
     if (list_check_on) check_list_gates(at_edge);
     check_tile_gates(at_edge);
+    check_root_gates(at_edge);
     decoder_drive(at_edge);
     back_end_drive(at_edge);
 
@@ -1987,6 +2213,117 @@ module rename_unit_tb;
     end
   endtask
 
+  // WHOLE TILE SETS IN TURN
+  // Blocks of groups alternate between the integer and the vector tiles. A
+  // block of more than NUM_CHECKPOINTS groups, each with a checkpoint, brings
+  // every row of the other set's tiles up to their map, so their clocks can
+  // stop, and the short blocks and gaps that follow wake them at different
+  // distances from their last group and commit.
+  task automatic alternate_tile_sets();
+    localparam int BLOCKS = 14;
+    int length [BLOCKS] = '{1, 1, 2, 3, 1, 24, 1, 26, 2, 23, 4, 1, 25, 1};
+    int gap [BLOCKS] = '{0, 1, 0, 2, 0, 3, 1, 0, 2, 0, 1, 3, 0, 0};
+    int group_wakes [TILES];
+    foreach (group_wakes[t]) group_wakes[t] = root_group_wakes[t];
+    be_delay_min = 0;
+    be_delay_max = 8;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BLOCKS; b++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < length[b]; k++) directed_q.push_back(random_group(100, 100, 5, b % 2));
+      /* verilator unroll_disable */
+      for (int k = 0; k < gap[b]; k++) directed_q.push_back('0);
+    end
+    run_directed(1000);
+    if (ROOT_PROBE)
+      for (int t = 0; t < TILES; t++)
+        if (root_group_wakes[t] == group_wakes[t])
+          fail($sformatf("bench: no group woke u_tile_%0d while the tile sets took turns", t));
+    probe_map();
+    drain(1000);
+  endtask
+
+  // VECTOR TILES GATED
+  // Group that writes two registers of every vector tile and takes no checkpoint.
+  function automatic group_t vector_tile_writer(int round);
+    group_t g;
+    g = '0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [REG_W-1:0] register;
+      register = {1'b1, 5'(REGS_PER_TILE * (i % 4) + (3 * round + i / 4) % REGS_PER_TILE)};
+      g = with_source(g, i, 0, register);
+      g = with_dest(g, i, register, 1'b0, 1'b0);
+    end
+    return g;
+  endfunction
+
+  // After vector traffic, an integer-only stream with a checkpoint every
+  // group stops the vector tiles once their rows hold the map. The vector
+  // commits come 60 cycles after dispatch, into stopped tiles. A flush to the
+  // youngest checkpoint then restores a row captured while the vector tiles
+  // were stopped. Last, with every commit held, vector writes are followed by
+  // one checkpoint a row, and a committed flush must undo them in stopped tiles.
+  task automatic gated_vector_tiles();
+    int restore_wakes [TILES];
+    int commit_wakes [TILES];
+    logic [TILES-1:0] vector_tiles;
+    vector_tiles = {TILES / 2{1'b1}} << TILES / 2;
+
+    be_delay_min = 2;
+    be_delay_max = 6;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++) directed_q.push_back(random_group(100, 50, 5, 1));
+    run_directed(300);
+    drain(1000);
+
+    // checkpoint restore in stopped tiles
+    foreach (commit_wakes[t]) commit_wakes[t] = root_commit_wakes[t];
+    be_delay_min = 60;
+    be_delay_max = 60;
+    directed_q.push_back(vector_tile_writer(0));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3 * NUM_CHECKPOINTS; k++) directed_q.push_back(workload_group(0));
+    run_directed(1000);
+
+    // A group that reads one register of tile 4 wakes the other vector
+    // tiles for its cycle in D alone, although D keeps its fields after it.
+    directed_q.push_back(with_source('0, 0, 0, {1'b1, 5'(1)}));
+    run_directed(100);
+    step(6);
+    flush_youngest = 1'b1;
+    flush_target_gated = '0;
+    flush_now(FLUSH_CHECKPOINT);
+    flush_youngest = 1'b0;
+    if (ROOT_PROBE) begin
+      if ((flush_target_gated & vector_tiles) != vector_tiles)
+        fail($sformatf("bench: the flush target was captured with vector tiles %b running", ~flush_target_gated & vector_tiles));
+      for (int t = TILES / 2; t < TILES; t++)
+        if (root_commit_wakes[t] == commit_wakes[t])
+          fail($sformatf("bench: no commit reached u_tile_%0d while its clock was stopped", t));
+    end
+    probe_map();
+    drain(1000);
+
+    // committed flush in stopped tiles
+    foreach (restore_wakes[t]) restore_wakes[t] = root_restore_wakes[t];
+    be_retire_on = 1'b0;
+    directed_q.push_back(vector_tile_writer(1));
+    /* verilator unroll_disable */
+    for (int k = 0; k < NUM_CHECKPOINTS; k++) directed_q.push_back(workload_group(0));
+    run_directed(300);
+    step(4);
+    flush_now(FLUSH_COMMITTED);
+    be_retire_on = 1'b1;
+    step(2);
+    if (ROOT_PROBE)
+      for (int t = TILES / 2; t < TILES; t++)
+        if (root_restore_wakes[t] == restore_wakes[t])
+          fail($sformatf("bench: the committed flush found u_tile_%0d running", t));
+    probe_map();
+    drain(1000);
+  endtask
+
   task automatic test_directed();
     group_t g;
     int first;
@@ -2110,6 +2447,8 @@ module rename_unit_tb;
     for (int k = 0; k < 20; k++) directed_q.push_back(random_group(100, 20, 5, 0));
     run_directed(400);
     probe_map();
+    alternate_tile_sets();
+    gated_vector_tiles();
 
     // empty groups, with and without a checkpoint
     /* verilator unroll_disable */
@@ -3118,6 +3457,7 @@ module rename_unit_tb;
              accepted_groups, dispatched_groups, squashed_groups, dropped_groups, flushes_seen, core_resets_seen);
     if (list_check_on) report_list_gates();
     report_tile_gates();
+    report_root_gates();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
