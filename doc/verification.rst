@@ -23,7 +23,7 @@ both reset windows and the stall counters. After a drain it uses up the tags of
 each class with frees held and compares the free count with the count measured
 after reset, which checks tag conservation from the ports.
 
-Three checks go beyond the interface note and hold the free lists and the
+Four checks go beyond the interface note and hold the free lists and the
 tiles to the power intent of the plan (sections Free lists and Clock gates).
 
 * The directed run begins with twelve groups that each take one vector tag in
@@ -49,9 +49,10 @@ tiles to the power intent of the plan (sections Free lists and Clock gates).
   register of the tile. The tile's sign-off configuration has an extra bench
   of its own, built with ``tb/tile_input_gates.sv`` and ``TILE_INPUT_GATES``,
   whose probe picks out each tile's ``u_input_gate`` by its instance path in
-  the same way and samples the enable on the falling edge of the clock. At
-  each edge the bench compares every tile's enable with the group that it saw
-  transferred at the edge before, which sits in the D register for the cycle.
+  the same way and follows the enable while the gate's clock is low, as the
+  gate's latch does. At each edge the bench compares every tile's enable
+  with the group that it saw transferred at the edge before, which sits in
+  the D register for the cycle.
   The gate must be open if that group has a register of the tile in a valid
   slot, as a source or a destination, and closed if it has none or if no
   group was transferred. Cycles from the fall of the core reset pin to four
@@ -59,6 +60,13 @@ tiles to the power intent of the plan (sections Free lists and Clock gates).
   runs of that bench check the gates. A run fails if it finds other than one
   input gate in a tile, or if the eight tiles saw no group cycle with a
   register of the tile or none without one.
+* A tile's root clock gate stops every register of the tile, so it may
+  close only while none of them would load. Both sign-off configurations
+  have a further extra bench, built with ``tb/tile_root_gates.sv`` and
+  ``TILE_ROOT_GATES``. Its probe sorts the clock gates of each tile by
+  instance path into the root gate, the checkpoint ID gate and the 41 gates
+  below the root, and follows each enable as the input gate probe does. All
+  twelve runs of that bench check every tile (see Root gate check below).
 
 In the intonly run the vector list clock stops for good once the columns are
 full after reset, so its start bank cannot move there whatever its enable.
@@ -74,7 +82,8 @@ workload            Ten-wide mixed groups, a checkpoint every group, no backpres
 idle                Clocks running, no valid group
 intonly             Ten-wide integer-only groups, a checkpoint every group
 directed            Start bank hold, dependent groups, same-register writers, idioms,
-                    disjoint tiles, latency, and the four case files below
+                    disjoint tiles, whole tile sets in turn, vector tiles stopped under
+                    an integer-only stream, latency, and the four case files below
 flush               Flushes to the first checkpoint after reset and to the first
                     checkpoint that writes tile 0 after the tile sat out a wrap of
                     the IDs, at every ID, then flushes in every stage and with a full
@@ -262,6 +271,187 @@ starts from zeros with free inputs at the tile's pins, also reports the
 mutant not equivalent. The lockstep simulation was a scratch run and is not
 kept.
 
+Root gate check
+~~~~~~~~~~~~~~~
+
+Commit c3b98d8 put a clock gate at the root of each tile's clock tree. It
+opens for ``class_active`` from the top, a restore, a group in R, held
+results, a checkpoint row that does not hold the map, or reset. The top
+drives ``class_active`` from its group and commit hold enables, so a tile
+wakes for a group or commit of its register class. We test the gate from the
+tile rules of the plan and the power intent of the *Rename unit
+architecture* (section Power grid and budgets), with these checks in every
+run of the probe build. Edges from the fall of the core reset pin to four
+cycles after its rise are left out, as for the input gate, except for the
+reset rule below.
+
+* Safety. At an edge with the root closed, every gate below it must be
+  closed, apart from the checkpoint ID gate. That register and the capture
+  flag would load under an ungated clock, but with every row current and no
+  group in R they select no row. The stage R flag and the held-results flag
+  have no gate of their own. The result gate is closed only while both are
+  low, and the stage R flag can load a one only with the input gate open, so
+  the gates cover them.
+* Need from the ports. The root must be open at the edge that loads a group
+  with a register of the tile in a valid slot, at the next edge, which loads
+  its results, and at the one after, which clears them. It must be open at
+  the edge after a retire with a commit to the tile, at the edge after every
+  ``flush_valid``, and at every edge of the core reset (from the fourth edge
+  after the pin falls to the second after it rises).
+* No wake without a cause. A tile whose root has closed holds still, so until
+  it loads a group of its own or a restore it may be open only at an edge
+  with a group of its class in D, a commit of its class, or a restore. The
+  class of a group is read from its source and destination valids without
+  the slot valids, as the top reads it.
+* Power runs. No tile may open in the idle run, and no vector tile in the
+  intonly run, once the reset is over. This is tighter than the architecture,
+  which lets the vector tiles' clocks run for checkpoint capture, but with
+  every row at the reset map no capture writes anything.
+* A run fails if the probe finds other than one root gate, one checkpoint ID
+  gate and 41 gates below the root in a tile.
+
+Each run prints a line per tile for scripts, for example from the intonly run:
+
+.. code-block:: text
+
+   ROOT_GATE run=intonly tile=4 open=0 cycles=1255 open_pct=0.00 wakes_group=0 wakes_commit=0 wakes_restore=0 wakes_class=0
+
+``open_pct`` is the share of checked cycles with the root open. The
+``wakes_`` fields count the openings after a closed edge by cause: a group of
+the tile, a commit to the tile, a restore, or a group or commit of the class
+alone. The figures below come from the root gate bench's runs without a
+mutant in the mutant checks of both sign-off configurations on commit
+901f8bd (see below), which agree.
+
+==============  ======  =================  =================
+Run             Cycles  Tiles 0 to 3 open  Tiles 4 to 7 open
+==============  ======  =================  =================
+workload         1,255  99.60%             99.60%
+idle             1,419  0%                 0%
+intonly          1,255  99.60%             0%
+directed         2,011  93.09 to 93.29%    84.73 to 90.30%
+flush           18,155  98.68 to 99.97%    99.97%
+backpressure     4,193  99.45%             99.45%
+exhaust          4,877  99.69%             99.69%
+retire           2,197  99.32%             99.32%
+reset_core       6,204  98.63%             98.61 to 98.63%
+reset_axi        2,735  99.45%             99.45%
+reset_both       4,226  99.08%             99.08%
+axi              1,205  25.89%             25.89%
+==============  ======  =================  =================
+
+In mixed traffic a tile's rows are seldom all current, so its root stays open.
+In the workload run the roots are closed only in the five checked cycles
+before the first group.
+
+The directed run has two new steps after its disjoint tiles, which cover case
+3 of the *Rename unit design review* for the root gate.
+
+* Whole tile sets in turn. Fourteen blocks of 1 to 26 groups, each group with
+  a checkpoint, alternate between integer-only and vector-only groups, with up
+  to three empty groups between blocks and commits 0 to 8 cycles after
+  dispatch. A block of 23 or more groups stops the other set, and the next
+  block wakes it. The probe build fails the step if a tile was not woken by a
+  group of its own.
+* Vector tiles stopped. Sixteen vector groups are followed by a group that
+  writes two registers of every vector tile without a checkpoint, then by 66
+  integer-only groups that each take a checkpoint, with commits 60 cycles
+  after dispatch. The vector tiles stop once their 22 rows hold the map, and
+  the vector commits arrive in stopped tiles. A group that reads one register
+  of tile 4 then wakes the other vector tiles for its cycle in D only. A flush
+  to the youngest checkpoint restores a row captured while the vector tiles
+  were stopped, and every register is read back. Last, with commits held,
+  another vector writer and 22 integer-only checkpoints stop the vector tiles
+  again, and a committed flush must bring back the committed map, which holds
+  the commits that arrived while they were stopped. The probe build fails the
+  step if the flush target was captured with a vector tile running, if no
+  commit reached a stopped vector tile, or if a vector tile was running when
+  the committed flush came.
+
+Sign-off's mutant draws on commit 901f8bd hold no mutant on the root gate's
+enable or on the wake, at either level.
+``signoff run signoff/rename_unit.toml --only lock,design,bench,coverage,mutants -j 4``
+and ``signoff run signoff/rename_tile.toml --only lock,design,bench,mutants -j 4``
+gave these results. On c3b98d8 the tile's mutant check stopped before any
+mutant, because the input gate bench's workload run failed without one (see
+below). The top's mutant 100 holds ``results_held`` of tile 6 at 1, which
+keeps that tile's root open and changes no port. The idle run of the root
+gate bench now catches it. Lines and branches stay at 100% at the top.
+
+=====================  ============  ============  ===========================================
+Run                    All           Control       Survivors
+=====================  ============  ============  ===========================================
+Top, c3b98d8           30 of 30      19 of 20      100
+Top, 901f8bd           30 of 30      20 of 20      none (18 of 20 by the bench alone)
+Tile, c3b98d8          not judged    not judged    the run without a mutant failed
+Tile, 901f8bd          30 of 30      20 of 20      none (19 of 20 by the bench alone)
+=====================  ============  ============  ===========================================
+
+To cover the new lines we built scratch copies of the RTL with one term of
+the root enable or of the wake changed, and ran all twelve runs of the probe
+build on each in Verilator, as sign-off builds the bench. The last column
+says whether the bench's scoreboard reported an error of its own, which is
+what the bench without the probe would fail on. The copies are not kept.
+
+==========================================  ==============================  ==========================  ================
+Change                                      Runs that fail                  Probe checks that failed    Scoreboard
+==========================================  ==============================  ==========================  ================
+root without ``class_active``               all but idle                    safety, group need          every such run
+root without ``restore_valid``              directed                        safety, restore need        directed
+root without ``r_active``                   directed, flush, reset_core     safety, results need,       directed,
+                                                                            wake cause                  reset_core
+root without ``results_held``               none                            none                        none
+root without ``results_held`` and row term  all but workload, idle and      safety, clear need          every such run
+                                            intonly
+root without the row term                   directed, flush, backpressure,  safety                      directed, flush,
+                                            exhaust, retire, three resets                               exhaust, retire
+root without ``reset``                      all                             reset                       reset_core
+root enable tied to 1                       idle, intonly, directed         power runs, directed steps  none
+wake without the group term                 all but idle                    safety, group need          every such run
+wake without the commit term                directed                        safety, commit need,        directed
+                                                                            directed steps
+wake without ``grp_load``                   directed                        wake cause                  none
+wake without ``|commit_valid``              directed, flush                 wake cause, directed steps  none
+commits wake both classes                   intonly, directed               wake cause, power runs      none
+groups wake both classes                    intonly, directed, reset_core   wake cause, power runs      none
+==========================================  ==============================  ==========================  ================
+
+The ``results_held`` term cannot be caught. A group in R leaves at most one
+of the 22 rows current, so in the cycle after it the row term holds the root
+open anyway, and the copy without the term behaves as the RTL does. We show
+the clear need failing with both terms removed instead. A scratch probe that
+looks for ``u_root_gatex`` fails the workload run on the gate count, and on
+the reset, safety and group need checks. The copies are not kept.
+
+The input gate probe sampled its enable at the falling edge of the gate's
+clock. With the root gate in the clock path, the cycle that wakes a tile has
+no falling edge before the edge that loads the group, so the probe read the
+enable of the tile's last open cycle. On c3b98d8 sign-off's mutant check of
+the tile therefore failed without a mutant, in the workload run of the input
+gate bench at edge 18 in seven tiles::
+
+   ERROR edge 18: u_tile_0 input clock gate enable 0 in a cycle whose group holds a register of the tile
+
+The probe now follows the enable as the latch does, and the same bench
+catches the tile's mutant 109 (``|dst_owned`` stuck at 1) in its intonly run.
+
+The root gate checks have these limits.
+
+* They run on the RTL only, with ``scan_en`` low. In a netlist the tree stage
+  splits the gates, so the probe would not find one root gate per tile.
+* The safety rule reads the RTL's own enables. It shows that a closed root
+  hides no load that the RTL would make, not that those enables are right,
+  which rests on the scoreboard and the input gate check.
+* Whether a capture may be skipped depends on row state that no port shows.
+  A lost capture is checked only through the row gates' enables and through
+  the flushes to checkpoints taken while tiles were stopped.
+* The stale checkpoint ID and capture flag are not compared with what an
+  ungated tile would hold. Their safety rests on the argument in the RTL and
+  on those flushes.
+* Sign-off does not count an extra bench at a release. By the bench alone,
+  the copies that only keep tiles running (the enable tied to 1 and the last
+  four wake changes) pass every run, and so does the top's mutant 100.
+
 What was run on the final databases
 -----------------------------------
 
@@ -307,8 +497,8 @@ Not run, or run only in part:
 * Gate-level simulation runs without cell or wire delays; timing is judged
   by static timing only. The power runs, without delays too, leave glitch
   power out.
-* The input gate and list gate checks run on the RTL only (see Mutants and
-  Input gate check).
+* The input gate, list gate and root gate checks run on the RTL only (see
+  Mutants, Input gate check and Root gate check).
 * ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the
   cells' pins, and extracts no device. The top's sign-off traces the tiles to
   their pins and not inside; the tile's own sign-off checks inside.
