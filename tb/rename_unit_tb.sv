@@ -2258,6 +2258,21 @@ module rename_unit_tb;
     return g;
   endfunction
 
+  // Integer-only group whose invalid sources and destinations name vector
+  // registers, which must not wake the vector tiles.
+  function automatic group_t integer_group_vector_fields();
+    group_t g;
+    g = workload_group(0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!g.dst_valid[i]) g.dst_reg[i*REG_W +: REG_W] = random_register(1);
+      /* verilator unroll_disable */
+      for (int k = 0; k < SRCS; k++)
+        if (!g.src_valid[i*SRCS + k]) g.src_reg[(i*SRCS + k)*REG_W +: REG_W] = random_register(1);
+    end
+    return g;
+  endfunction
+
   // After vector traffic, an integer-only stream with a checkpoint every
   // group stops the vector tiles once their rows hold the map. The vector
   // commits come 60 cycles after dispatch, into stopped tiles. A flush to the
@@ -2267,6 +2282,7 @@ module rename_unit_tb;
   task automatic gated_vector_tiles();
     int restore_wakes [TILES];
     int commit_wakes [TILES];
+    int class_wakes [TILES];
     logic [TILES-1:0] vector_tiles;
     vector_tiles = {TILES / 2{1'b1}} << TILES / 2;
 
@@ -2283,14 +2299,19 @@ module rename_unit_tb;
     be_delay_max = 60;
     directed_q.push_back(vector_tile_writer(0));
     /* verilator unroll_disable */
-    for (int k = 0; k < 3 * NUM_CHECKPOINTS; k++) directed_q.push_back(workload_group(0));
+    for (int k = 0; k < 3 * NUM_CHECKPOINTS; k++) directed_q.push_back(integer_group_vector_fields());
     run_directed(1000);
 
     // A group that reads one register of tile 4 wakes the other vector
     // tiles for its cycle in D alone, although D keeps its fields after it.
+    foreach (class_wakes[t]) class_wakes[t] = root_class_wakes[t];
     directed_q.push_back(with_source('0, 0, 0, {1'b1, 5'(1)}));
     run_directed(100);
     step(6);
+    if (ROOT_PROBE)
+      for (int t = TILES / 2 + 1; t < TILES; t++)
+        if (root_class_wakes[t] == class_wakes[t])
+          fail($sformatf("bench: a group of tile 4 alone did not wake stopped u_tile_%0d", t));
     flush_youngest = 1'b1;
     flush_target_gated = '0;
     flush_now(FLUSH_CHECKPOINT);
@@ -2310,7 +2331,7 @@ module rename_unit_tb;
     be_retire_on = 1'b0;
     directed_q.push_back(vector_tile_writer(1));
     /* verilator unroll_disable */
-    for (int k = 0; k < NUM_CHECKPOINTS; k++) directed_q.push_back(workload_group(0));
+    for (int k = 0; k < NUM_CHECKPOINTS; k++) directed_q.push_back(integer_group_vector_fields());
     run_directed(300);
     step(4);
     flush_now(FLUSH_COMMITTED);
