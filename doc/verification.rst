@@ -321,7 +321,7 @@ Each run prints a line per tile for scripts, for example from the intonly run:
 the tile, a commit to the tile, a restore, or a group or commit of the class
 alone. The figures below come from the root gate bench's runs without a
 mutant in the mutant checks of both sign-off configurations on commit
-901f8bd (see below), which agree.
+ee2db3d (see below), which agree.
 
 ==============  ======  =================  =================
 Run             Cycles  Tiles 0 to 3 open  Tiles 4 to 7 open
@@ -329,7 +329,7 @@ Run             Cycles  Tiles 0 to 3 open  Tiles 4 to 7 open
 workload         1,255  99.60%             99.60%
 idle             1,419  0%                 0%
 intonly          1,255  99.60%             0%
-directed         2,011  93.09 to 93.29%    84.73 to 90.30%
+directed         2,013  93.09 to 93.29%    84.70 to 90.26%
 flush           18,155  98.68 to 99.97%    99.97%
 backpressure     4,193  99.45%             99.45%
 exhaust          4,877  99.69%             99.69%
@@ -356,7 +356,8 @@ The directed run has two new steps after its disjoint tiles, which cover case
 * Vector tiles stopped. Sixteen vector groups are followed by a group that
   writes two registers of every vector tile without a checkpoint, then by 66
   integer-only groups that each take a checkpoint, with commits 60 cycles
-  after dispatch. The vector tiles stop once their 22 rows hold the map, and
+  after dispatch. Their invalid sources and destinations name vector
+  registers, which must not wake the vector tiles. The vector tiles stop once their 22 rows hold the map, and
   the vector commits arrive in stopped tiles. A group that reads one register
   of tile 4 then wakes the other vector tiles for its cycle in D only. A flush
   to the youngest checkpoint restores a row captured while the vector tiles
@@ -364,11 +365,12 @@ The directed run has two new steps after its disjoint tiles, which cover case
   another vector writer and 22 integer-only checkpoints stop the vector tiles
   again, and a committed flush must bring back the committed map, which holds
   the commits that arrived while they were stopped. The probe build fails the
-  step if the flush target was captured with a vector tile running, if no
-  commit reached a stopped vector tile, or if a vector tile was running when
-  the committed flush came.
+  step if the group for tile 4 did not wake the other three, if the flush
+  target was captured with a vector tile running, if no commit reached a
+  stopped vector tile, or if a vector tile was running when the committed
+  flush came.
 
-Sign-off's mutant draws on commit 901f8bd hold no mutant on the root gate's
+Sign-off's mutant draws on commit ee2db3d hold no mutant on the root gate's
 enable or on the wake, at either level.
 ``signoff run signoff/rename_unit.toml --only lock,design,bench,coverage,mutants -j 4``
 and ``signoff run signoff/rename_tile.toml --only lock,design,bench,mutants -j 4``
@@ -382,39 +384,70 @@ gate bench now catches it. Lines and branches stay at 100% at the top.
 Run                    All           Control       Survivors
 =====================  ============  ============  ===========================================
 Top, c3b98d8           30 of 30      19 of 20      100
-Top, 901f8bd           30 of 30      20 of 20      none (18 of 20 by the bench alone)
+Top, ee2db3d           30 of 30      20 of 20      none (18 of 20 by the bench alone)
 Tile, c3b98d8          not judged    not judged    the run without a mutant failed
-Tile, 901f8bd          30 of 30      20 of 20      none (19 of 20 by the bench alone)
+Tile, ee2db3d          30 of 30      20 of 20      none (19 of 20 by the bench alone)
 =====================  ============  ============  ===========================================
+
+For a review we drew more sets with ``--only mutants --seed``: seeds 1 to 4
+at the tile and 1 to 3 at the top, on commit 901f8bd. The tile's draws held
+five mutants of the root gate, and all were caught: ``r_active`` stuck at 0
+in its enable (directed run), the OR of its first four terms inverted, its
+clock stuck at 0 and its clock inverted (axi run), and its enable stuck at 1
+(idle run of the root gate bench). The top's draws held none on the wake.
+Its third draw left mutant 4, which takes slot 1's destination register into
+the vector class without its valid, so that an integer-only group can wake
+stopped vector tiles. The stopped-vector step now sends such groups, and the
+same draw on ee2db3d catches mutant 4 in the root gate bench's directed run.
+
+These draws also left survivors away from the root gate, which we have not
+answered.
+
+* A checkpoint row gate without its reset term (tile seed 2; top seeds 1
+  and 3), and a committed entry gate without it (tile seed 3). The root gate
+  closes after reset on the promise that every row holds the reset map, so
+  a row that missed the reset would be restored with stale contents if its
+  first capture were skipped.
+* The known-zero bit of one row entry stuck at 0 (tile seeds 2 and 3), the
+  restore term of the capture stuck at 0 (tile seed 3), and the skip term of
+  one row of tile 6 stuck at 1 (top seed 1).
+* The clock of row 1's gate inverted (tile seed 1). Without delays it
+  captures the same data half a cycle early.
+* In the top: a vector list push term, an integer bank gate's reset term and
+  bit 24 of a stall counter (seed 1), a dispatch queue entry gate's reset
+  term (seed 2), and the D register gate's reset term held at 1 (seed 3).
 
 To cover the new lines we built scratch copies of the RTL with one term of
 the root enable or of the wake changed, and ran all twelve runs of the probe
-build on each in Verilator, as sign-off builds the bench. The last column
-says whether the bench's scoreboard reported an error of its own, which is
-what the bench without the probe would fail on. The copies are not kept.
+build on each in Verilator, as sign-off builds the bench. The copies ran with
+the bench of commit 901f8bd, and the last one, and the one without
+``grp_load`` again, with that of ee2db3d. The last column says whether the
+bench's scoreboard reported an error of its own, which is what the bench
+without the probe would fail on. The copies are not kept.
 
-==========================================  ==============================  ==========================  ================
-Change                                      Runs that fail                  Probe checks that failed    Scoreboard
-==========================================  ==============================  ==========================  ================
-root without ``class_active``               all but idle                    safety, group need          every such run
-root without ``restore_valid``              directed                        safety, restore need        directed
-root without ``r_active``                   directed, flush, reset_core     safety, results need,       directed,
-                                                                            wake cause                  reset_core
-root without ``results_held``               none                            none                        none
-root without ``results_held`` and row term  all but workload, idle and      safety, clear need          every such run
-                                            intonly
-root without the row term                   directed, flush, backpressure,  safety                      directed, flush,
-                                            exhaust, retire, three resets                               exhaust, retire
-root without ``reset``                      all                             reset                       reset_core
-root enable tied to 1                       idle, intonly, directed         power runs, directed steps  none
-wake without the group term                 all but idle                    safety, group need          every such run
-wake without the commit term                directed                        safety, commit need,        directed
-                                                                            directed steps
-wake without ``grp_load``                   directed                        wake cause                  none
-wake without ``|commit_valid``              directed, flush                 wake cause, directed steps  none
-commits wake both classes                   intonly, directed               wake cause, power runs      none
-groups wake both classes                    intonly, directed, reset_core   wake cause, power runs      none
-==========================================  ==============================  ==========================  ================
+=============================================  ==============================  ==========================  ================
+Change                                         Runs that fail                  Probe checks that failed    Scoreboard
+=============================================  ==============================  ==========================  ================
+root without ``class_active``                  all but idle                    safety, group need          every such run
+root without ``restore_valid``                 directed                        safety, restore need        directed
+root without ``r_active``                      directed, flush, reset_core     safety, results need,       directed,
+                                                                               wake cause                  reset_core
+root without ``results_held``                  none                            none                        none
+root without ``results_held`` and row term     all but workload, idle and      safety, clear need          every such run
+                                               intonly
+root without the row term                      directed, flush, backpressure,  safety                      directed, flush,
+                                               exhaust, retire, three resets                               exhaust, retire
+root without ``reset``                         all                             reset                       reset_core
+root enable tied to 1                          idle, intonly, directed         power runs, directed steps  none
+wake without the group term                    all but idle                    safety, group need          every such run
+wake without the commit term                   directed                        safety, commit need,        directed
+                                                                               directed steps
+wake without ``grp_load``                      directed                        wake cause                  none
+wake without ``|commit_valid``                 directed, flush                 wake cause, directed steps  none
+commits wake both classes                      intonly, directed               wake cause, power runs      none
+groups wake both classes                       intonly, directed, reset_core   wake cause, power runs      none
+top reads slot 1's invalid vector destination  directed                        wake cause                  none
+=============================================  ==============================  ==========================  ================
 
 The ``results_held`` term cannot be caught. A group in R leaves at most one
 of the 22 rows current, so in the cycle after it the row term holds the root
