@@ -357,11 +357,12 @@ The directed run has two new steps after its disjoint tiles, which cover case
   writes two registers of every vector tile without a checkpoint, then by 66
   integer-only groups that each take a checkpoint, with commits 60 cycles
   after dispatch. Their invalid sources and destinations name vector
-  registers, which must not wake the vector tiles. The vector tiles stop once their 22 rows hold the map, and
-  the vector commits arrive in stopped tiles. A group that reads one register
-  of tile 4 then wakes the other vector tiles for its cycle in D only. A flush
-  to the youngest checkpoint restores a row captured while the vector tiles
-  were stopped, and every register is read back. Last, with commits held,
+  registers, which must not wake the vector tiles. The vector tiles stop
+  once their 22 rows hold the map, and the vector commits arrive in stopped
+  tiles. A group that reads one register of tile 4 then wakes the other
+  vector tiles for its cycle in D only. A flush to the youngest checkpoint
+  restores a row captured while the vector tiles were stopped, and every
+  register is read back. Last, with commits held,
   another vector writer and 22 integer-only checkpoints stop the vector tiles
   again, and a committed flush must bring back the committed map, which holds
   the commits that arrived while they were stopped. The probe build fails the
@@ -483,7 +484,9 @@ The root gate checks have these limits.
   on those flushes.
 * Sign-off does not count an extra bench at a release. By the bench alone,
   the copies that only keep tiles running (the enable tied to 1 and the last
-  four wake changes) pass every run, and so does the top's mutant 100.
+  five changes) pass every run, and so does the top's mutant 100.
+* Sign-off's gate-level simulation of the longer directed run was not run,
+  since it needs the netlists of a build.
 
 What was run on the final databases
 -----------------------------------
