@@ -390,6 +390,9 @@ module rename_unit_tb;
   logic [ENTRY_W-1:0] spec_map [REGS];
   logic [ENTRY_W-1:0] committed_map [REGS];
   logic [ENTRY_W-1:0] checkpoint_map [NUM_CHECKPOINTS][REGS];
+  logic [TILES-1:0]   checkpoint_gated [NUM_CHECKPOINTS];   // tiles whose root was closed at the row's last capture
+  logic [TILES-1:0]   flush_target_gated = '0;
+  int                 flush_target_id = -1;
   bit                 tag_owned [CLASSES][NUM_TAGS];
   int                 tag_free_edge [CLASSES][NUM_TAGS];
   int                 owned_count [CLASSES];
@@ -878,6 +881,7 @@ module rename_unit_tb;
       while (live_q.size() > position + 1) void'(live_q.pop_back());
       for (int r = 0; r < REGS; r++) spec_map[r] = checkpoint_map[flush_checkpoint][r];
       flush_target_gated = checkpoint_gated[flush_checkpoint];
+      flush_target_id = int'(flush_checkpoint);
       start_epoch((int'(flush_checkpoint) + 1) % NUM_CHECKPOINTS);
     end else begin
       live_q.delete();
@@ -1650,8 +1654,6 @@ module rename_unit_tb;
   logic [TILES-1:0] root_open_before = '0;
   logic [TILES-1:0] root_open_history [ROOT_HISTORY];
   int               root_history_edge [ROOT_HISTORY];
-  logic [TILES-1:0] checkpoint_gated [NUM_CHECKPOINTS];   // tiles whose root was closed at the row's last capture
-  logic [TILES-1:0] flush_target_gated = '0;
   int               root_counted_cycles [TILES];
   int               root_open_cycles [TILES];
   int               root_unsafe_cycles [TILES];
@@ -3163,7 +3165,52 @@ module rename_unit_tb;
       after_core_reset($sformatf("core reset %0d cycles into an AXI write", offset));
     end
     axi_write(8'h00, 32'h3);
+    reset_rows();
+    check_free_count("core resets over written rows");
     check_axi_across_resets(0);
+  endtask
+
+  // ROWS AFTER A CORE RESET
+  // A tile takes every row to hold the reset map after a core reset and
+  // skips captures into it, with its clock stopped, until a group of its own.
+  // Each round writes every row of every tile, resets the core, takes k + 1
+  // checkpoints with empty groups and flushes to the last, so that every
+  // tile restores the row of the k-th checkpoint after the reset.
+  task automatic reset_rows();
+    group_t g;
+    bit restored [NUM_CHECKPOINTS];
+    int covered;
+    /* verilator unroll_disable */
+    for (int k = 0; k < NUM_CHECKPOINTS; k++) begin
+      be_delay_min = 0;
+      be_delay_max = 4;
+      /* verilator unroll_disable */
+      for (int j = 0; j < NUM_CHECKPOINTS + 2; j++) directed_q.push_back(workload_group(2));
+      run_directed(400);
+      drain(1000);
+      core_reset(4, 0.3);
+      wait_dec_ready(60);
+      be_delay_min = 200;
+      be_delay_max = 200;
+      be_release_on = 1'b0;
+      g = '0;
+      g.checkpoint = 1'b1;
+      /* verilator unroll_disable */
+      for (int j = 0; j <= k; j++) directed_q.push_back(g);
+      run_directed(100);
+      flush_youngest = 1'b1;
+      flush_target_id = -1;
+      flush_now(FLUSH_CHECKPOINT);
+      flush_youngest = 1'b0;
+      if (flush_target_id >= 0) restored[flush_target_id] = 1'b1;
+      be_release_on = 1'b1;
+      probe_map();
+      drain(2000);
+    end
+    covered = 0;
+    foreach (restored[id]) covered += int'(restored[id]);
+    if (covered != NUM_CHECKPOINTS)
+      fail($sformatf("bench: flushes after a core reset restored %0d of %0d rows", covered, NUM_CHECKPOINTS));
   endtask
 
   // Requests held across a reset must be taken in the first cycle after it.
