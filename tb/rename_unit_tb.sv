@@ -3175,7 +3175,8 @@ module rename_unit_tb;
   // skips captures into it, with its clock stopped, until a group of its own.
   // Each round writes every row of every tile, resets the core, takes k + 1
   // checkpoints with empty groups and flushes to the last, so that every
-  // tile restores the row of the k-th checkpoint after the reset.
+  // tile restores the row of the k-th checkpoint after the reset. The
+  // committed map is checked the same way with a committed flush.
   task automatic reset_rows();
     group_t g;
     bit restored [NUM_CHECKPOINTS];
@@ -3211,6 +3212,24 @@ module rename_unit_tb;
     foreach (restored[id]) covered += int'(restored[id]);
     if (covered != NUM_CHECKPOINTS)
       fail($sformatf("bench: flushes after a core reset restored %0d of %0d rows", covered, NUM_CHECKPOINTS));
+
+    // every register committed, then a committed flush straight after a reset
+    be_delay_min = 0;
+    be_delay_max = 4;
+    /* verilator unroll_disable */
+    for (int j = 0; j < REGS; j += SLOTS) begin
+      g = '0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < SLOTS && j + i < REGS; i++) g = with_dest(g, i, REG_W'(j + i), 1'b0, 1'b0);
+      directed_q.push_back(g);
+    end
+    run_directed(200);
+    drain(1000);
+    core_reset(4, 0.3);
+    wait_dec_ready(60);
+    flush_now(FLUSH_COMMITTED);
+    probe_map();
+    drain(2000);
   endtask
 
   // Requests held across a reset must be taken in the first cycle after it.
