@@ -96,7 +96,8 @@ exhaust             Tags and checkpoints used up, the limit register at, below a
                     changing under traffic, out-of-range limit writes
 retire              Commits and squash frees, frees of the zero tag, several commits to
                     one register, a release with none live
-reset_core          Core reset alone in mid-traffic, at minimum length, AXI during it
+reset_core          Core reset alone in mid-traffic, at minimum length, AXI during it,
+                    then every checkpoint row of every tile restored after a reset
 reset_axi           AXI reset alone in mid-traffic, enables changing under traffic
 reset_both          Both resets alone and together, from random states, on each phase
 axi                 Every register, reset values, read-only writes, SLVERR, strobes,
@@ -321,7 +322,7 @@ Each run prints a line per tile for scripts, for example from the intonly run:
 the tile, a commit to the tile, a restore, or a group or commit of the class
 alone. The figures below come from the root gate bench's runs without a
 mutant in the mutant checks of both sign-off configurations on commit
-ee2db3d (see below), which agree.
+5a51c88 (see below), which agree.
 
 ==============  ======  =================  =================
 Run             Cycles  Tiles 0 to 3 open  Tiles 4 to 7 open
@@ -334,7 +335,7 @@ flush           18,155  98.68 to 99.97%    99.97%
 backpressure     4,193  99.45%             99.45%
 exhaust          4,877  99.69%             99.69%
 retire           2,197  99.32%             99.32%
-reset_core       6,204  98.63%             98.61 to 98.63%
+reset_core      13,110  95.71%             95.70 to 95.71%
 reset_axi        2,735  99.45%             99.45%
 reset_both       4,226  99.08%             99.08%
 axi              1,205  25.89%             25.89%
@@ -371,7 +372,7 @@ The directed run has two new steps after its disjoint tiles, which cover case
   stopped vector tile, or if a vector tile was running when the committed
   flush came.
 
-Sign-off's mutant draws on commit ee2db3d hold no mutant on the root gate's
+Sign-off's mutant draws on commit 5a51c88 hold no mutant on the root gate's
 enable or on the wake, at either level.
 ``signoff run signoff/rename_unit.toml --only lock,design,bench,coverage,mutants -j 4``
 and ``signoff run signoff/rename_tile.toml --only lock,design,bench,mutants -j 4``
@@ -385,9 +386,9 @@ gate bench now catches it. Lines and branches stay at 100% at the top.
 Run                    All           Control       Survivors
 =====================  ============  ============  ===========================================
 Top, c3b98d8           30 of 30      19 of 20      100
-Top, ee2db3d           30 of 30      20 of 20      none (18 of 20 by the bench alone)
+Top, 5a51c88           30 of 30      20 of 20      none (18 of 20 by the bench alone)
 Tile, c3b98d8          not judged    not judged    the run without a mutant failed
-Tile, ee2db3d          30 of 30      20 of 20      none (19 of 20 by the bench alone)
+Tile, 5a51c88          30 of 30      20 of 20      none (19 of 20 by the bench alone)
 =====================  ============  ============  ===========================================
 
 For a review we drew more sets with ``--only mutants --seed``: seeds 1 to 4
@@ -401,22 +402,36 @@ the vector class without its valid, so that an integer-only group can wake
 stopped vector tiles. The stopped-vector step now sends such groups, and the
 same draw on ee2db3d catches mutant 4 in the root gate bench's directed run.
 
-These draws also left survivors away from the root gate, which we have not
-answered.
+These draws also left survivors away from the root gate. Several concern
+what the root gate takes for granted after a core reset, namely that every
+checkpoint row and committed entry holds the reset map: a row gate without
+its reset term (tile seed 2, top seeds 1 and 3), a committed entry gate
+without it (tile seed 3), and the known-zero bit of a row entry stuck at 0
+(tile seeds 2 and 3). The reset_core run now ends with 22 rounds that each
+write every row of every tile, reset the core, take k + 1 checkpoints with
+empty groups, which every tile skips with its clock stopped, and flush to
+the last, so that each round restores another row in every tile. It then
+commits every register, resets the core and flushes to the committed map at
+once. The run grew from 6,321 to 13,411 cycles. The same draws catch all of
+these survivors in the reset_core run, tile seed 2 and top seeds 1 and 3 on
+commit 35e1095 and tile seed 3 on 5a51c88. Scratch copies of the tile
+without the reset term in every row gate, in row 16's alone and in committed
+entry 4's alone fail the reset_core run on the scoreboard.
 
-* A checkpoint row gate without its reset term (tile seed 2; top seeds 1
-  and 3), and a committed entry gate without it (tile seed 3). The root gate
-  closes after reset on the promise that every row holds the reset map, so
-  a row that missed the reset would be restored with stale contents if its
-  first capture were skipped.
-* The known-zero bit of one row entry stuck at 0 (tile seeds 2 and 3), the
-  restore term of the capture stuck at 0 (tile seed 3), and the skip term of
-  one row of tile 6 stuck at 1 (top seed 1).
+These survivors of the review draws remain, and we have not answered them.
+
+* The restore term of the capture stuck at 0 (tile seed 3). It lets a group
+  that reaches R in a restore cycle write the row of the ID it would have
+  taken. By our reasoning, not a proof, no live checkpoint names that row and
+  it is written again before its next use.
+* The skip term of one row of tile 6 stuck at 1 (top seed 1), which only adds
+  captures.
 * The clock of row 1's gate inverted (tile seed 1). Without delays it
   captures the same data half a cycle early.
 * In the top: a vector list push term, an integer bank gate's reset term and
   bit 24 of a stall counter (seed 1), a dispatch queue entry gate's reset
-  term (seed 2), and the D register gate's reset term held at 1 (seed 3).
+  term (seed 2, drawn on 901f8bd only), and the D register gate's reset term
+  held at 1 (seed 3).
 
 To cover the new lines we built scratch copies of the RTL with one term of
 the root enable or of the wake changed, and ran all twelve runs of the probe
