@@ -500,8 +500,8 @@ The root gate checks have these limits.
 * Sign-off does not count an extra bench at a release. By the bench alone,
   the copies that only keep tiles running (the enable tied to 1 and the last
   five changes) pass every run, and so does the top's mutant 100.
-* Sign-off's gate-level simulation of the longer directed run was not run,
-  since it needs the netlists of a build.
+* Sign-off's gate-level simulation of the longer directed and reset_core
+  runs was not run, since it needs the netlists of a build.
 
 What was run on the final databases
 -----------------------------------
