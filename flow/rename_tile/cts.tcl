@@ -206,11 +206,15 @@ dict for {name net} $cone {
 }
 utl::info FLW 9 "Held [dict size $cone] nets of the enable cone and split off $branches register loads."
 
-# ROOT GATE RESET
+# ROOT GATE INPUTS
 # The root gate's clock pin is a whole tree ahead of the registers, and its
 # enable read rst_n behind two levels of the placer's reset tree (fanout 40,
-# 160 ps at SS). The enable's gates take the reset from the first buffer
-# after the pin instead.
+# 160 ps at SS) and restore_valid behind the input buffer, a repeater and an
+# inverter shared with the map's gates (207 ps from the east end of the edge,
+# +11.5 ps at SS on the routed tile). The enable's gates take the reset from
+# the first buffer after the pin, and the restore from an inverter of their
+# own, fed by a buffer of its own beside the pin so that the port's net stays
+# short for the map's gates.
 set reset_port [[$block findBTerm rst_n] getNet]
 set port_buffers [lmap iterm [$reset_port getITerms] {$iterm getInst}]
 if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
@@ -235,10 +239,14 @@ proc from_reset {net source} {
   return 0
 }
 
+set restore_port [[$block findBTerm restore_valid] getNet]
+set inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+
 set root_gate [$block findInst u_root_gate.u_icg]
 set frontier [list [[$root_gate findITerm ENA] getNet]]
 set moved 0
 set direct 0
+set inverters 0
 for {set depth 0} {$depth < 6} {incr depth} {
   set next {}
   foreach net $frontier {
@@ -261,6 +269,26 @@ for {set depth 0} {$depth < 6} {incr depth} {
         $iterm disconnect
         $iterm connect $reset_source
         incr moved
+      } elseif {[llength [$input getBTerms]] == 0 && [string match INV* [[[driver $input] getMaster] getName]]
+                && [from_reset [[[driver $input] findITerm A] getNet] $restore_port]} {
+        if {$inverters == 0} {
+          set port_load [lindex [lmap pin [$restore_port getITerms] {$pin getInst}] 0]
+          set restore_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] root_restore_buffer]
+          set restore_branch [odb::dbNet_create $block root_restore_branch]
+          [$restore_buffer findITerm A] connect $restore_port
+          [$restore_buffer findITerm Y] connect $restore_branch
+          $restore_buffer setLocation {*}[$port_load getLocation]
+          $restore_buffer setPlacementStatus PLACED
+        }
+        set inverter [odb::dbInst_create $block $inverter_master "root_restore_inverter_$inverters"]
+        set inverted [odb::dbNet_create $block "root_restore_$inverters"]
+        [$inverter findITerm A] connect $restore_branch
+        [$inverter findITerm Y] connect $inverted
+        $inverter setLocation {*}[[$iterm getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $inverted
+        incr inverters
       } else {
         lappend next $input
       }
@@ -271,7 +299,10 @@ for {set depth 0} {$depth < 6} {incr depth} {
 if {$moved + $direct == 0} {
   error "the root gate's enable has no reset term"
 }
-utl::info FLW 12 "Moved $moved reset inputs of the root gate's enable to [$reset_source getName], $direct already there."
+if {$inverters == 0} {
+  error "the root gate's enable has no inverted restore term"
+}
+utl::info FLW 12 "Moved $moved reset inputs of the root gate's enable to [$reset_source getName], $direct already there, and gave $inverters restore inputs an inverter of their own."
 
 global_connect
 detailed_placement
