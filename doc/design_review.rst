@@ -60,7 +60,12 @@ databases.
        simulation passes all twelve bench runs, ``directed`` among them, on the
        synthesized and final netlists of both levels from three random start
        states and from all ones (clean run, ``runs/clean_run.rst``, flow
-       commit 730865c); closed
+       commit 730865c). With the tiles' root clock gates, the ``directed``
+       run's steps for alternating integer and vector groups and for flushes
+       to checkpoints taken while the vector tiles were stopped pass with the
+       root gate probe (bench at commit 5a51c88, ``doc/verification.rst``,
+       Root gate check); gate-level runs of them are not yet run; closed for
+       the RTL
    * - 4
      - The queue head leaves in the flush cycle with ``dispatch_squashed`` low,
        because the unit sees the flush a cycle later. It executes, or its tags
@@ -182,10 +187,13 @@ databases.
        copies and 76.7% without: the copies saved 3.4 mW in the integer-only
        run and 4.3 mW at full load.
      - Power check on tree-stage databases of both netlists
-     - runs/rename_unit_class_broadcast.rst; the change stays withdrawn, and
-       the routed top of the clean run reads 69.96% integer-only against 70%
-       with the power changes of the plan instead (``make signoff-checks``,
-       runs/clean_run.rst); closed, with 0.04 points of margin
+     - runs/rename_unit_class_broadcast.rst; the change stays withdrawn. The
+       routed top of the clean run read 69.96% integer-only against 70%
+       (``make signoff-checks``, runs/clean_run.rst), and the release run's
+       70.10% (runs/release_run.rst). The tiles' root clock gates (RTL commit
+       c3b98d8) stop the vector tiles' trees in that run (0% open in the root
+       gate bench, runs/rename_tile_root_gate.rst), but no routed top has
+       been measured with them; open
    * - e
      - Reported: a tile's gated input register keeps the ownership bits of its
        last group, so an untouched tile reads them again in the next valid

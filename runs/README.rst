@@ -88,6 +88,11 @@ top, incremental ECO 1      rename_unit  final      +1.94        0          -2.1
                                                                                                                 rename_unit_eco_route.rst
 top, incremental ECO 2      rename_unit  final      +2.90        0          +7.49 (FF)   0         0            6,845.6,
                                                                                                                 rename_unit_eco_route.rst
+tile, root gate, wide die   rename_tile  final      +39.0        0          +10.2 (FF)   0         0 (sign-off  2,548.6,
+                                                                                                   DRC clean)   rename_tile_root_gate.rst
+tile, root gate             rename_tile  final      +11.5        0          +10.7 (FF)   0         0 (sign-off  2,547.0,
+                                                                                                   DRC clean)   rename_tile_root_gate.rst
+top, root gate tile         rename_unit  grt        -7.11        -7.11      +9.51        0         not run      rename_tile_root_gate.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
