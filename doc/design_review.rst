@@ -192,8 +192,10 @@ databases.
        (``make signoff-checks``, runs/clean_run.rst), and the release run's
        70.10% (runs/release_run.rst). The tiles' root clock gates (RTL commit
        c3b98d8) stop the vector tiles' trees in that run (0% open in the root
-       gate bench, runs/rename_tile_root_gate.rst), but no routed top has
-       been measured with them; open
+       gate bench), and the power check at global route with estimated wires
+       reads 67.3% against 69.6% for the release run's top at the same stage
+       (runs/rename_tile_root_gate.rst); no routed top has been measured
+       with them; open
    * - e
      - Reported: a tile's gated input register keeps the ownership bits of its
        last group, so an untouched tile reads them again in the next valid

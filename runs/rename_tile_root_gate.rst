@@ -86,11 +86,39 @@ detailed route was stopped by the kernel's out-of-memory killer at 60% of
 the first pass, when three other runs shared the machine, and was not run
 again.
 
+Power estimate
+--------------
+
+The power check (``scripts/power_ratio.py``, bench activity on the netlists
+at TT) was run by hand on each top's global route database, with wires
+estimated by ``scripts/power_estimate.tcl``, and the routed tile of the same
+build, in folders outside the builds. The release run's top and tile give
+the same-stage reference:
+
+==============================  ====================  ====================
+Figure (mW at TT)               Release run           Root gate top and
+                                                      tile of cebef94
+==============================  ====================  ====================
+Full load                       72.518                74.054
+Idle                            4.909 (6.8%)          2.099 (2.8%)
+Integer-only                    50.444 (69.6%)        49.871 (67.3%)
+Vector tiles, integer-only      1.907                 0.303
+Vector tiles, idle              1.663                 0.252
+Top's own cells, full load      27.029                28.034
+==============================  ====================  ====================
+
+The vector tiles' integer-only power falls by 1.60 mW, and every tile's idle
+power by 1.41 mW. The top built here has no stall event guide and is a
+different placement, and its own cells draw 1.0 mW more at full load. On the
+release run the routed check read 70.10% where this estimate reads 69.6%, so
+an estimate at global route read 0.5 points low there.
+
 Not checked
 -----------
 
-* No top has been routed, signed off or measured for power with the root
-  gate. The integer-only ratio with it is not yet known from a routed top.
+* No top has been routed or signed off with the root gate, and its power is
+  an estimate at global route. The integer-only ratio is not yet known from
+  a routed top.
 * The tile of fccf71e had not been routed when this record was written.
 * The tree stage's rewiring expects the structure that synthesis gives now
   (a restore term behind one inverter, a reset term behind buffers) and stops
