@@ -92,6 +92,8 @@ tile, root gate, wide die   rename_tile  final      +39.0        0          +10.
                                                                                                    DRC clean)   rename_tile_root_gate.rst
 tile, root gate             rename_tile  final      +11.5        0          +10.7 (FF)   0         0 (sign-off  2,547.0,
                                                                                                    DRC clean)   rename_tile_root_gate.rst
+tile, root gate, own        rename_tile  final      +45.15       0          +10.67 (FF)  0         0 (sign-off  2,547.2,
+restore inverter                                                                                   DRC clean)   rename_tile_root_gate.rst
 top, root gate tile         rename_unit  grt        -7.11        -7.11      +9.51        0         not run      rename_tile_root_gate.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 

@@ -42,37 +42,42 @@ The flow needed three changes for it:
 Runs
 ----
 
-Three tile builds, each from synthesis in a folder of its own, at the pinned
-thread counts, with other runs on the machine:
+Four tile builds, each in a folder of its own at the pinned thread counts,
+with other runs on the machine (the last from the placed database of the
+third):
 
-==============================  ==================  ==================  ==================
-Figure                          Release run         Flow commit         Flow commit
-                                (no root gate)      cebef94             0700b34
-==============================  ==================  ==================  ==================
-Die                             97.2 x 48.6 um      97.74 x 48.87 um    97.2 x 48.6 um
-Placed cells (hold buffers)     17,617 (1,201)      17,743 (1,270)      17,742 (1,279)
-Tree stage, setup WC            +67.19 ps           +58.48 ps           +28.81 ps
-Routed, before the ECO round    not read            +38.69 / +9.40 ps   not read
-Final setup SS / hold FF        +5.7 / +10.3 ps     +39.0 / +10.2 ps    +11.5 / +10.7 ps
-Worst setup path                ``rst_n`` to a row  not read            ``restore_valid``
-                                gate's enable                           to the root gate
-Clock pin slew, TT              27.9 ps             28.7 ps             34.2 ps
-Power, full load (sign-off)     5.557 mW            5.620 mW            5.582 mW
-Sign-off                        PASS                FAIL: goals (die    FAIL: record
-                                                    area), coverage     (setup 11.5 ps
-                                                    and mutants (bench  against 48.8 ps,
-                                                    probe)              tolerance 22.2 ps)
-==============================  ==================  ==================  ==================
+==============================  ================  ================  ================  ================
+Figure                          Release run       Flow commit       Flow commit       Flow commit
+                                (no root gate)    cebef94           0700b34           fccf71e
+==============================  ================  ================  ================  ================
+Die                             97.2 x 48.6 um    97.74 x 48.87 um  97.2 x 48.6 um    97.2 x 48.6 um
+Placed cells                    17,617            17,743            17,742            17,745
+Tree stage, setup WC            +67.19 ps         +58.48 ps         +28.81 ps         +48.76 ps
+Routed, before the ECO round    not read          +38.69 / +9.40    not read          +43.37 / +8.61
+                                                  ps                                  ps
+Final setup SS / hold FF        +5.7 / +10.3 ps   +39.0 / +10.2 ps  +11.5 / +10.7 ps  +45.15 / +10.67
+                                                                                      ps
+Worst setup path                rst_n to a row    not read          restore_valid to  not read
+                                gate's enable                       the root gate
+Clock pin slew, TT              27.9 ps           28.7 ps           34.2 ps           29.0 ps
+Power, full load (sign-off)     5.557 mW          5.620 mW          5.582 mW          5.577 mW
+Sign-off                        PASS              FAIL: goals (die  FAIL: record      PASS, 28 checks
+                                                  area), coverage   (setup 11.5 ps
+                                                  and mutants       against 48.8 ps,
+                                                  (bench probe)     tolerance 22.2
+                                                                    ps)
+==============================  ================  ================  ================  ================
 
-The build of 0700b34 was signed off with the bench of commit 0fa1fef, whose
-probes work with the root gate: 27 checks passed, and only the record
-failed, since its setup slack lies more than 2% of the period from the clean
-run's. A release therefore needs a new record from the release run's own
-databases. The restore path that set that slack is the one that commit
-fccf71e shortens: on the same placement the tree stage reads the root gate's
-enable at +152.8 ps instead of +27.4 ps, with the tile's worst at +74.4 ps on
-a map entry. The tile of fccf71e was being built when this record was
-written.
+The builds of 0700b34 and fccf71e were signed off with the bench of commit
+0fa1fef and 27cba21, whose probes work with the root gate. On 0700b34 only
+the record failed, since its setup slack lay more than 2% of the period from
+the clean run's. Commit fccf71e shortens the restore path that set that
+slack: its tree stage reads the root gate's enable at +152.8 ps instead of
++27.4 ps on the same placement, and the routed tile signs off with every
+check passing, the record among them (``signoff run`` in
+``/var/cache/ozarkridge-rgcts2``). Its ECO round stopped once on DRT-1231 at
+``checkpoint_rows[1562]/SE`` and routed that net again in its second run, as
+the tile's rounds have before.
 
 Top
 ---
@@ -119,7 +124,6 @@ Not checked
 * No top has been routed or signed off with the root gate, and its power is
   an estimate at global route. The integer-only ratio is not yet known from
   a routed top.
-* The tile of fccf71e had not been routed when this record was written.
 * The tree stage's rewiring expects the structure that synthesis gives now
   (a restore term behind one inverter, a reset term behind buffers) and stops
   the stage with an error if it finds neither.
