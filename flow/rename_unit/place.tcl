@@ -188,10 +188,55 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 utl::info FLW 22 "Holding [llength $reset_flops] reset synchronizer flops at the middle of the spine."
 
+# RESTORE REGISTER
+# The checkpoints' restore register drives restore_valid of all eight tiles,
+# which ask for it about 460 ps ahead of their clock at SS, and the squash of
+# the dispatch queue. Left free, the timing-driven pass put the register at
+# the west end of the spine (x = 144.5 um) and the inverter after its QN
+# 180 um east of it, beside the queue, so that the broadcast went east and
+# came back west to tile 0, and the tree stage read -57.4 ps at tile 0's pin,
+# beyond what repair mended. The register and the buffer and inverter from
+# its QN to the tile pins' net are held on the spine's middle row, at the
+# mean x of the tiles' restore_valid pins, one beside the other.
+set restore_x 0.0
+set tile_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rename_tile"} {
+    set box [[$inst findITerm restore_valid] getBBox]
+    set restore_x [expr {$restore_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr tile_count
+  }
+}
+set restore_x [expr {round($restore_x / $tile_count)}]
+# The cells from the register to the tile pins' net, back from that net's
+# driver through buffers and inverters.
+set restore_net [$block findNet restore_valid]
+if {$restore_net eq "NULL" || $tile_count != 8} {
+  error "no net restore_valid, or not eight tiles"
+}
+set restore_cells {}
+set driver [[$restore_net getFirstOutput] getInst]
+while {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  set restore_cells [linsert $restore_cells 0 $driver]
+  set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+if {[$driver getName] ne {u_checkpoints.restore_valid$_SDFF_PN0_} || [llength $restore_cells] == 0} {
+  error "restore_valid is not driven through buffers or inverters from u_checkpoints.restore_valid"
+}
+set restore_cells [linsert $restore_cells 0 $driver]
+set offset 0
+foreach inst $restore_cells {
+  $inst setLocation [expr {$restore_x + $offset}] $spine_middle
+  $inst setPlacementStatus FIRM
+  incr offset [expr {2 * [$block getDbUnitsPerMicron]}]
+}
+utl::info FLW 24 [format "Holding the restore register and %d cells after it at x = %.1f um on the spine." \
+  [expr {[llength $restore_cells] - 1}] [expr {double($restore_x) / [$block getDbUnitsPerMicron]}]]
+
 global_placement -skip_initial_place -timing_driven -density $density
 
 # Legalization may still move them by a site or a row.
-foreach inst [concat $group_enables $stall_cells $reset_flops] {
+foreach inst [concat $group_enables $stall_cells $reset_flops $restore_cells] {
   $inst setPlacementStatus PLACED
 }
 
