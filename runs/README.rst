@@ -95,6 +95,12 @@ tile, root gate             rename_tile  final      +11.5        0          +10.
 tile, root gate, own        rename_tile  final      +45.15       0          +10.67 (FF)  0         0 (sign-off  2,547.2,
 restore inverter                                                                                   DRC clean)   rename_tile_root_gate.rst
 top, root gate tile         rename_unit  grt        -7.11        -7.11      +9.51        0         not run      rename_tile_root_gate.rst
+release 1.0 run             rename_tile  final      +45.15       0          +10.67 (FF)  0         0 (sign-off  2,547.2, release_1_0.rst
+                                                                                                   DRC clean)
+release 1.0, restore free   rename_unit  cts        -57.37       -292.77    +6.82        not run   not run      release_1_0.rst
+release 1.0 run             rename_unit  place      +2.00        0          +11.00       not run   not run      release_1_0.rst
+release 1.0 run             rename_unit  cts        -61.57       -61.57     +4.48        not run   not run      release_1_0.rst
+release 1.0 run             rename_unit  grt        -68.11       -82.92     +9.83        0         not run      release_1_0.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

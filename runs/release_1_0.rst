@@ -1,0 +1,126 @@
+Release 1.0 run
+===============
+
+A fresh clone of main built into an empty folder
+(``/var/cache/ozarkridge-rel2``) at the pinned thread counts with ``make
+signoff SIGNOFF_FLAGS=--record``. It is the first full build of the tiles'
+root clock gates, the top's stall event guide and its incremental ECO rounds
+together.
+
+Sequence
+--------
+
+=====================  ========================================================
+Commit                 Step
+=====================  ========================================================
+5d26df6                the clone; ``make signoff SIGNOFF_FLAGS=--record``:
+                       the tile from synthesis to its views and sign-off,
+                       then the top from its floorplan to global route
+1ccd9ab                the top's placement holds the restore register on the
+                       spine (below); the clone was moved here with ``git
+                       pull``, which changes no input of the tile's stages,
+                       and ``make signoff SIGNOFF_FLAGS=--record`` was started
+                       again: the tile's stages stood, its sign-off ran again
+                       and the top was built from placement
+=====================  ========================================================
+
+Tile
+----
+
+Stage wall times (``stage_times.txt``): placement 41 s, tree 49 s, global
+route 30 s, detailed route 2,488 s, ECO round about 29 minutes in two runs
+(the first stopped on DRT-1231 at ``checkpoint_rows[1562]/SE``, and the
+second routed that net again with 0 violations), finish 13 s, views 297 s,
+293 s and 264 s (slow, fast, typical), 90 minutes from the clone to the
+views.
+
+The tile is the layout of flow commit fccf71e in ``runs/rename_tile_root_gate.rst``
+to the figure: the same placed cells, slack and power, so this build's tree
+stage repeated that one.
+
+==============================  ==============================================
+Figure                          Release 1.0 run
+==============================  ==============================================
+Tree stage (WC setup / BC       +75.79 / +13.81 ps
+hold)
+Global route, after repair      +47.04 / +11.33 ps
+Routed, flow's estimate in the  +43.37 / +8.61 ps
+ECO round
+``signoff run --record``        PASS, 27 checks and the record written (363 s
+                                at 5d26df6, 435 s again at 1ccd9ab, the same
+                                figures)
+``signoff run --release``       PASS, 28 checks with the record (370 s, on
+                                the databases of 5d26df6, output in its own
+                                folder)
+Setup, func SS                  +45.15 ps
+Hold, func FF                   +10.67 ps
+Placed cells                    17,745 (synthesis 15,948)
+Cell area                       2,547.2 um2
+Wire length                     141,870 um
+Power, full load (TT)           5.577 mW
+Static IR drop, VDD / VSS       0.39% / 0.35% (limit 0.8%)
+Clock pin slew, worst (TT)      29.0 ps
+Port register skew (SS)         15.9 ps (limit 55.55 ps)
+Signal slew, worst (SS)         250 ps
+DRC, LVS, routing               clean; the deck ran 258 rules
+==============================  ==============================================
+
+Top
+---
+
+The restore register
+~~~~~~~~~~~~~~~~~~~~
+
+The first top of this run (commit 5d26df6) read -57.37 ps at WC at the tree
+stage after repair, at ``u_tile_0/restore_valid``, and repair did not move
+it (-59.64 ps before and after). The path, read on the tree stage's database
+with placement wires: the restore register
+``u_checkpoints.restore_valid`` stood at x = 144.5 um, at the west end of
+the spine, and the inverter after its QN at x = 322.8 um, beside the
+dispatch queue, whose squash it also drives; the broadcast went 180 um east
+and came back west to tile 0 (pin at x = 115.8 um), with 320 ps from the
+register's clock pin to the tile pin, where the tile's view asks for
+restore_valid about 467 ps ahead of the tile's clock. The release run's
+placement had put the register at x = 242 um with its inverter beside it.
+The run was stopped in global route.
+
+Commit 1ccd9ab holds the register and the inverter after it on the spine's
+middle row at the mean x of the eight tiles' restore_valid pins (276.5 um)
+during the timing-driven placement, as the reset synchronizer is held. At
+the next tree stage the worst restore_valid path read +21.1 ps.
+
+Placement to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage wall times: grid 139 s, placement 266 s, tree 835 s, global route
+2,356 s.
+
+==================================  ==========================================
+Figure                              Release 1.0 run (1ccd9ab)
+==================================  ==========================================
+Placement (WNS / hold, estimate)    +2.00 / +11.00 ps (``scan_out[14]``)
+Tree, after repair (WC setup / BC   -61.57 / +4.48 ps; one endpoint,
+hold)                               ``u_tile_7/scan_in[1]``
+Port registers over 35 ps, tree WC  72 of 4,049 (farthest +40.6 ps, limit
+                                    55.55 ps); mean arrival 468.5 ps, where
+                                    the first top of this run had 450.2 ps
+Worst clock pin slew, tree WC       44.8 ps
+Global route, before repair         -68.73 / -22.06 ps
+Global route, after repair          -68.11 / +9.83 ps, TNS -82.92 ps, at
+                                    ``u_tile_7/scan_in[1]`` and ``u_tile_3/
+                                    restore_checkpoint[1]`` (-14.81 ps);
+                                    slews to 456.6 ps at ``g_retire[2]``'s
+                                    scan hops; overflow 0
+==================================  ==========================================
+
+The path that sets the top's slack from the tree stage on runs from the
+scan input port ``scan_in[15]`` on the west edge (y = 135.5 um) to the
+scan input ``scan_in[1]`` of tile 7, 390 um east on the south side of the
+spine, timed in the functional mode, where scan_in ports keep an input
+delay of half the period from the mean register arrival. The mean came
+18 ps later than in the first top of this run, which takes the same from
+every input port's path into a tile. On placement wires the path read
+-23.4 ps at global route, with a buffer every 80 um or so; on the global
+routes, -68.11 ps, which timing repair moved from -80.03 ps and no further.
+The release run's top had the same ports and pins and passed sign-off on
+this path; its routed wires are not read here.
