@@ -124,3 +124,43 @@ every input port's path into a tile. On placement wires the path read
 routes, -68.11 ps, which timing repair moved from -80.03 ps and no further.
 The release run's top had the same ports and pins and passed sign-off on
 this path; its routed wires are not read here.
+
+Detailed route and the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route took 5,535 s in seven passes (27,648, 6,752, 5,608, 167,
+2, 2 and 0 violations; 26.4 GB at its peak), against 3,636 s in the release
+run. The routed database, read with its extracted parasitics
+at WC in a session of its own (``report_checks``), gave:
+
+==============================================  ============
+Endpoint (routed, before the ECO)               Setup, WC
+==============================================  ============
+``u_tile_7/scan_in[1]``                         -40.54 ps
+``u_vec_free.g_bank[8].u_gate.u_icg/ENA``       -26.53 ps
+``u_int_free.g_bank[6].u_gate.u_icg/ENA``       -23.28 ps
+``u_tile_3/restore_checkpoint[1]``              -23.28 ps
+``u_tile_3/commit_reg[19]``                     -19.42 ps
+``u_int_free.g_bank[8].u_gate.u_icg/ENA``       -18.91 ps
+==============================================  ============
+
+The scan path on routed wires: the port at x = 0 and five buffers at x =
+1.8, 76.5, 164.0, 201.5 and 299.4 um (all BUFx12f or BUFx16f in SLVT), the
+stages taking 26.3, 44.3, 68.5, 28.2 and 82.2 ps, and 26.0 ps of wire to the
+tile pin at x = 390.5 um: 297 ps from the port to the pin, where the
+functional budget leaves about 256 ps (half the period from the mean
+register arrival of 488.4 ps, to tile 7's clock at 195.9 ps plus its view's
+setup of -23.2 ps, less 30 ps of uncertainty). The scan ports stand on the
+west edge between y = 135 and 165 um (``pin_edges.tcl``), so the chains that
+start or end in the east tiles cross the block's width in each direction;
+``scan_out[14]`` was the worst endpoint at placement (+2.00 ps) for the same
+reason. Putting the scan ports of the east tiles' chains on the east edge
+would shorten both; it is a change of the top's pin plan and has not been
+tried.
+
+The first ECO round's repair (on the routed wires, with the hold buffers on
+setup paths taken out first and the slew repair of 34 nets) ended at
+-39.40 ps with four endpoints under its margin, the scan path first, and
+hold repaired to +8.13 ps; it changed 110 cells and routed 783 nets again.
+Its incremental detailed route met 7,998 violations in its first pass, since
+every scan enable net is routed again in it.
