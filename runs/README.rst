@@ -101,6 +101,9 @@ release 1.0, restore free   rename_unit  cts        -57.37       -292.77    +6.8
 release 1.0 run             rename_unit  place      +2.00        0          +11.00       not run   not run      release_1_0.rst
 release 1.0 run             rename_unit  cts        -61.57       -61.57     +4.48        not run   not run      release_1_0.rst
 release 1.0 run             rename_unit  grt        -68.11       -82.92     +9.83        0         not run      release_1_0.rst
+release 1.0 run             rename_unit  route      -39.40       -287.65    -10.83       0         0            release_1_0.rst
+release 1.0, ECO round 1    rename_unit  route      -39.42       -64.36     +6.13        0         0            release_1_0.rst
+release 1.0 run             rename_unit  final      -41.1        -65.2      +4.5 (BC)    0         0            6,917.1, release_1_0.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

@@ -164,3 +164,56 @@ setup paths taken out first and the slew repair of 34 nets) ended at
 hold repaired to +8.13 ps; it changed 110 cells and routed 783 nets again.
 Its incremental detailed route met 7,998 violations in its first pass, since
 every scan enable net is routed again in it.
+Its route took 8 passes to 0 violations (7,998, 1,068, 811, 7, 6, 6, 1,
+1, 0), about 38 minutes from the repair's end; the round's extracted
+database read -39.42 ps (TNS -64.36 ps) and hold +6.13 ps.
+
+The second round's repair changed one cell (a slew buffer) and none for
+setup, since no move gained on the scan path; it routed 270 nets again
+(4,208, 661, 487, 1 and 0 violations). The flat round, with the top's
+stand-alone SDCs (reference register ``u_vec_free.g_bank[5].free_bits[29]``
+at 488.6 ps), read -41.54 ps at SS and swapped no cell, and hold +4.45 ps
+at FF.
+
+Final top
+~~~~~~~~~
+
+Final reports (``6_final_WC.rpt``, ``6_final_BC.rpt``), read with the
+extracted parasitics:
+
+==================================  ==========================================
+Figure                              Release 1.0 run
+==================================  ==========================================
+Cells (tiles, taps and fill aside)  48,753, of them 3,275 hold buffers
+Cell area                           6,917.1 um2
+Setup, WC                           -41.1 ps, TNS -65.2 ps
+Hold, BC                            +4.5 ps
+Mean clk register arrival, WC       454.7 ps; tiles' registers 434.6 to
+                                    451.3 ps
+==================================  ==========================================
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rename_unit.toml --record`` (2,316 s, beside the own
+checks) gave SIGNOFF FAIL rename_unit, 26 checks passed, three failed:
+
+* slack: setup -41.08 ps at SS in the functional mode, ``scan_in[15]`` to
+  ``u_tile_7/scan_in[1]``, 2 of 16,084 endpoints, 65.22 ps in all. Hold
+  +4.45 ps at FF; the shift mode +991.4 ps of setup and +5.41 ps of hold.
+* clocks: clock pin slew 66.9 ps at TT at
+  ``u_axi_regs.zero_idiom_enable`` against 60 ps (1 of 5,728 pins), in both
+  modes. The final report read the worst clock pin at 73.1 ps at WC; the
+  tree stage's limit of 45 ps at WC held at that stage, so the pin lost it in
+  routing or the ECO rounds, which were not traced.
+* electrical: one pin, ``place31357/A``, at 335.3 ps of slew at SS against
+  320 ps, in both modes; it was among the slew misses of the routed database
+  (335.3 ps there too) and stayed after the ECO rounds' slew repair, whose reason was not read.
+
+Passed, among the rest: DRC, LVS, routing, equivalence, placement, grid, IR
+drop (VDD 1.29%, VSS 0.85%, limit 1.6%), power 72.85 mW on the workload at
+TT, goals (group rate 100%, die 87,452 um2), bench, coverage, mutants and
+gate-level simulation. The figures went to the run's ``runs/signoff.csv``,
+which is not committed: the committed record stays the clean run's.
+
+``make release`` was not run, since the top does not pass.
