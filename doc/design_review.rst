@@ -194,8 +194,10 @@ databases.
        c3b98d8) stop the vector tiles' trees in that run (0% open in the root
        gate bench), and the power check at global route with estimated wires
        reads 67.3% against 69.6% for the release run's top at the same stage
-       (runs/rename_tile_root_gate.rst); no routed top has been measured
-       with them; open
+       (runs/rename_tile_root_gate.rst). The routed top of the release 1.0
+       run reads 67.8% integer-only and 3.5% idle (``make signoff-checks``,
+       runs/release_1_0.rst); closed for the ratio, on a top that is not
+       signed off
    * - e
      - Reported: a tile's gated input register keeps the ownership bits of its
        last group, so an untouched tile reads them again in the next valid

@@ -217,3 +217,23 @@ gate-level simulation. The figures went to the run's ``runs/signoff.csv``,
 which is not committed: the committed record stays the clean run's.
 
 ``make release`` was not run, since the top does not pass.
+
+Power check
+~~~~~~~~~~~
+
+``make signoff-checks`` on the same databases (Verilator build 3,046 s on
+4 threads): POWER PASS. In mW at TT, Liberty power with the activity of each
+run's 945-cycle window:
+
+===========  ======  ========  =========  =======  ========  =========  =========
+Run          Total   Internal  Switching  Leakage  Of load   Top cells  Tiles 4-7
+===========  ======  ========  =========  =======  ========  =========  =========
+workload     74.799  39.095    35.161     0.542    100.0%    29.167     22.786
+idle         2.603   1.294     0.631      0.678    3.5%      2.099      0.252
+intonly      50.707  25.682    24.432     0.593    67.8%     24.933     0.304
+===========  ======  ========  =========  =======  ========  =========  =========
+
+The integer-only ratio is 67.8% against 70% (70.10% in the release run), and
+idle 3.5% against 15% (7.1%): the root gates' saving measured on a routed
+top. The scan shift, flat timing and Vt share results of the same make were
+not read into this record.
