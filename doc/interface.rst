@@ -116,7 +116,9 @@ Checkpoints
 A group with ``dec_checkpoint`` set takes the next checkpoint ID in circular
 order over ``0`` to ``NUM_CHECKPOINTS-1`` (``NUM_CHECKPOINTS`` is 22). The checkpoint holds the
 speculative map after the group's last valid slot. ``retire_checkpoint`` releases
-the oldest live checkpoint and is ignored when none is live. The live count never
+the oldest checkpoint live at the start of its cycle and is ignored when there
+is none. A group's checkpoint is live from the end of the cycle after the group
+is accepted. The live count never
 exceeds the ``CHECKPOINT_LIMIT`` register, except that a group accepted before a
 lowered limit applies to ``dec_ready`` still takes its checkpoint. Lowering the
 limit below the live count leaves the live checkpoints intact and only stops new
@@ -143,6 +145,7 @@ committed map at ``retire_reg`` and frees ``retire_free_tag``. A squash only fre
 cycle name one register, the highest slot wins. A freed tag can be given out
 again no earlier than three cycles after it is presented. The back end frees
 only tags that the unit gave out and that are not yet free, and frees each once.
+A slot whose ``retire_valid`` is low is ignored.
 
 Flush port (south edge)
 -----------------------
@@ -155,15 +158,17 @@ flush_committed     1      in   Restore from the committed map
 flush_checkpoint    5      in   Checkpoint to restore when ``flush_committed`` is low
 ==================  =====  ===  =====================================================
 
-Let cycle F be a cycle with ``flush_valid`` high.
+``flush_committed`` and ``flush_checkpoint`` are ignored while ``flush_valid``
+is low. Let cycle F be a cycle with ``flush_valid`` high.
 
 * The group on the decode port in F is not accepted, whatever ``dec_ready`` is.
   The group accepted at the end of F-1, which is in the D register in F, is
   dropped: it takes no tag and no checkpoint and is never dispatched.
 * Every other group that has not left the dispatch port by the end of F is
   wrong-path. It is dispatched with ``dispatch_squashed`` high, and the back end
-  returns its new destination tags as squashes. Its source and old tags are not
-  specified. It writes neither the map nor a checkpoint after F.
+  returns its new destination tags as squashes. Its source tags, their known-zero bits and
+  its old tags are not specified, and the fields of invalid sources and
+  destinations are zero as for any group. It writes neither the map nor a checkpoint after F.
 * With ``flush_committed`` low and ``flush_checkpoint`` naming a live
   checkpoint, the speculative map is restored from that checkpoint, which stays
   live, and every younger checkpoint is freed. The next checkpoint taken gets
@@ -172,10 +177,13 @@ Let cycle F be a cycle with ``flush_valid`` high.
 * With ``flush_committed`` high, or with a checkpoint that is not live
   (including an ID of ``NUM_CHECKPOINTS`` or more), the speculative map is
   restored from the committed map and every checkpoint is freed. The next
-  checkpoint taken gets the ID after the last one taken before the flush.
+  checkpoint ID is left as it was.
 * Commits and a checkpoint release presented in F are older than the flush and
   take effect first. A committed restore therefore includes the commits of F,
   and a release in F can make the named checkpoint not live.
+* In F the ``dec_ready`` terms count the state before the flush, the group in
+  the D register included, and the restore changes the live checkpoint count
+  at the end of F+1.
 * The back end holds ``dispatch_ready`` low in every cycle in which it drives
   ``flush_valid``, and presents no commit after a ``flush_committed`` until it
   has restarted. From F+1 the decoder presents only right-path groups, and it
@@ -211,8 +219,10 @@ Address     Register            Access  Reset         Fields
   write above 22 stores 22. Unused bits of every register read as 0.
 * A stall counter counts the cycles of ``clk`` in which ``dec_valid`` is high and
   ``dec_ready`` low for its cause. A cycle with several causes counts in each.
-  A stalled cycle is counted by the end of the next ``clk`` cycle. The counters
+  A stalled cycle is counted at the end of the next ``clk`` cycle. The counters
   wrap at 2\ :sup:`32` and are cleared by the core reset only.
+* A read returns the stall counters and STATUS as they stand in the ``clk``
+  cycle that ends with its address handshake.
 * Writes to a read-only register are ignored with an OKAY response. An access to
   any other address returns SLVERR, and a read there returns 0.
 * A read and a write of one register accepted in the same cycle return the value
@@ -232,14 +242,14 @@ each takes effect two to three edges of its clock after the pin changes.
 Reset        Minimum length            What it clears
 ===========  ========================  ======================================================
 rst_n        4 cycles of ``clk``       Maps (every register to ``{1, 0}``), free lists (tags 1
-                                       to 511 of each class free), checkpoints (none live),
+                                       to 511 of each class free), checkpoints (none live, next ID 0),
                                        pipeline, dispatch queue, stall counters
 axi_rst_n    4 cycles of ``axi_clk``   CONTROL, CHECKPOINT_LIMIT and the AXI handshake state
 ===========  ========================  ======================================================
 
 * While the core reset is active ``dec_ready`` and ``dispatch_valid`` are low, and
   retire and flush inputs are ignored. ``dec_ready`` rises once the ready queues
-  hold enough tags, a few cycles after the reset ends.
+  hold enough tags, by the eighth rising edge of ``clk`` after ``rst_n`` rises.
 * The AXI side keeps a copy of the synchronized core reset registered on
   ``axi_clk``. While it, or the AXI reset, is active, ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` are low, so no AXI transfer is accepted

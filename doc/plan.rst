@@ -210,9 +210,6 @@ The group in the D register is counted at ten tags of a class, because its exact
 need per class is stage A's own work and would lengthen the ready flop's input
 path. Its checkpoint need is a registered bit and is used as it is.
 
-The checkpoint term needs a limit of at least 2. With a limit of 1 it can never
-be met, and the decode port stops.
-
 At one group a cycle with ``dispatch_ready`` high, the queue holds one group at
 the end of each cycle (the group just written from stage M, after the group at
 the head has left). The D register and the tile input registers hold one group
