@@ -308,7 +308,7 @@ the ``clk`` tree in three parts, with LVT buffers only:
 * Each gate's tree and each largest ungated subtree is a group, and every
   group is brought to the latest group's mean arrival at WC by a chain of
   buffers ahead of its root. Tree nets whose buffers see more than 150 ps are
-  split, and every clock pin with more than 45 ps of slew at WC, gates
+  split, and every clock pin with more than 40 ps of slew at WC, gates
   included, gets a buffer halfway from its driver, fed from its leaf buffer's
   input unless it is alone behind its own buffer. Port registers more than
   25 ps ahead of the mean at WC go behind a chain of ``BUFx4`` on their leaf.
@@ -495,8 +495,9 @@ Pin edges
 ======  =========================================================
 Edge    Pins
 ======  =========================================================
-West    Decode port (313) and scan (45)
-East    Dispatch port (529)
+West    Decode port (313) and scan (37)
+East    Dispatch port (529), and the scan inputs and outputs of the
+        chains of tiles 3 and 7 (8) above it
 South   Retire (271) and flush (7) near the middle channel, ``clk``
         and ``rst_n`` at the centre
 North   AXI4-Lite (98) near the middle channel, ``axi_clk`` and

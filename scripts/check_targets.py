@@ -36,6 +36,10 @@ EDGES = [
 
 CENTRE_PINS = {"clk": "south", "rst_n": "south", "axi_clk": "north", "axi_rst_n": "north"}
 
+# The chains of tiles 3 and 7 start and end on the east edge.
+NAMED_PINS = dict(CENTRE_PINS)
+NAMED_PINS.update({f"scan_{side}[{chain}]": "east" for side in ("in", "out") for chain in (6, 7, 14, 15)})
+
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
 
 failures = []
@@ -365,9 +369,9 @@ def check_unit(block, config, chains=True):
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        wanted = CENTRE_PINS.get(name)
+        wanted = NAMED_PINS.get(name)
         for prefix, edge in EDGES:
-            if name.startswith(prefix):
+            if wanted is None and name.startswith(prefix):
                 wanted = edge
         if wanted is None:
             fail(f"pin {name} has no assigned edge")

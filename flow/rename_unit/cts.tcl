@@ -54,14 +54,16 @@ detailed_placement
 
 # SLOW TREE NETS AND CLOCK PINS
 # These come first, since the groups below are trimmed from the arrivals
-# that they change. Gate clock pins count as well as registers', and the
-# limit of 45 ps at WC leaves room for routing under sign-off's 60 ps at TT.
+# that they change. Gate clock pins count as well as registers'. The limit
+# is 40 ps at WC. Under 45 ps every pin read 44.8 ps or less here, and one
+# register's pin read 73.1 ps at WC once routed (66.9 ps at TT against
+# sign-off's 60 ps).
 estimate_parasitics -placement
 read_sdc_after_tree flow/rename_unit/func.sdc
 foreach net [slow_tree_nets 150.0] {
   split_tree_net $net
 }
-buffer_slow_clock_pins 45.0
+buffer_slow_clock_pins 40.0
 detailed_placement
 
 # CLOCK GROUPS
@@ -141,7 +143,7 @@ estimate_parasitics -placement
 # later clock shortens hold into the register and lengthens setup out of it.
 set port_names [port_registers]
 delay_early_port_registers 25.0 $port_names
-buffer_slow_clock_pins 45.0
+buffer_slow_clock_pins 40.0
 detailed_placement
 estimate_parasitics -placement
 read_sdc_after_tree flow/rename_unit/func.sdc

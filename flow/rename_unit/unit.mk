@@ -85,11 +85,12 @@ $(UNIT_RESULTS)/5_1_grt.odb: $(UNIT_STAMPS)/grt
 	{ cat $(UNIT_STAMPS)/grt; sha256sum $@; } >> $(UNIT)/logs/5_1_grt.log
 
 # DETAILED ROUTE
-# The router runs on eight threads, here and in the ECO.
+# The router runs on twelve threads, here and in the ECO, since nothing else
+# runs beside the top's routing.
 rename_unit-route: $(UNIT_RESULTS)/5_route.odb
 
 $(eval $(call stamp,$(UNIT_STAMPS)/route,$(UNIT_RESULTS)/5_1_grt.odb flow/rename_unit/route.tcl flow/common/open.tcl))
-$(UNIT_RESULTS)/5_route.odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/5_route.odb: private OPENROAD := timeout 2h openroad -no_init -threads 12 -exit
 $(UNIT_RESULTS)/5_route.odb: $(UNIT_STAMPS)/route
 	$(call run_openroad,flow/rename_unit/route.tcl,$(UNIT)/logs/5_2_route.log,$(UNIT_RUN))
 
@@ -114,7 +115,7 @@ endef
 # access file and is run again, at most five times; each run's log is kept.
 define unit_eco
 $(eval $(call stamp,$(UNIT_STAMPS)/$(1),$(UNIT_RESULTS)/$(2).odb $(UNIT_RESULTS)/$(2).spef flow/rename_unit/$(4) $(6) $(UNIT_ECO),'DONT_USE_CELLS=$(UNIT_DONT_USE)' $(5)))
-$(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 8 -exit
+$(UNIT_RESULTS)/$(3).odb: private OPENROAD := timeout 2h openroad -no_init -threads 12 -exit
 $(UNIT_RESULTS)/$(3).odb: $(UNIT_STAMPS)/$(1)
 	mkdir -p $(UNIT)/logs
 	rm -f $(UNIT)/logs/$(3)_run*.log
