@@ -30,21 +30,23 @@ module rename_checkpoints
   logic [CKPT_W-1:0] oldest;
   logic [CKPT_W-1:0] next_id;
   logic [CKPT_W-1:0] live;
-  logic              release_q;
   logic              flush_q;
   logic              committed_q;
   logic [CKPT_W-1:0] flush_id_q;
 
-  logic              release_take;
-  logic [CKPT_W-1:0] oldest_released;
-  logic [CKPT_W-1:0] live_released;
-  logic [CKPT_W-1:0] oldest_next;
+  logic [CKPT_W-1:0] oldest_restored;
+  logic [CKPT_W-1:0] live_restored;
   logic [CKPT_W-1:0] next_id_next;
+  logic              release_take;
+  logic [CKPT_W-1:0] oldest_next;
   logic [CKPT_W-1:0] live_next;
   logic [CKPT_W-1:0] live_kept;
-  logic [CKPT_W:0]   live_reserved;
-  logic [CKPT_W-1:0] named_distance;
+  logic [CKPT_W-1:0] live_after_release;
+  logic              named_live_held;
+  logic              named_live_released;
   logic              named_live;
+  logic              limit_ok_held;
+  logic              limit_ok_released;
 
   function automatic logic [CKPT_W-1:0] wrap_next(input logic [CKPT_W-1:0] id);
     return (id == CKPT_W'(NUM_CHECKPOINTS - 1)) ? '0 : id + 1'b1;
@@ -56,31 +58,36 @@ module rename_checkpoints
     return (id >= base) ? id - base : id + CKPT_W'(NUM_CHECKPOINTS) - base;
   endfunction
 
-  // RELEASE BEFORE FLUSH
-  assign release_take = release_q && live != '0;
-  assign oldest_released = release_take ? wrap_next(oldest) : oldest;
-  assign live_released = live - CKPT_W'(release_take);
-
-  // NEXT STATE
-  // A flush never meets an allocation, since the group behind a flush was
-  // refused at the decode port.
+  // RESTORE
+  // The flush registered in F is applied in F+1, ahead of that cycle's
+  // release. A flush never meets an allocation, since the group behind a
+  // flush was refused at the decode port.
   always_comb begin
-    oldest_next = oldest_released;
+    oldest_restored = oldest;
+    live_restored = live;
     next_id_next = next_id;
-    live_kept = live_released;
     if (flush_q) begin
       if (committed_q) begin
-        oldest_next = next_id;
-        live_kept = '0;
+        oldest_restored = next_id;
+        live_restored = '0;
       end else begin
         next_id_next = wrap_next(flush_id_q);
-        live_kept = distance(flush_id_q, oldest_released) + 1'b1;
+        live_restored = distance(flush_id_q, oldest) + 1'b1;
       end
     end else if (alloc) begin
       next_id_next = wrap_next(next_id);
     end
   end
 
+  // RELEASE
+  // A release frees the oldest checkpoint live at the start of its own
+  // cycle, so the checkpoint that stage A takes in that cycle is never freed
+  // by it. retire_checkpoint arrives late, so each result that depends on it
+  // is computed both ways and selected by the pin.
+  assign live_after_release = live_restored - 1'b1;
+  assign release_take = retire_checkpoint && live_restored != '0;
+  assign oldest_next = release_take ? wrap_next(oldest_restored) : oldest_restored;
+  assign live_kept = release_take ? live_after_release : live_restored;
   assign live_next = live_kept + CKPT_W'(alloc && !flush_q);
 
   always_ff @(posedge clk) begin
@@ -88,13 +95,11 @@ module rename_checkpoints
       oldest <= '0;
       next_id <= '0;
       live <= '0;
-      release_q <= 1'b0;
       flush_q <= 1'b0;
     end else begin
       oldest <= oldest_next;
       next_id <= next_id_next;
       live <= live_next;
-      release_q <= retire_checkpoint;
       flush_q <= flush_valid;
     end
   end
@@ -102,12 +107,13 @@ module rename_checkpoints
   // FLUSH REGISTER
   // Liveness is decided here, a cycle ahead, so that the restore pins of the
   // tiles come straight from flops. A release presented with the flush is
-  // older and frees the oldest checkpoint first. The count leaves out the
-  // allocation, which the flush pin cancels anyway.
-  assign named_distance = distance(flush_checkpoint, oldest_next);
+  // older and is already applied. The count leaves out the allocation,
+  // which the flush pin cancels anyway.
+  assign named_live_held = distance(flush_checkpoint, oldest_restored) < live_restored;
+  assign named_live_released = live_restored != '0
+                               && distance(flush_checkpoint, wrap_next(oldest_restored)) < live_after_release;
   assign named_live = flush_checkpoint < CKPT_W'(NUM_CHECKPOINTS)
-                      && named_distance < live_kept
-                      && !(retire_checkpoint && named_distance == '0);
+                      && (retire_checkpoint ? named_live_released : named_live_held);
 
   always_ff @(posedge clk) begin
     committed_q <= flush_committed || !named_live;
@@ -117,12 +123,14 @@ module rename_checkpoints
   // LIMIT CHECK
   // One checkpoint is reserved for the next group and one for the group that
   // may be accepted now, which exists only while dec_ready is high. Without
-  // that, a limit of 1 would stop the decode port for good. The allocation of
-  // the group in D depends on the flush pin, so it selects between two
-  // precomputed results.
-  assign live_reserved = {1'b0, live_kept} + (CKPT_W+1)'(1) + (CKPT_W+1)'(dec_ready);
-  assign limit_ok = (alloc && !flush_q) ? live_reserved + 1'b1 <= {1'b0, limit}
-                                        : live_reserved <= {1'b0, limit};
+  // that, a limit of 1 would stop the decode port for good.
+  logic [CKPT_W+1:0] reserved_extra;
+
+  assign reserved_extra = (CKPT_W+2)'(1) + (CKPT_W+2)'(dec_ready) + (CKPT_W+2)'(alloc && !flush_q);
+  assign limit_ok_held = {2'b0, live_restored} + reserved_extra <= {2'b0, limit};
+  assign limit_ok_released = live_restored == '0 ? limit_ok_held
+                             : {2'b0, live_after_release} + reserved_extra <= {2'b0, limit};
+  assign limit_ok = retire_checkpoint ? limit_ok_released : limit_ok_held;
 
   // OUTPUTS
   assign alloc_id = next_id;
