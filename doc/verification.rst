@@ -94,8 +94,9 @@ flush               Flushes to the first checkpoint after reset and to the first
 backpressure        Random ``dispatch_ready`` and ``dec_valid`` gaps
 exhaust             Tags and checkpoints used up, the limit register at, below and
                     changing under traffic, out-of-range limit writes
-retire              Commits and squash frees, frees of the zero tag, several commits to
-                    one register, a release with none live
+retire              The checkpoint release cases below first, then a core reset, then
+                    commits and squash frees, frees of the zero tag, several commits
+                    to one register, a release with none live
 reset_core          Core reset alone in mid-traffic, at minimum length, AXI during it,
                     then every checkpoint row of every tile restored after a reset
 reset_axi           AXI reset alone in mid-traffic, enables changing under traffic
@@ -111,6 +112,46 @@ twelve runs, with ``bench_group_rate_pct`` of 100 and ``bench_cycles`` of
 bench does not cover the stall counters wrapping at 2\ :sup:`32` or shift mode
 with ``scan_en`` high. Shift is covered by the project's own scan shift check
 on the netlists instead.
+
+The retire run begins with the checkpoint release cases, which follow the
+interface's rule that a release frees the oldest checkpoint live at the start
+of its cycle. Commits are held in each, so that a committed restore shows in
+the source tags. ``+test=release`` runs them alone.
+
+* A release in the cycle after a group with a checkpoint is accepted finds
+  none live. STATUS must read 1, and a flush to the group's checkpoint must
+  give the register it wrote the group's tag.
+* With one checkpoint live, releases in the cycle a group is accepted and in
+  its stage A cycle leave only the group's checkpoint, with the next ID, and a
+  flush to it restores from it.
+* With two live and a flush to the younger, releases in the flush cycle and
+  the two after it free the older checkpoint, then the named one after the
+  restore, and then find none while a group accepted after the flush
+  allocates.
+* At a limit of 3 with three live and groups waiting, six releases in cycles
+  with no allocation must each raise ``dec_ready`` in the next cycle, and
+  STALL_CHECKPOINTS must rise by exactly the stalls that the rule gives.
+  Random releases at limits of 2, 3, 5 and 22 check the counter the same way.
+
+In every run ``dec_ready`` must be high after each cycle in which its three
+terms held, with the checkpoint term taken from the bench's live checkpoints.
+The tag queues cannot be seen from the ports, so the tag term is taken as
+met only 48 cycles after the last group that took a tag, with at least 176
+tags of each class free. Cycles near a limit change or an AXI reset, and the
+flush cycle and the two after it, are skipped. Each run prints how many cycles
+it checked. In the workload and intonly runs that is none, since tags never
+settle under a steady stream, so this check does not cover them. A STATUS
+read must return a count that the bench's live checkpoints held at the end
+of a cycle from eight cycles before the read's acceptance to its response.
+
+On the RTL before the release was applied in its own cycle, the release
+cases failed on STATUS, on the restored tags, on ``dec_ready`` after each
+release at the limit and on the counter, and the ``reset_core`` and ``axi``
+runs failed the ready and STATUS checks; each new check was seen to fail
+there or on a broken copy of the bench. Four branches were never seen to
+fail: the wrong-ID branch of the one-live check, the check of no stall with
+N live, and the two-live and accepted-after-the-flush checks of the third
+case.
 
 The flush run begins with 22 flushes aimed at checkpoint rows that a tile
 may have left unwritten because they already held its map. In each, one group

@@ -392,6 +392,7 @@ module rename_unit_tb;
   logic [ENTRY_W-1:0] checkpoint_map [NUM_CHECKPOINTS][REGS];
   logic [TILES-1:0]   checkpoint_gated [NUM_CHECKPOINTS];   // tiles whose root was closed at the row's last capture
   logic [TILES-1:0]   flush_target_gated = '0;
+  logic [ENTRY_W-1:0] last_source_entry = '0;     // slot 0 source 0 of the last right-path group dispatched
   int                 flush_target_id = -1;
   bit                 tag_owned [CLASSES][NUM_TAGS];
   int                 tag_free_edge [CLASSES][NUM_TAGS];
@@ -412,6 +413,8 @@ module rename_unit_tb;
   int       exact_latency_groups = 0;
   int       flushes_seen = 0;
   int       stall_cycles = 0;
+  int       checkpoint_stalls = 0;       // stalled cycles whose checkpoint term failed by the rule
+  int       ready_required = 0;
   int       max_live = 0;
   int       accept_log [$];
 
@@ -423,7 +426,9 @@ module rename_unit_tb;
   int         live_history [HISTORY];
   bit         ready_history [HISTORY];
   int         held_history [HISTORY];
-  int         release_history [HISTORY];
+  int         claim_history [HISTORY];    // groups past decode, less the one taken in the cycle
+  bit         flush_history [HISTORY];
+  bit         tags_history [HISTORY];     // every column known to hold three tags at the cycle start
   logic [1:0] control_before_reset = 2'b11;
   int         limit_before_reset = NUM_CHECKPOINTS;
   int         axi_uncertain_until = -100;
@@ -504,7 +509,14 @@ module rename_unit_tb;
   bit     flush_youngest = 1'b0;
   bit     flush_oldest = 1'b0;
   bit     release_extra = 1'b0;              // one release with no checkpoint live
+  int     release_pct = 0;                   // releases at random, whatever is live
+  int     release_cycles [$];                // cycles with a directed release
+  int     present_release [$];               // offsets from the cycle the next directed group first shows
+  int     flush_release [$];                 // offsets from the next flush cycle
+  int     present_edge = -1;
+  bit     present_after_flush = 1'b0;        // directed groups start in the cycle after the next flush
   int     flush_done = 0;
+  int     last_flush_edge = -100;
 
   // AXI MASTER
   axi_command_t  axi_write_q [$];
@@ -776,6 +788,7 @@ module rename_unit_tb;
       int delay;
       rob_t entry;
       for (int r = 0; r < REGS; r++) spec_map[r] = map_work[r];
+      last_source_entry = {dispatch_src_zero[0], dispatch_src_tag[TAG_W-1:0]};
       if (g.checkpoint && id >= 0) begin
         for (int r = 0; r < REGS; r++) checkpoint_map[id][r] = map_work[r];
         note_capture(id, p.accept_edge);
@@ -903,13 +916,44 @@ module rename_unit_tb;
     end
     if (!live) pending_release = 0;
     flushes_seen++;
+    last_flush_edge = at_edge;
+  endfunction
+
+  // TAG AND LIMIT TERMS
+  // The ready queue columns cannot be seen from the ports, so the tag term
+  // is taken as met only TAG_SETTLE cycles after the last group that took a
+  // tag in stage A and after the core reset, with TAG_SETTLE_FREE tags of
+  // each class free by the model. Less the queue (40) and its refills (40),
+  // that leaves 96 tags in the free vector, so at least three banks hold
+  // tags and every column is full again within two turns of the start bank.
+  localparam int TAG_SETTLE = 48;
+  localparam int TAG_SETTLE_FREE = 176;
+
+  int last_tag_edge [CLASSES] = '{-1000, -1000};
+
+  function automatic bit tags_settled_at(int at_edge);
+    if (core_pin_low() || at_edge <= core_rise_edge + TAG_SETTLE) return 1'b0;
+    for (int c = 0; c < CLASSES; c++)
+      if (at_edge - last_tag_edge[c] <= TAG_SETTLE || free_model(c) - in_flight_dests(c) < TAG_SETTLE_FREE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The limit is certain when it held still around the cycle and no AXI reset was near.
+  function automatic bit limit_settled_at(int at_edge);
+    if (at_edge <= axi_uncertain_until + 6 || axi_fall_edge > axi_rise_edge) return 1'b0;
+    for (int e = at_edge - 8; e < at_edge; e++)
+      if (limit_history[history_index(e)] != limit_history[history_index(at_edge)]) return 1'b0;
+    return 1'b1;
   endfunction
 
   // CORE CYCLE
   function automatic void core_cycle(int at_edge);
     bit transferred;
     bit accepted;
+    bit tags_settled;
     transferred = dispatch_valid && dispatch_ready;
+    tags_settled = tags_settled_at(at_edge);
 
     // outputs are judged only once the power-up reset has acted
     if (at_edge <= 3) begin
@@ -929,6 +973,8 @@ module rename_unit_tb;
       if (expect_q.size() > 0 && expect_q[expect_q.size()-1].accept_edge == at_edge - 1) begin
         pending_t p;
         p = expect_q[expect_q.size()-1];
+        for (int i = 0; i < SLOTS; i++)
+          if (p.group.slot_valid[i] && p.group.dst_valid[i]) last_tag_edge[p.group.dst_reg[i*REG_W + REG_W - 1]] = at_edge;
         if (flush_valid) begin
           void'(expect_q.pop_back());
           dropped_groups++;
@@ -987,6 +1033,30 @@ module rename_unit_tb;
           fail($sformatf("dec_ready high after a cycle that ended with %0d groups past decode, queue depth %0d", held,
                          QUEUE_DEPTH));
       end
+
+      // dec_ready must also be high after every cycle in which each term held.
+      // Cycles are skipped where the bench cannot be sure of a term: the tag
+      // term outside settled stretches, the limit near a change or an AXI
+      // reset, and the queue term in the flush cycle and the two after it,
+      // while the group dropped from D may still be counted.
+      if (at_edge > core_rise_edge + 4 && !core_pin_low()) begin
+        int  decided = at_edge - 1;
+        int  live = live_history[history_index(decided)];
+        int  limit = limit_history[history_index(decided - 2)];
+        int  reserve = ready_history[history_index(decided)] ? 2 : 1;
+        int  claim = claim_history[history_index(decided)];
+        bit  checkpoint_term;
+        checkpoint_term = live + reserve <= limit;
+        if (dec_valid && !checkpoint_term) checkpoint_stalls++;
+        if (tags_history[history_index(decided)] && limit_settled_at(decided) && !flush_history[history_index(decided)]
+            && !flush_history[history_index(decided - 1)] && !flush_history[history_index(decided - 2)]
+            && checkpoint_term && claim + 2 <= QUEUE_DEPTH) begin
+          ready_required++;
+          if (!dec_ready)
+            fail($sformatf("dec_ready low after a cycle that ended with %0d live checkpoints and %0d reserved, limit %0d, %0d groups past decode and tags plentiful",
+                           live, reserve, limit, claim));
+        end
+      end
     end
 
     if (at_edge == core_fall_edge + 3) begin
@@ -997,7 +1067,9 @@ module rename_unit_tb;
     live_history[history_index(at_edge)] = live_q.size();
     ready_history[history_index(at_edge)] = dec_ready;
     held_history[history_index(at_edge)] = expect_q.size();
-    release_history[history_index(at_edge)] = (retire_checkpoint && !core_in_reset(at_edge)) ? 1 : 0;
+    claim_history[history_index(at_edge)] = expect_q.size() - int'(accepted);
+    flush_history[history_index(at_edge)] = flush_valid;
+    tags_history[history_index(at_edge)] = tags_settled;
   endfunction
 
   // DECODER DRIVE
@@ -1040,10 +1112,19 @@ module rename_unit_tb;
       dec_present = 1'b0;
       dec_withdrawn++;
     end
+    if (present_after_flush && flush_valid && !core_in_reset(at_edge)) begin
+      dec_source = SOURCE_DIRECTED;
+      present_after_flush = 1'b0;
+    end
     if (!dec_present) begin
       if (dec_source == SOURCE_DIRECTED && directed_q.size() > 0) begin
         dec_group = directed_q.pop_front();
         dec_present = 1'b1;
+        if (present_release.size() > 0) begin
+          present_edge = at_edge + 1;
+          foreach (present_release[k]) release_cycles.push_back(present_edge + present_release[k]);
+          present_release.delete();
+        end
       end else if (dec_source == SOURCE_GENERATOR && !chance(dec_gap_pct) && !consume_wait(at_edge)) begin
         dec_group = next_generated();
         dec_present = 1'b1;
@@ -1159,6 +1240,8 @@ module rename_unit_tb;
       end
       if (kind == FLUSH_OUT_OF_RANGE) target_id = CKPT_W'(NUM_CHECKPOINTS + random_below((1 << CKPT_W) - NUM_CHECKPOINTS));
       if (!flush_back_to_back) flush_request = FLUSH_NONE;
+      foreach (flush_release[k]) release_cycles.push_back(at_edge + 1 + flush_release[k]);
+      flush_release.delete();
       flush_done++;
     end
 
@@ -1200,6 +1283,10 @@ module rename_unit_tb;
       release_now = 1'b1;
       release_extra = 1'b0;
     end
+    if (release_pct > 0 && chance(release_pct)) release_now = 1'b1;
+    foreach (release_cycles[k])
+      if (release_cycles[k] == at_edge + 1) release_now = 1'b1;
+    release_cycles = release_cycles.find(cycle) with (cycle > at_edge + 1);
     if (flush && kind == FLUSH_RELEASED && !release_now) begin
       // the named checkpoint must be released in the flush cycle
       release_now = 1'b1;
@@ -1357,18 +1444,20 @@ module rename_unit_tb;
         if (s_axi_rresp !== r.resp) fail($sformatf("read %0d: rresp %0d, expected %0d", r.id, s_axi_rresp, r.resp));
         if (r.check == 2'd1 && s_axi_rdata !== r.data)
           fail($sformatf("read %0d: data 0x%08h, expected 0x%08h", r.id, s_axi_rdata, r.data));
-        // STATUS may show a release one cycle late, so the window allows for it
+        // STATUS is sampled in the clk cycle that ends with the address
+        // handshake, which the bench does not place across the crossing, so
+        // a count that the model held at the end of a cycle around the read
+        // is accepted, and no other.
         if (r.check == 2'd2 && !read_seen) begin
-          int lowest = live_q.size();
-          int highest = live_q.size();
-          for (int e = r.accept_edge - 8; e < at_edge; e++) begin
-            if (live_history[history_index(e)] < lowest) lowest = live_history[history_index(e)];
-            if (live_history[history_index(e)] + release_history[history_index(e)] > highest)
-              highest = live_history[history_index(e)] + release_history[history_index(e)];
-          end
-          if ((s_axi_rdata & ~32'h1F) !== r.data || s_axi_rdata[4:0] < lowest || s_axi_rdata[4:0] > highest)
-            fail($sformatf("STATUS 0x%08h, expected 0x%08h with %0d to %0d live", s_axi_rdata, r.data, lowest,
-                           highest));
+          bit    held [32];
+          string counts;
+          held[live_q.size()] = 1'b1;
+          for (int e = r.accept_edge - 8; e < at_edge; e++) held[live_history[history_index(e)]] = 1'b1;
+          counts = "";
+          for (int n = 0; n < 32; n++)
+            if (held[n]) counts = {counts, $sformatf(" %0d", n)};
+          if ((s_axi_rdata & ~32'h1F) !== r.data || !held[s_axi_rdata[4:0]])
+            fail($sformatf("STATUS 0x%08h, expected 0x%08h with live counts of%s", s_axi_rdata, r.data, counts));
         end
         read_seen = 1'b1;
         read_held_resp = s_axi_rresp;
@@ -3455,6 +3544,286 @@ module rename_unit_tb;
     axi_write(8'h00, 32'h3);
   endtask
 
+  // CHECKPOINT RELEASES
+  // A release frees the oldest checkpoint live at the start of its cycle,
+  // and a group's checkpoint is live from the end of its cycle in stage A.
+  // Commits are held in each form, so that a committed restore would show.
+  function automatic group_t checkpoint_writer(int slot, logic [REG_W-1:0] register);
+    group_t g;
+    g = with_dest('0, slot, register, 1'b0, 1'b0);
+    g.checkpoint = 1'b1;
+    return g;
+  endfunction
+
+  task automatic expect_taken_at_once(string label);
+    if (last_accept_edge != present_edge)
+      fail($sformatf("bench: %s: the group first shown in cycle %0d was accepted in cycle %0d", label, present_edge,
+                     last_accept_edge));
+  endtask
+
+  // A negative ID accepts any single live checkpoint.
+  function automatic int expect_one_live(string label, int id);
+    if (live_q.size() != 1) begin
+      fail($sformatf("bench: %s: %0d checkpoints live by the model, expected one", label, live_q.size()));
+      return -1;
+    end
+    if (id >= 0 && checkpoint_id_of(live_q[0]) != id)
+      fail($sformatf("bench: %s: checkpoint %0d live by the model, expected %0d", label, checkpoint_id_of(live_q[0]),
+                     id));
+    return checkpoint_id_of(live_q[0]);
+  endfunction
+
+  task automatic flush_to(string label, int id);
+    flush_youngest = 1'b1;
+    flush_target_id = -1;
+    flush_now(FLUSH_CHECKPOINT);
+    flush_youngest = 1'b0;
+    if (flush_target_id != id)
+      fail($sformatf("bench: %s: the flush restored checkpoint %0d, expected %0d", label, flush_target_id, id));
+  endtask
+
+  task automatic expect_read(string label, logic [REG_W-1:0] register, logic [ENTRY_W-1:0] expected);
+    directed_q.push_back(with_source('0, 0, 0, register));
+    run_directed(100);
+    if (last_source_entry !== expected)
+      fail($sformatf("%s: %s reads tag %0d zero %0b, expected tag %0d zero %0b", label, reg_name(register),
+                     last_source_entry[TAG_W-1:0], last_source_entry[TAG_W], expected[TAG_W-1:0], expected[TAG_W]));
+  endtask
+
+  // Nothing is live when the release comes in the cycle after the group is
+  // accepted, so the group's checkpoint must survive it.
+  task automatic release_before_live();
+    string label = "release in the cycle after the group is accepted";
+    logic [ENTRY_W-1:0] written;
+    int id;
+    be_retire_on = 1'b0;
+    be_release_on = 1'b0;
+    present_release = '{1};
+    directed_q.push_back(checkpoint_writer(1, REG_W'(5)));
+    run_directed(100);
+    expect_taken_at_once(label);
+    written = spec_map[5];
+    id = expect_one_live(label, -1);
+    expect_status_live(1);
+    flush_to(label, id);
+    expect_read(label, REG_W'(5), written);
+    expect_status_live(1);
+    be_retire_on = 1'b1;
+    be_release_on = 1'b1;
+    drain(1000);
+  endtask
+
+  // With one checkpoint live, releases in the cycle a group is accepted and
+  // in its stage A cycle free the older checkpoint and find none for the second.
+  task automatic release_over_allocation();
+    string label = "releases in the cycles a group is accepted and allocates";
+    logic [ENTRY_W-1:0] written;
+    int older;
+    int id;
+    be_retire_on = 1'b0;
+    be_release_on = 1'b0;
+    directed_q.push_back(checkpoint_writer(0, REG_W'(6)));
+    run_directed(100);
+    step(4);
+    older = expect_one_live(label, -1);
+    present_release = '{0, 1};
+    directed_q.push_back(checkpoint_writer(2, REG_W'(7)));
+    run_directed(100);
+    expect_taken_at_once(label);
+    written = spec_map[7];
+    id = expect_one_live(label, (older + 1) % NUM_CHECKPOINTS);
+    expect_status_live(1);
+    flush_to(label, id);
+    expect_read(label, REG_W'(7), written);
+    expect_read(label, REG_W'(6), spec_map[6]);
+    be_retire_on = 1'b1;
+    be_release_on = 1'b1;
+    drain(1000);
+  endtask
+
+  // Two live and a flush to the younger. A release in the flush cycle is
+  // older than the flush and frees the older checkpoint, the next follows
+  // the restore and frees the named one, and the third finds none live while
+  // a group accepted in the cycle after the flush allocates.
+  task automatic release_around_flush();
+    string label = "releases in the flush cycle and the two after it";
+    logic [ENTRY_W-1:0] written;
+    int named;
+    int id;
+    be_retire_on = 1'b0;
+    be_release_on = 1'b0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) directed_q.push_back(checkpoint_writer(k, REG_W'(8 + k)));
+    run_directed(100);
+    step(4);
+    if (live_q.size() != 2) fail($sformatf("bench: %s: %0d checkpoints live, expected 2", label, live_q.size()));
+    named = checkpoint_id_of(live_q[live_q.size()-1]);
+    dec_source = SOURCE_NONE;
+    directed_q.push_back(checkpoint_writer(2, REG_W'(10)));
+    present_after_flush = 1'b1;
+    flush_release = '{0, 1, 2};
+    flush_to(label, named);
+    run_directed(100);
+    if (last_accept_edge != last_flush_edge + 1)
+      fail($sformatf("bench: %s: the group after the flush of cycle %0d was accepted in cycle %0d", label,
+                     last_flush_edge, last_accept_edge));
+    written = spec_map[10];
+    id = expect_one_live(label, (named + 1) % NUM_CHECKPOINTS);
+    expect_status_live(1);
+    flush_to(label, id);
+    expect_read(label, REG_W'(10), written);
+    expect_read(label, REG_W'(9), spec_map[9]);
+    be_retire_on = 1'b1;
+    be_release_on = 1'b1;
+    drain(1000);
+  endtask
+
+  // Groups with a checkpoint and no destination wait on the port with the
+  // limit reached. A release in a cycle with no allocation leaves room for
+  // one, so dec_ready must be high in the next cycle and that cycle is no stall.
+  task automatic release_at_limit(int limit, int rounds);
+    string label;
+    logic [31:0] counts_start [3];
+    logic [31:0] counts_end [3];
+    int stalls;
+    int expected;
+    int required;
+    int start;
+    group_t g;
+    label = $sformatf("release at a limit of %0d", limit);
+    axi_write(8'h04, 32'(limit));
+    step(TAG_SETTLE + 4);
+    be_retire_on = 1'b0;
+    be_release_on = 1'b0;
+    read_counters(counts_start[0], counts_start[1], counts_start[2]);
+    stalls = stall_cycles;
+    expected = checkpoint_stalls;
+    required = ready_required;
+    /* verilator unroll_disable */
+    for (int k = 0; k < limit + rounds + 2; k++) begin
+      g = with_source('0, 0, 0, random_register(2));
+      g.checkpoint = 1'b1;
+      directed_q.push_back(g);
+    end
+    dec_source = SOURCE_DIRECTED;
+    /* verilator unroll_disable */
+    for (int r = 0; r < rounds; r++) begin
+      int release_edge;
+      start = edge_count;
+      while (!(live_q.size() == limit && dec_valid && !dec_ready && edge_count - last_accept_edge > 3)) begin
+        if (edge_count - start > 200) begin
+          fail($sformatf("%s: no stall with %0d live", label, limit));
+          break;
+        end
+        step(1);
+      end
+      step(r % 3);
+      release_edge = edge_count + 2;
+      release_cycles.push_back(release_edge);
+      while (edge_count < release_edge) step(1);
+      // dec_ready as seen now is the value for the cycle after the release
+      if (live_q.size() != limit - 1)
+        fail($sformatf("bench: %s: %0d live after the release, expected %0d", label, live_q.size(), limit - 1));
+      if (!dec_ready)
+        fail($sformatf("%s: dec_ready low in the cycle after a release that left %0d live with no allocation",
+                       label, limit - 1));
+    end
+
+    // let the last group in, so that no stall is counted while the counters are read
+    dec_source = SOURCE_NONE;
+    directed_q.delete();
+    start = edge_count;
+    while (dec_present && edge_count - start < 100) begin
+      release_cycles.push_back(edge_count + 2);
+      step(3);
+    end
+    step(4);
+    read_counters(counts_end[0], counts_end[1], counts_end[2]);
+    stalls = stall_cycles - stalls;
+    expected = checkpoint_stalls - expected;
+    $display("%s: %0d stalled cycles, %0d by the checkpoint term, STALL_CHECKPOINTS rose by %0d, dec_ready required high in %0d cycles",
+             label, stalls, expected, counts_end[1] - counts_start[1], ready_required - required);
+    if (counts_end[1] - counts_start[1] != expected)
+      fail($sformatf("%s: STALL_CHECKPOINTS rose by %0d, expected %0d", label, counts_end[1] - counts_start[1],
+                     expected));
+    if (expected != stalls)
+      fail($sformatf("%s: %0d stalled cycles, %0d of them by the checkpoint term", label, stalls, expected));
+    if (counts_end[0] != counts_start[0] || counts_end[2] != counts_start[2])
+      fail($sformatf("%s: tag or dispatch stall counter moved", label));
+    if (ready_required - required < rounds)
+      fail($sformatf("bench: %s: dec_ready required high in only %0d cycles", label, ready_required - required));
+    axi_write(8'h04, 32'(NUM_CHECKPOINTS));
+    be_retire_on = 1'b1;
+    be_release_on = 1'b1;
+    drain(1000);
+  endtask
+
+  // Empty groups with checkpoints at one a cycle and releases at random,
+  // so that releases meet allocations, stalls and empty live sets, under
+  // several limits. The counter must follow the rule over each round.
+  task automatic random_releases();
+    int limits [4] = '{2, 3, 5, NUM_CHECKPOINTS};
+    logic [31:0] counts_start [3];
+    logic [31:0] counts_end [3];
+    logic [31:0] value;
+    int expected;
+    int required;
+    int start;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      axi_write(8'h04, 32'(limits[round]));
+      step(TAG_SETTLE + 4);
+      read_counters(counts_start[0], counts_start[1], counts_start[2]);
+      expected = checkpoint_stalls;
+      required = ready_required;
+      be_retire_on = 1'b1;
+      be_release_on = 1'b0;
+      be_delay_min = 0;
+      be_delay_max = 10;
+      release_pct = 20 + 10 * round;
+      generator_kind = GEN_RANDOM;
+      gen_density = 0;
+      gen_checkpoint_pct = 80;
+      dec_gap_pct = 10;
+      dec_source = SOURCE_GENERATOR;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++) begin
+        step(40);
+        axi_read(8'h14, value);
+      end
+      dec_source = SOURCE_NONE;
+      start = edge_count;
+      while (dec_present && edge_count - start < 200) step(1);
+      step(4);
+      read_counters(counts_end[0], counts_end[1], counts_end[2]);
+      expected = checkpoint_stalls - expected;
+      $display("random releases at a limit of %0d: %0d checkpoint stall cycles by the rule, STALL_CHECKPOINTS rose by %0d, dec_ready required high in %0d cycles",
+               limits[round], expected, counts_end[1] - counts_start[1], ready_required - required);
+      if (counts_end[1] - counts_start[1] != expected)
+        fail($sformatf("random releases at a limit of %0d: STALL_CHECKPOINTS rose by %0d, expected %0d", limits[round],
+                       counts_end[1] - counts_start[1], expected));
+      if (ready_required == required)
+        fail($sformatf("bench: random releases at a limit of %0d: dec_ready never required high", limits[round]));
+      release_pct = 0;
+      dec_gap_pct = 0;
+      gen_density = 70;
+      gen_checkpoint_pct = 30;
+      be_release_on = 1'b1;
+      drain(1000);
+    end
+    axi_write(8'h04, 32'(NUM_CHECKPOINTS));
+  endtask
+
+  task automatic test_release();
+    release_before_live();
+    release_over_allocation();
+    release_around_flush();
+    release_at_limit(3, 6);
+    random_releases();
+    probe_map();
+    check_free_count("checkpoint releases");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3504,7 +3873,9 @@ module rename_unit_tb;
       live_history[e] = 0;
       ready_history[e] = 1'b0;
       held_history[e] = 0;
-      release_history[e] = 0;
+      claim_history[e] = 0;
+      flush_history[e] = 1'b0;
+      tags_history[e] = 1'b0;
     end
     /* verilator unroll_disable */
     for (int c = 0; c < NUM_CHECKPOINTS; c++) begin
@@ -3530,11 +3901,18 @@ module rename_unit_tb;
       "flush": test_flush();
       "backpressure": test_backpressure();
       "exhaust": test_exhaust();
-      "retire": test_retire();
+      "retire": begin
+        // the sign-off bench allows twelve runs, so the release checks share this one
+        test_release();
+        core_reset(4, 0.3);
+        wait_dec_ready(60);
+        test_retire();
+      end
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "axi": test_axi();
+      "release": test_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000);
@@ -3542,6 +3920,7 @@ module rename_unit_tb;
 
     $display("groups accepted %0d, dispatched %0d, squashed %0d, dropped %0d, flushes %0d, core resets %0d",
              accepted_groups, dispatched_groups, squashed_groups, dropped_groups, flushes_seen, core_resets_seen);
+    $display("dec_ready required high by the rule in %0d cycles", ready_required);
     if (list_check_on) report_list_gates();
     report_tile_gates();
     report_root_gates();
