@@ -170,9 +170,13 @@ Checkpoints
 
 A group with ``dec_checkpoint`` set takes the next checkpoint ID in circular
 order in stage A, and the tiles capture the map after its last valid slot in its
-R cycle. Checkpoints are released in order by ``retire_checkpoint``, and the
-``CHECKPOINT_LIMIT`` register caps the live count at or below
-``NUM_CHECKPOINTS``. The checkpoint pointers and the live count are in the top.
+R cycle. Checkpoints are released in order by ``retire_checkpoint``, which
+is applied in its own cycle, after a registered flush's restore and before
+the cycle's allocation, so it never frees the checkpoint taken in that cycle.
+The pin selects between next states computed with and without the release,
+which keeps it one multiplexer from the live count, the limit term of
+``dec_ready`` and the flush's liveness check. The ``CHECKPOINT_LIMIT``
+register caps the live count at or below ``NUM_CHECKPOINTS``. The checkpoint pointers and the live count are in the top.
 
 ``NUM_CHECKPOINTS`` is the parameter that moves the size most. It sets the
 number of branches in flight, not the throughput, and 12 to 22 is accepted.
