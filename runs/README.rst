@@ -104,6 +104,12 @@ release 1.0 run             rename_unit  grt        -68.11       -82.92     +9.8
 release 1.0 run             rename_unit  route      -39.40       -287.65    -10.83       0         0            release_1_0.rst
 release 1.0, ECO round 1    rename_unit  route      -39.42       -64.36     +6.13        0         0            release_1_0.rst
 release 1.0 run             rename_unit  final      -41.1        -65.2      +4.5 (BC)    0         0            6,917.1, release_1_0.rst
+release 1.0, second build   rename_tile  final      +45.15       0          +10.67 (FF)  0         0 (sign-off  2,547.2,
+                                                                                                   DRC clean)   release_1_0_second.rst
+release 1.0, second build   rename_unit  place      -2.21        -10.05     +10.98       not run   not run      release_1_0_second.rst
+release 1.0, second build   rename_unit  cts        +8.38        0          +0.21        not run   not run      release_1_0_second.rst
+release 1.0, second build   rename_unit  grt        -11.07       -124.89    +9.91        0         not run      release_1_0_second.rst
+release 1.0, second build   rename_unit  route      -57.66       -511.62    -5.99        0         0            release_1_0_second.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
