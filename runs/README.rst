@@ -110,6 +110,8 @@ release 1.0, second build   rename_unit  place      -2.21        -10.05     +10.
 release 1.0, second build   rename_unit  cts        +8.38        0          +0.21        not run   not run      release_1_0_second.rst
 release 1.0, second build   rename_unit  grt        -11.07       -124.89    +9.91        0         not run      release_1_0_second.rst
 release 1.0, second build   rename_unit  route      -57.66       -511.62    -5.99        0         0            release_1_0_second.rst
+release 1.0, second build   rename_unit  final      +6.2         0          +5.3 (BC)    0         0            7,084.9,
+                                                                                                                release_1_0_second.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts

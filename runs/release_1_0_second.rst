@@ -117,3 +117,113 @@ The first ECO round's repair brought the worst slack to +4.61 ps on the
 session's wires (15 endpoints under its 10 ps margin), resizing 88 cells,
 after the slew repair had taken it to -46.04 ps; hold repair added 207
 buffers.
+Its first run stopped on DRT-1231 at ``u_queue.g_entry[3].stored[151]/D``,
+and the second routed that net again: 320 cells changed and 1,484 nets
+routed again, in six passes (9,810, 1,163, 814, 5, 1 and 0 violations),
+about 28 minutes for both runs. The round's extracted database read
++2.17 ps of setup at WC and +5.94 ps of hold at BC.
+
+The second round started at +2.17 ps, with three endpoints under its 5 ps
+margin (``u_tile_3/commit_reg[51]`` first), resized three cells for setup
+to +6.18 ps on its session's wires, and routed 199 nets again in four passes
+(3,047, 663, 438 and 0 violations). The flat round read +5.36 ps at SS,
+swapped two cells to +6.25 ps, and read +5.27 ps of hold at FF. From the
+routed database to the finished top took 108 minutes, where the first build
+took about 150.
+
+Final top
+~~~~~~~~~
+
+.. image:: release_1_0_second_final.png
+   :width: 480
+
+The routed top before fill (``5_4_eco.odb``) with its routing congestion,
+drawn by ``flow/rename_unit/picture.tcl`` as ``make
+rename_unit-final-picture`` draws it.
+
+Final reports (``6_final_WC.rpt``, ``6_final_BC.rpt``, ``6_final_TC.rpt``),
+read with the extracted parasitics:
+
+==================================  =====================  =================
+Figure                              First build (1ccd9ab)  This build
+==================================  =====================  =================
+Cells (tiles, taps and fill aside)  48,753                 51,151
+Hold buffers                        3,275                  4,415
+Cell area                           6,917.1 um2            7,084.9 um2
+Setup, WC                           -41.1 ps               +6.2 ps
+Hold, BC                            +4.5 ps                +5.3 ps
+Mean ``clk`` register arrival, WC   454.7 ps               425.5 ps
+Latest ``clk`` register, WC         not read               556.9 ps
+Worst clock pin slew                73.1 ps (WC)           72.5 ps (WC),
+                                                           68.6 ps (TT)
+Signal slew violations              not read               0
+==================================  =====================  =================
+
+The clock tree
+~~~~~~~~~~~~~~
+
+Two clock figures that the tree stage held read worse once routed. Both
+were read on the first ECO round's database with its extracted parasitics,
+in sessions of their own, with the flow's own measures (``port_offsets``
+and ``worst_clock_pin_slew`` in ``clock.tcl``), and again with the same
+database's placement estimates for comparison:
+
+==============================================  ==========  ==========
+Figure, WC                                      Estimate    Routed
+                                                (M5 clock
+                                                wire)
+==============================================  ==========  ==========
+Mean ``clk`` port register arrival              439.3 ps    425.7 ps
+``u_vec_free.g_column[9]`` entries              532.1 ps    557.0 ps
+Farthest port register from the mean            +56.2 ps    +92.0 ps
+Port registers over 55.55 ps from the mean      1           36
+``d_src_reg[16]``                               458.5 ps    420.1 ps
+Clock pin slew, ``g_retire[3].reg_q[5]``        39.8 ps     72.5 ps
+Clock pin slew, ``retire_valid_q[5]``           34.7 ps     64.4 ps
+==============================================  ==========  ==========
+
+* The 36 port registers over the limit are every entry of the vector free
+  list's column 9, about 90 ps after the mean. Their gate's clock pin read
+  86.3 ps of slew at the tree stage, so the tree gave it a ``BUFx8`` halfway
+  from its driver (``clock_pin_158``, fed from
+  ``clknet_3_0_0_u_vec_free.g_bank[0].u_gate.clk``, whose own driver saw
+  78 ps at its input). The routed wires put the group 24.9 ps later than
+  the estimate and the mean 13.6 ps earlier, so the group stands about
+  36 ps further from the mean than the estimate has it (+54.9 ps at the
+  tree stage).
+* ``g_retire[3].reg_q[5]`` stands 51 um north of its 13 sibling registers
+  and their leaf buffer (a ``BUFx16f``), and ``retire_valid_q[5]`` 52 um
+  from the ``BUFx8`` that the tree gave it. Their clock pins read under the
+  tree stage's 40 ps limit on placement wires and 68.6 ps and 58.0 ps at TT
+  once routed. The placement estimate of these pins' slew did not move when
+  the clock wire's resistance was set from M4, M5 or the platform's
+  default, so the estimate misses what sets the routed figure; which layers
+  the router gave these branches was not read.
+
+A buffer beside ``reg_q[5]`` was tried in a session on the same database:
+it takes the pin's slew under the limit, but the register's clock then
+comes about 20 to 30 ps later at WC, beyond the port skew limit, so it was
+not applied. No ECO for the column 9 group was tried. Both need the tree
+stage to see the routed delay of long single-load clock wires, which this
+build did not change.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rename_unit.toml --record`` (beside the own checks)
+gave SIGNOFF FAIL rename_unit, 28 checks passed, one failed:
+
+* clocks: port register skew 92.16 ps at SS against 55.55 ps,
+  ``u_vec_free.g_column[9].entry[0][2]`` at 517.7 ps against the mean of
+  425.5 ps, 36 of 4,050 port registers over; 76.16 ps at TT and 66.63 ps at
+  FF, the same 36. Clock pin slew 68.586 ps at TT at
+  ``g_retire[3].reg_q[5]`` against 60 ps (1 of 5,727 pins), in both modes.
+
+Passed, among the rest: slack (setup +6.25 ps, hold +4.95 ps, 33,344 timed
+endpoints), electrical, DRC, LVS, routing, equivalence, placement, grid, IR
+drop (VDD 1.32%, VSS 1.22%, limit 1.6%), power 74.405 mW on the workload at
+TT, goals (group rate 100%, die 87,452 um2), bench, coverage, mutants and
+gate-level simulation. The figures went to the run's ``runs/signoff.csv``,
+which is not committed, since the top does not pass. ``make release`` was
+not run. The own checks of the same make (``make signoff-checks``) and
+``make reports`` were not read into this record.
