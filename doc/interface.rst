@@ -181,9 +181,9 @@ is low. Let cycle F be a cycle with ``flush_valid`` high.
 * Commits and a checkpoint release presented in F are older than the flush and
   take effect first. A committed restore therefore includes the commits of F,
   and a release in F can make the named checkpoint not live.
-* In F the ``dec_ready`` terms count the state before the flush, the group in
-  the D register included, and the restore changes the live checkpoint count
-  at the end of F+1.
+* In F the ``dec_ready`` terms count the state before the flush, in which the
+  group in the D register holds a dispatch queue entry but no checkpoint, and
+  the restore changes the live checkpoint count at the end of F+1.
 * The back end holds ``dispatch_ready`` low in every cycle in which it drives
   ``flush_valid``, and presents no commit after a ``flush_committed`` until it
   has restarted. From F+1 the decoder presents only right-path groups, and it
