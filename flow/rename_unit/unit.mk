@@ -133,24 +133,35 @@ endef
 
 UNIT_ECO := flow/rename_unit/eco_route.tcl flow/rename_unit/clock.tcl $(UNIT_CORNERS)
 
+# A clock round comes first. It reads the detailed route with its extracted
+# parasitics and mends the clock where the routed wires miss sign-off's
+# port skew or clock pin slew (eco_clock.tcl): a group of port registers
+# more than ECO_CLOCK_LATE after the mean at WC is fed one level up the tree,
+# and a register clock pin over ECO_CLOCK_SLEW of slew at WC gets a buffer
+# beside it. It repairs no timing; the rounds after it do.
+UNIT_ECO_CLOCK := ECO_INPUT=5_route ECO_OUTPUT=5_2_clock ECO_CLOCK_LATE=52 ECO_CLOCK_SLEW=60
+$(eval $(call unit_extract,extract_route,5_route))
+$(eval $(call unit_eco,eco_clock,5_route,5_2_clock,eco_clock.tcl,$(UNIT_ECO_CLOCK)))
+
 # One round repairs slew, setup and hold on the detailed route's wires, with
 # the parasitics read before the SDC, as sign-off reads them. It first takes
 # hold buffers out of paths short of setup where hold keeps its margin
 # without them, since the stages before it read the decode inputs' setup
 # about 40 ps better than sign-off does. It runs eco.tcl through
 # eco_fallback.tcl, which repeats a setup repair without buffering when the
-# resizer cannot build a net's tree from the global routes (RSZ-0074). The
-# clock edits that later rounds once made on the routed top (the reset
-# synchronizer's earlier clock, chains for early port registers, buffers for
-# slow clock pins) are made at the tree stage, and hold keeps a few ps in
-# hand, since the tree and global-route stages repair it with 10 ps. Its
+# resizer cannot build a net's tree from the global routes (RSZ-0074). It
+# edits no clock: the reset synchronizer's earlier clock, chains for early
+# port registers and buffers for slow clock pins are made at the tree stage,
+# and the clock round above mends what the routed wires move. Hold keeps a
+# few ps in hand, since the tree and global-route stages repair it with
+# 10 ps. Its
 # route is incremental and keeps the wires that the repair was timed on,
 # apart from the edited cells' nets, their neighbours' and the scan enable
 # nets (eco_route.tcl).
-UNIT_ECO_ROUND_1 := ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=15 \
+UNIT_ECO_ROUND_1 := ECO_INPUT=5_2_clock ECO_OUTPUT=5_3_eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=15 \
   ECO_UNBUFFER_SETUP_MARGIN=10 ECO_UNBUFFER_HOLD_MARGIN=10
-$(eval $(call unit_extract,extract_route,5_route))
-$(eval $(call unit_eco,eco,5_route,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),flow/rename_unit/eco.tcl))
+$(eval $(call unit_extract,extract_clock,5_2_clock))
+$(eval $(call unit_eco,eco,5_2_clock,5_3_eco,eco_fallback.tcl,$(UNIT_ECO_ROUND_1),flow/rename_unit/eco.tcl))
 
 # A second round repairs on the first round's new wires. The first round
 # times the pins that its pin swaps and load splits move with the old wires'
