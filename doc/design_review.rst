@@ -8,10 +8,11 @@ change that gave each tile row its own copy of the broadcast by register class
 its severity, the fix now in the plan, the interface or the constraints (or the
 reason for none), and the test or run that covers it. Bench runs are named by
 their ``+test`` argument. The status column says whether the covering run has
-been run and what it gave. The clean run is the build recorded in
-``runs/clean_run.rst``: both levels from a fresh clone, sign-off with
-``--record`` on flow commit 730865c and the own checks on the same
-databases.
+been run and what it gave. The release 1.0 run is the build recorded in
+``runs/release_1_0_clock_round.rst``: both levels from a fresh clone, with
+the layout of flow commit 3c28d78, sign-off at both levels with
+``--record`` (SIGNOFF PASS), the own checks and the reports on the same
+databases; commit d7f54e6 adds only its ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ databases.
        restarted.
      - ``flush`` and ``retire`` runs against the bench's scoreboard
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - 2
      - With the limit at 20 and releases held, the two groups accepted before
        stage A allocates are not counted, so a 21st checkpoint overwrites the
@@ -46,7 +47,7 @@ databases.
      - ``exhaust`` run, with an assertion that the live count never passes the
        limit, also with the limit register below ``NUM_CHECKPOINTS``
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - 3
      - A gated tile result register keeps the last tag of a tile that the next
        group does not use, and the OR-merge corrupts another tile's result. A
@@ -59,13 +60,14 @@ databases.
      - ``directed`` passes (bench at commit 5b9816a); sign-off's gate-level
        simulation passes all twelve bench runs, ``directed`` among them, on the
        synthesized and final netlists of both levels from three random start
-       states and from all ones (clean run, ``runs/clean_run.rst``, flow
-       commit 730865c). With the tiles' root clock gates, the ``directed``
-       run's steps for alternating integer and vector groups and for flushes
-       to checkpoints taken while the vector tiles were stopped pass with the
-       root gate probe (bench at commit 5a51c88, ``doc/verification.rst``,
-       Root gate check); gate-level runs of them are not yet run; closed for
-       the RTL
+       states and from all ones (release 1.0 run,
+       ``runs/release_1_0_clock_round.rst``, flow commit 3c28d78). With the
+       tiles' root clock gates, the ``directed`` run's steps for alternating
+       integer and vector groups and for flushes to checkpoints taken while
+       the vector tiles were stopped pass with the root gate probe (bench at
+       commit 5a51c88, ``doc/verification.rst``, Root gate check), and on the
+       scoreboard alone in that gate-level simulation, whose bench holds
+       them; the probe runs on the RTL only; closed
    * - 4
      - The queue head leaves in the flush cycle with ``dispatch_squashed`` low,
        because the unit sees the flush a cycle later. It executes, or its tags
@@ -75,7 +77,7 @@ databases.
        ``flush_valid``. ``dispatch_squashed`` may rise while a group waits.
      - ``flush`` run, with an assertion in the testbench's back end
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - 5
      - Nothing writes a gated map entry during a synchronous reset, so it keeps
        a random tag that the free list also hands out. Gated stage flops leave
@@ -85,10 +87,10 @@ databases.
        Valid bits and pointers are not gated.
      - Four-state reset simulation, and gate-level runs from random start states
      - four-state reset of both levels passes (``make rename_unit-xprop``,
-       ``make rename_tile-xprop``, in ``make signoff-checks`` of the clean
-       run); sign-off's gate-level simulation from three random start states
-       and from all ones passes every bench run on the final netlists of both
-       levels (clean run, flow commit 730865c); closed
+       ``make rename_tile-xprop``, in ``make signoff-checks`` of the release
+       1.0 run); sign-off's gate-level simulation from three random start
+       states and from all ones passes every bench run on the final netlists
+       of both levels (release 1.0 run, flow commit 3c28d78); closed
    * - 6
      - A 45 um spine carries about 1,100 bus bits against about 1,160 usable
        tracks on M4 and M6, 95% before any cell or repeater.
@@ -97,7 +99,7 @@ databases.
        now 75 um (about 1,900 tracks, 58% used), with the top about
        460 x 190 um.
      - Global route of the top with no overflow, congestion map in runs/
-     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); at 55 um the spine's horizontal capacity overflowed by 40,234 before repair and the repaired route gave -906.7 ps; at 75 um the global route has no overflow and -82.7 ps before repair, and the detailed route and ECO end with no violations and setup met at every corner (runs/rename_unit_route.rst); in the clean run the global route has no overflow, the detailed route and the ECO's whole route end with 0 violations, and sign-off's routing and DRC pass (runs/clean_run.rst); closed
+     - the first global routes overflowed (58,120, then 39,153) where synthesis had gathered the tile results into one OR tree in the middle of the spine; with the merge as a column chain the overflow is 10 (runs/rename_unit_merge_chain.rst); at 55 um the spine's horizontal capacity overflowed by 40,234 before repair and the repaired route gave -906.7 ps; at 75 um the global route has no overflow and -82.7 ps before repair, and the detailed route and ECO end with no violations and setup met at every corner (runs/rename_unit_route.rst); the release 1.0 run keeps the second build's global route (no overflow) and detailed route (0 violations, runs/release_1_0_second.rst); its clock round and timing rounds end with 0 violations, and sign-off's routing and DRC pass (runs/release_1_0_clock_round.rst, flow commit 3c28d78); closed
    * - 7
      - The registered ready needs 30 tags of a class at a cycle start. A ready
        queue of 20 never raises ``dec_ready``, and one of 30 refilled into the
@@ -106,7 +108,7 @@ databases.
      - 40 tags per class, holding at least 30 at every cycle start.
      - ``workload`` run printing ``group_rate_pct`` of 100
      - passes, 100% (bench at commit 5b9816a, and the top sign-off's goal
-       ``bench_group_rate_pct`` of 100 in the clean run); closed
+       ``bench_group_rate_pct`` of 100 in the release 1.0 run); closed
    * - 8
      - The zero-idiom enable changes between a group's A and M cycles. A slot
        takes a real tag in A but is marked a zero idiom in M, so the tag is never
@@ -116,7 +118,7 @@ databases.
        group.
      - ``reset_axi`` and ``directed`` runs, checking each mark against its tag
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - 9
      - A core reset asserts between two ``axi_clk`` edges, and a stall counter
        read is accepted one ``axi_clk`` edge after the core entered reset.
@@ -126,7 +128,7 @@ databases.
      - ``reset_core`` run, on each phase of ``clk`` against ``axi_clk``, with an
        access in the first cycle after the reset
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - 10
      - About 5,600 flops and at least 16,000 other cells give the top 22,000 to
        28,000 cells, against an estimate of 16,000.
@@ -135,12 +137,12 @@ databases.
        unchanged, and the first synthesis decides.
      - Cell counts of the first synthesis of each level, in runs/
      - tile 15,845 cells and top 31,497 cells at the flow's first synthesis
-       (runs/README.rst); routed in the clean run (flow commit 730865c), the
-       tile holds 17,616 placed cells (1,200 hold buffers) and the top 48,207
-       (37,989 at synthesis, 3,102 hold buffers), 189,135 for the block
-       against the planned 176,000 (``doc/plan.rst``, Sizes); the earlier
-       builds held 21,545 and 57,359 (229,719) before the hold buffers were
-       fixed at their causes; closed, 7.5% over the plan
+       (runs/README.rst); routed in the release 1.0 run (flow commit
+       3c28d78), the tile holds 17,745 placed cells (1,280 hold buffers) and
+       the top 51,195 (38,318 at synthesis, 4,456 hold buffers), 193,155 for
+       the block against the planned 176,000 (``doc/plan.rst``, Sizes); the
+       earlier builds held 21,545 and 57,359 (229,719) before the hold
+       buffers were fixed at their causes; closed, 9.7% over the plan
    * - 11
      - Reported: the clock insertion delay from the south centre to the west
        column leaves no time for ``dec_ready`` within its 720 ps output budget.
@@ -149,9 +151,10 @@ databases.
        sign-off holds those registers within 5% of the period (55.5 ps) of
        the mean, so the insertion delay cancels.
      - Sign-off clocks and slack checks on the decode ports
-     - sign-off's clocks check passes on the routed top of the clean run with
-       32.8 ps at SS, 0 of 4,048 port registers over (flow commit 730865c),
-       and the decode ports' slack passes at every corner; closed
+     - sign-off's clocks check passes on the routed top of the release 1.0
+       run with 49.25 ps at SS against 55.55 ps, 0 of 4,050 port registers
+       over (flow commit 3c28d78), and the decode ports' slack passes at
+       every corner; closed
    * - a
      - A wrong-path group waits on the decode port with ``dec_ready`` low during
        a flush, is accepted after it and is renamed as right-path.
@@ -160,7 +163,7 @@ databases.
        only right-path groups and withdraws a waiting wrong-path group.
      - ``flush`` run, a flush during each stall cause
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - b
      - The synchronous crossings between ``clk`` and ``axi_clk`` assume aligned
        pins, with only 8 ps of hold uncertainty to cover any skew between them.
@@ -169,7 +172,7 @@ databases.
        inter-clock setup and hold uncertainty in both directions in the top's
        functional constraints.
      - Sign-off timing of the top
-     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); sign-off's slack and crossings checks pass in both modes on the routed top of the clean run (flow commit 730865c, ``runs/clean_run.rst``) and flat timing passes across the hierarchy; closed
+     - in ``flow/rename_unit/func.sdc`` (40 ps setup, 18 ps hold between the clocks); sign-off's slack check passes in both modes and its crossings check passes (shift mode, which only shifts the chains, not searched) on the routed top of the release 1.0 run (flow commit 3c28d78, ``runs/release_1_0_clock_round.rst``), and flat timing passes across the hierarchy; closed
    * - c
      - The copies by class add about 450 bus bits to the spine, 82% of its usable
        M4 and M6 tracks by the plan's count, and about 97% at the busiest cut
@@ -188,16 +191,13 @@ databases.
        run and 4.3 mW at full load.
      - Power check on tree-stage databases of both netlists
      - runs/rename_unit_class_broadcast.rst; the change stays withdrawn. The
-       routed top of the clean run read 69.96% integer-only against 70%
-       (``make signoff-checks``, runs/clean_run.rst), and the release run's
-       70.10% (runs/release_run.rst). The tiles' root clock gates (RTL commit
-       c3b98d8) stop the vector tiles' trees in that run (0% open in the root
-       gate bench), and the power check at global route with estimated wires
-       reads 67.3% against 69.6% for the release run's top at the same stage
-       (runs/rename_tile_root_gate.rst). The routed top of the release 1.0
-       run reads 67.8% integer-only and 3.5% idle (``make signoff-checks``,
-       runs/release_1_0.rst); closed for the ratio, on a top that is not
-       signed off
+       tiles' root clock gates (RTL commit c3b98d8) stop the vector tiles'
+       trees in the integer-only run (0% open in the root gate bench,
+       runs/rename_tile_root_gate.rst). The signed-off top of the release
+       1.0 run reads 68.4% integer-only (52.262 of 76.383 mW) against 70%,
+       and 3.6% idle (``make signoff-checks``,
+       runs/release_1_0_clock_round.rst), where an earlier release run missed at
+       70.10% (runs/release_run.rst); closed
    * - e
      - Reported: a tile's gated input register keeps the ownership bits of its
        last group, so an untouched tile reads them again in the next valid
@@ -208,7 +208,7 @@ databases.
        it, so stale ownership bits are never used.
      - ``directed`` run (groups on disjoint tiles) and ``flush`` run
      - passes (bench at commit 5b9816a, and every run of the sign-off bench
-       in the clean run, flow commit 730865c); closed
+       in the release 1.0 run, flow commit 3c28d78); closed
    * - f
      - Reported: every tile's result register is clocked in each valid cycle,
        since its enable follows the shared group valid bit.

@@ -278,8 +278,8 @@ Port budgets
 A budget is the input or output delay allowed outside the block, counted from
 the mean clock arrival at the block's port registers, not from the clock pin.
 Sign-off holds every port register within 5% of the period of that mean
-(55.55 ps for ``clk``); on the clean run's top the widest is 32.8 ps at SS
-(``runs/clean_run.rst``). The chip must
+(55.55 ps for ``clk``). On the release 1.0 run's top the widest is 49.25 ps
+at SS (``runs/release_1_0_clock_round.rst``). The chip must
 therefore balance its own clock to the block's insertion delay, which the
 block's timing report gives. The minimum input and output delay is 0 ps on
 every port.
@@ -433,24 +433,26 @@ tile's pins and the whole block's drop at 1.25 times full load, summed as
 "Rename unit design plan", Power grid, describes.
 
 The IR figures start at the M9 points under the bumps, with an ideal supply at
-each. The drop in the package and the bumps is the chip's. On the clean run's
-sign-off of both levels (flow commit 730865c), the levels read:
+each. The drop in the package and the bumps is the chip's. On the release 1.0
+run's sign-off of both levels (``runs/release_1_0_clock_round.rst``, flow
+commit 3c28d78), the levels read:
 
 ===============  ====  ==========  ===========  =====  =================================
 Level            Rail  Worst drop  Of 0.70 V    Limit  Worst at
 ===============  ====  ==========  ===========  =====  =================================
-``rename_unit``  VDD   9.03 mV     1.29%        1.6%   Tile 2's supply pins
-``rename_unit``  VSS   6.12 mV     0.87%        1.6%   A clock buffer of the retire
-                                                       registers in the spine
-``rename_tile``  VDD   2.21 mV     0.32%        0.8%   A hold buffer near the pin edge
-``rename_tile``  VSS   2.16 mV     0.31%        0.8%   A leaf clock buffer of the result
-                                                       register, near the pin edge
+``rename_unit``  VDD   9.27 mV     1.33%        1.6%   Tile 6's supply pins
+``rename_unit``  VSS   8.60 mV     1.23%        1.6%   A retire register's clock buffer
+                                                       at the south edge
+                                                       (``clock_pin_74_buffer``)
+``rename_tile``  VDD   2.73 mV     0.39%        0.8%   A leaf clock buffer of the result
+                                                       register
+``rename_tile``  VSS   2.42 mV     0.35%        0.8%   A hold buffer (``hold2588``)
 ===============  ====  ==========  ===========  =====  =================================
 
-The power check of the same top reads 74.10 mW at full load, 5.24 mW idle and
-51.84 mW integer-only, and the busiest tile draws 5.74 mW at full load. The
-whole block's bound at 1.25 times the steady full load is 2.06% on VDD and
-1.52% on VSS, against 3%; VDD would reach 3% at 1.82 times full load
+The power check of the same top reads 76.38 mW at full load, 2.78 mW idle and
+52.26 mW integer-only, and the busiest tile draws 5.75 mW at full load. The
+whole block's bound at 1.25 times the steady full load is 2.20% on VDD and
+2.02% on VSS, against 3%. VDD would reach 3% at 1.70 times full load
 ("Rename unit design plan", How the level drops add).
 
 Scan

@@ -319,12 +319,26 @@ the ``clk`` tree in three parts, with LVT buffers only:
   The reset synchronizer's second stage gets a ``BUFx8`` leaf beside its tap,
   fed early enough up its tree to keep 70 ps of setup into the tiles at WC.
 
+The tree stage times the clock on placement wires, which the routed wires
+can move by tens of ps a branch: in the second release 1.0 build
+(``runs/release_1_0_second.rst``) the vector free list's column 9 group came
+out 27.8 ps later than its estimate at WC and ``d_src_reg[16]`` 35.2 ps
+earlier, and one register's clock pin slew read 39.9 ps on placement wires
+and 72.5 ps once routed. A clock round on the routed top therefore comes
+ahead of the timing rounds (``flow/rename_unit/eco_clock.tcl``). On the
+extracted wires, it feeds the slow-pin buffer above any group of port
+registers more than 52 ps after the mean at WC one level up the tree, and
+gives a register clock pin with more than 60 ps of slew at WC a ``BUFx8``
+beside it, fed from its leaf buffer's input, or moves the pin's own
+slow-pin buffer beside it when the pin is alone on that buffer's net. It
+repairs no timing; the timing rounds after it do.
+
 The scan chains are stitched again by clock leaf after the tree, and hold is
 repaired there with 10 ps in hand. The ``axi_clk`` tree is built by the same
-builder and trimmed by groups in the same way. On the clean run's routed top
-(``runs/clean_run.rst``) sign-off reads the ``clk`` port registers within
-32.8 ps of their mean at SS (limit 55.55 ps) and every clock pin within
-35.0 ps of slew at TT (limit 60 ps). The tile's tree is the builder's own,
+builder and trimmed by groups in the same way. On the release 1.0 run's
+routed top (``runs/release_1_0_clock_round.rst``) sign-off reads the ``clk``
+port registers within 49.25 ps of their mean at SS (limit 55.55 ps) and
+every clock pin within 45.2 ps of slew at TT (limit 60 ps). The tile's tree is the builder's own,
 with its scan chains stitched again by clock leaf.
 
 Clock gates
@@ -566,12 +580,14 @@ therefore also scale the top's drops by the ratio of the block's two figures and
 the tile's drops by the ratio of the busiest tile's, and judge the larger
 result. Two level checks that pass thus leave the
 block within 3% only at sign-off's power. At the steady window's power they
-could reach 3.08% (clean run), and the block's own figure is needed.
+could reach 3.08% (an earlier build), and the block's own figure is
+needed.
 
 ``make rename_unit-ir-report`` (``scripts/ir_report.py``) reads both levels'
-sign-off reports and node voltages and does these sums. On the clean run's
-sign-off of both levels (``runs/clean_run.rst``, flow commit 730865c), with
-0.70 V and a power of 72.23 mW for the block and 5.559 mW for a tile, it
+sign-off reports and node voltages and does these sums. On the release 1.0
+run's sign-off of both levels (``runs/release_1_0_clock_round.rst``, flow
+commit 3c28d78), with 0.70 V and a power of 74.42 mW for the block and
+5.577 mW for a tile (76.38 mW and 5.749 mW in the steady window), it
 gives:
 
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
@@ -579,9 +595,9 @@ Rail  Top's worst  Worst at a     Tile's own  Closer sum    Bound at     Bound a
       (mV)         tile's pins    worst (mV)  by tile (mV)  full load    times full
                    (mV)                                     (mV)         load
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
-VDD   9.03         9.03, tile 2   2.21        11.24         11.24        2.01%, 2.06%    3%
+VDD   9.27         9.28, tile 6   2.73        12.01         12.00        2.14%, 2.20%    3%
                                                                          steady
-VSS   6.12         5.24, tile 4   2.16        7.40          8.28         1.48%, 1.52%    3%
+VSS   8.60         5.28, tile 4   2.42        7.70          11.02        1.97%, 2.02%    3%
                                                                          steady
 ====  ===========  =============  ==========  ============  ===========  ==============  =====
 
@@ -863,18 +879,19 @@ Sizes
 ==========================  ==================  ====================  ============  =========================
 Level                       Cells planned       Cells measured        Flops         Main contents
 ==========================  ==================  ====================  ============  =========================
-``rename_tile``             20,000              15,927 synthesized,   2,600         Maps, checkpoint rows,
-                                                17,616 placed (1,200                40 read ports, override,
+``rename_tile``             20,000              15,948 synthesized,   2,600         Maps, checkpoint rows,
+                                                17,745 placed (1,280                40 read ports, override,
                                                 hold buffers)                       write select, restore
-``rename_unit`` (own)       32,000              37,989 synthesized,   5,728         Free lists, ready
-                                                48,207 placed (3,102                queues, stage A, merge,
+``rename_unit`` (own)       32,000              38,318 synthesized,   5,727         Free lists, ready
+                                                51,195 placed (4,456                queues, stage A, merge,
                                                 hold buffers)                       dispatch queue, retire,
                                                                                     AXI
-Whole block                 about 176,000       189,135 placed        26,528
+Whole block                 about 176,000       193,155 placed        26,527
 ==========================  ==================  ====================  ============  =========================
 
-The measured figures come from the first clean run (``runs/clean_run.rst``),
-from the signed-off databases of both levels. The flop
+The measured figures come from the release 1.0 run
+(``runs/release_1_0_clock_round.rst``), from the signed-off databases of both
+levels. The flop
 counts are those of the synthesized netlists (``synth_cells`` reports), with
 ``NUM_CHECKPOINTS`` at 22:
 
@@ -891,9 +908,10 @@ counts are those of the synthesized netlists (``synth_cells`` reports), with
 The top is larger than planned, mostly because of the dispatch queue that the
 registered ``dec_ready`` needs, the free-vector set logic, which takes ten
 frees a cycle, and the buffers of the spine's long wires (about 2,900 from
-the global route's 100 um limit). The tiles came out below their estimate,
-so the whole block is 7.5% over the requirements' figure of about 176,000
-cells. Hold buffers are 6.8% of a tile's cells and 6.4% of the top's. Sign-off's
+the global route's 100 um limit in the clean run). The tiles came out below
+their estimate, so the whole block is 9.7% over the requirements' figure of
+about 176,000 cells. Hold buffers are 7.2% of a tile's cells and 8.7% of the
+top's. Sign-off's
 size check allows each level 1.5 times the cell count set in its limits.
 
 A change of ``NUM_CHECKPOINTS`` is made only in the package, and the

@@ -541,44 +541,63 @@ The root gate checks have these limits.
 * Sign-off does not count an extra bench at a release. By the bench alone,
   the copies that only keep tiles running (the enable tied to 1 and the last
   five changes) pass every run, and so does the top's mutant 100.
-* Sign-off's gate-level simulation of the longer directed and reset_core
-  runs was not run, since it needs the netlists of a build.
+* Sign-off's gate-level simulation runs the longer directed and reset_core
+  runs on the netlists (release 1.0 run), without the probe, so there they
+  are checked by the scoreboard alone.
 
 What was run on the final databases
 -----------------------------------
 
-The clean run (``runs/clean_run.rst``, flow commit 730865c) is the build on
-which every exit criterion was judged together. On its databases:
+The release 1.0 run (``runs/release_1_0_clock_round.rst``, the layout of flow
+commit 3c28d78; commit d7f54e6 adds only its ``runs/signoff.csv``) is the
+build on which every exit criterion was judged together. ``make signoff
+SIGNOFF_FLAGS=--record`` ran sign-off at both levels, the own checks (``make
+signoff-checks CHECK_STAGE=6_final``) and ``make reports`` on the same
+databases. Sign-off passed at both levels: the tile's 27 checks with setup
++45.15 ps at SS and hold +10.67 ps at FF, the top's 29 with setup +0.23 ps
+at SS, hold +4.92 ps at FF in shift mode and +5.15 ps in func, port skew
+49.25 ps at SS against 55.55 ps and IR drop 1.325% (VDD) and 1.228% (VSS)
+against 1.6%. On its databases:
 
-=================================  ==============================================  ==========================
+=================================  ==============================================  =================================
 Check                              What it covers                                  Result
-=================================  ==============================================  ==========================
-Sign-off bench, both levels        The twelve runs above in RTL; the tile's        all pass
+=================================  ==============================================  =================================
+Sign-off bench, both levels        The twelve runs above in RTL; the tile's        all pass, group rate 100%
                                    sign-off runs the unit's bench with the tile
-                                   as ``u_tile_0`` and its extra bench
-Sign-off coverage                  Lines and branches of the RTL, all runs         100% and 100% at each
-                                                                                   level, by the main bench
-                                                                                   alone too
-Sign-off mutants                   30 drawn over all modules and 20 in control     30 of 30 and 20 of 20 at
-                                   logic, at each level                            each level; 19 of 20
-                                                                                   control by the main bench
-                                                                                   alone at each
+                                   in each of its eight places, and its extra
+                                   benches
+Sign-off coverage                  Lines and branches of the RTL, all runs         100% and 100% at each level
+                                                                                   (top 360 lines, 131 branches),
+                                                                                   by the main bench alone too
+Sign-off mutants                   30 drawn over all modules and 20 in control     30 of 30 and 20 of 20 at each
+                                   logic, at each level                            level; by the main bench alone
+                                                                                   30 of 30 and 18 of 20 control
+                                                                                   at each
 Sign-off gate-level simulation     The twelve runs on the synthesized and final    all pass at both levels
                                    netlists, from three random start states and
                                    from all ones, without cell delays
 Sign-off equivalence, RTL,         The netlists against the RTL and each other,    pass
 structure, crossings               latches, loops, clock domain crossings
 Scan shift (own)                   Every chain of the final netlists loaded and    tile 2 of 2, top 22 of 22
-                                   read back by flop name, in Verilator with the
+                                   read back by flop name, in Verilator with the   (26,527 flops)
                                    kit's cells; the top with the tile's netlist
                                    in each place
 Four-state reset (own)             Every output known after the minimum reset,     both levels pass
                                    every flop starting at X, in Icarus on the RTL
-Flat timing (own)                  Both final netlists and parasitics in one       pass, setup +6.44 ps,
-                                   graph, SS setup and FF hold, both modes         hold +6.88 ps
-Power ratios (own)                 The workload, idle and intonly runs on the      7.1% and 69.96%
-                                   final netlists at TT
-=================================  ==============================================  ==========================
+Flat timing (own)                  Both final netlists and parasitics in one       pass, setup +8.04 ps at SS
+                                   graph, SS setup and FF hold, both modes         and hold +5.15 ps at FF (+8.55
+                                                                                   and +8.01 ps through a tile's
+                                                                                   pins); shift passes
+Power ratios (own)                 The workload, idle and intonly runs on the      idle 3.6%, intonly 68.4%
+                                   final netlists at TT                            (2.777 and 52.262 of 76.383 mW)
+=================================  ==============================================  =================================
+
+The integer-only ratio, which an earlier release run missed at 70.10%
+(``runs/release_run.rst``), is within its 70% budget. The other own checks
+pass too: an SLVT share of 14.0% in the tile and 12.7% in the whole block,
+the tile's placed utilization of 52.98%, and a whole-block IR drop at 1.25
+times full load of 2.20% (VDD) and 2.02% (VSS) against 3%, on the steady
+full load basis.
 
 Not run, or run only in part:
 
@@ -595,9 +614,9 @@ Not run, or run only in part:
   cells' pins, and extracts no device. The top's sign-off traces the tiles to
   their pins and not inside; the tile's own sign-off checks inside.
 * Sign-off's DRC runs the kit's deck on a draw of windows: 188 of the top's
-  940 and 36 of the tile's 50 in the clean run; ``--seed`` draws others. It
-  does not judge 17 rules (13 in the tile) that stock blocks break too,
-  with 132,531 markers at the top.
+  940 and 36 of the tile's 50 in the release 1.0 run; ``--seed`` draws
+  others. It does not judge 17 rules (14 in the tile) that stock blocks break
+  too, with 132,483 markers at the top.
 * The mutants are a draw of 50 a level, not every possible mutant.
 * The handed-off netlists are traced for the scan order and checked for
   their ports, but not compared with the GDS beyond sign-off's LVS on the same

@@ -112,6 +112,11 @@ release 1.0, second build   rename_unit  grt        -11.07       -124.89    +9.9
 release 1.0, second build   rename_unit  route      -57.66       -511.62    -5.99        0         0            release_1_0_second.rst
 release 1.0, second build   rename_unit  final      +6.2         0          +5.3 (BC)    0         0            7,084.9,
                                                                                                                 release_1_0_second.rst
+release 1.0, clock round    rename_unit  route      -57.90       -532.31    -6.96        0         0            release_1_0_clock_round.rst
+release 1.0, clock round,   rename_unit  route      -18.42       -27.03     +2.34        0         0            release_1_0_clock_round.rst
+ECO round 1
+release 1.0, clock round    rename_unit  final      +0.2         0          +5.1 (BC)    0         0            7,088.4,
+                                                                                                                release_1_0_clock_round.rst
 ==========================  ===========  =========  ===========  =========  ===========  ========  ===========  ==============================
 
 Synthesis counts
