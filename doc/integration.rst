@@ -86,8 +86,8 @@ Both levels are flat. The top's net names hold slashes from its RTL hierarchy
 (``g_column[3].u_merge/net45287``, 3,278 names), so its SPEF gives a bar as the
 hierarchy divider, as sign-off's does, and a reader then takes the slash as
 part of the name. Apart from the date line, each file equals the SPEF that
-sign-off extracted and timed at SS, FF and TT on the clean run's final
-databases (``runs/clean_run.rst``; compared with ``cmp``).
+sign-off extracted and timed at SS, FF and TT on the release 1.0 run's final
+databases (``runs/release_1_0_clock_round.rst``; compared with ``cmp``).
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -121,23 +121,26 @@ output, the chain ends at the scan output of its own number, every flop
 agrees with the order that placement stitched, every scan flop of the
 netlist is on a chain, and every scan flop's ``SE`` (and each tile's
 ``scan_en``) follows ``scan_en`` through buffers and inverter pairs. On the
-clean run's final netlists (the chains' lengths and polarities follow the
-tree stage's stitching, so they can change with each build):
+release 1.0 run's final netlists (the chains' lengths and polarities follow
+the tree stage's stitching, so they can change with each build):
 
 ===============  ======  =================  ===========  ===========
 Level            Chains  Flops each         Clock        At scan_out
 ===============  ======  =================  ===========  ===========
-``rename_tile``  0, 1    1,300              ``clk``      true
-``rename_unit``  0-15    1,300, through     ``clk``      true
+``rename_tile``  0, 1    1,303 and 1,297    ``clk``      inverted
+``rename_unit``  0-15    1,303 (even) and   ``clk``      inverted
+                         1,297 (odd),
+                         through
                          ``u_tile_N`` for
                          chains 2N, 2N+1
-``rename_unit``  16, 18  1,136              ``clk``      true
-``rename_unit``  17      1,135              ``clk``      inverted
-``rename_unit``  19, 20  1,137              ``clk``      inverted
+``rename_unit``  16      1,134              ``clk``      true
+``rename_unit``  17, 18  1,137              ``clk``      inverted
+``rename_unit``  19      1,135              ``clk``      inverted
+``rename_unit``  20      1,137              ``clk``      inverted
 ``rename_unit``  21      47                 ``axi_clk``  inverted
 ===============  ======  =================  ===========  ===========
 
-The top holds 26,528 scan flops in all.
+The top holds 26,527 scan flops in all.
 
 Abstracts
 ~~~~~~~~~
@@ -176,16 +179,16 @@ block's own SDC treats them as asynchronous, bounded to one period.
 View     ``clk`` tree (ps)     ``axi_clk`` tree (ps)
          min to max            min to max
 =======  ====================  =======================
-slow     291.5 to 439.5        381.6 to 401.4
-typical  226.7 to 339.4        284.1 to 299.3
-fast     189.4 to 281.1        227.0 to 238.4
+slow     302.0 to 506.3        404.6 to 494.7
+typical  236.1 to 387.5        302.7 to 341.3
+fast     198.0 to 326.7        242.4 to 259.6
 =======  ====================  =======================
 
 ``write_timing_model`` indexes an output's delay and slew by the capacitance
 of the whole net, the block's own wire from the port driver to the pin
 included, while the chip's timer passes only the load outside the block. The
-top's views therefore fold each output's own wire (0.587 fF at most in the
-clean run) into its tables with ``scripts/view_wire.py``: each table is read
+top's views therefore fold each output's own wire (0.561 fF at most in the
+release 1.0 run) into its tables with ``scripts/view_wire.py``: each table is read
 again at its load plus that wire. Without this, the slow view of an earlier
 build (main 56b7a1f) read ``s_axi_rdata[25]`` 2.24 ps early at 3 fF.
 
@@ -198,14 +201,15 @@ faster at fast than at typical, and at typical than at slow.
 =======  ============  ============  =======================
 View     Setup (ps)    Hold (ps)     Clock to output (ps)
 =======  ============  ============  =======================
-slow     0.00          0.00          -0.45
-typical  0.00          0.00          -0.45
-fast     0.00          0.00          -0.47
+slow     0.00          0.00          -0.38
+typical  0.00          0.00          -0.38
+fast     0.00          0.00          -0.39
 =======  ============  ============  =======================
 
 Each figure is the worst of the view less the design. The worst clock-to-output
-is at ``dec_ready`` at every corner. The figures of both tables are from
-``make handoff`` on the clean run's final databases (flow commit 730865c),
+is at ``dispatch_dst_tag[83]`` at every corner. The figures of both tables are
+from ``make handoff`` on the release 1.0 run's final databases (flow commit
+3c28d78),
 with 3,744 arcs compared a view. ``scan_en``, which has arcs to both
 clocks, is left out of the comparison.
 

@@ -120,6 +120,13 @@ top's stand-alone SDCs, read +0.39 ps at SS, swapped three cells to their
 SLVT twins (+8.04 ps) and read +5.15 ps of hold at FF. From the clock
 round's start to the finished top took about 2 hours 55 minutes.
 
+.. image:: rename_unit_final.png
+   :width: 480
+
+The routed top before fill (``5_4_eco.odb``) with its routing congestion and
+clock wires, drawn by ``flow/rename_unit/picture.tcl`` with the settings of
+``make rename_unit-final-picture``.
+
 Final reports (``6_final_WC.rpt``, ``6_final_BC.rpt``, ``6_final_TC.rpt``),
 read through the tile's views with the extracted parasitics:
 
@@ -209,6 +216,43 @@ IR, whole block at 1.25 times   VDD 2.20%, VSS 2.02% (steady full load), against
 full load                       3%; VDD reaches 3% at 1.70 times full load
 ==============================  ==================================================
 
+The power report (``make reports``, ``build/reports/rename_unit_power.txt``)
+of the same netlists, in mW at TT over the 945-cycle window:
+
+=============  ========  =============  ============  ==============
+Run            Top       Integer tiles  Vector tiles  Whole block
+=============  ========  =============  ============  ==============
+workload       30.746    22.835         22.802        76.383
+idle           2.272     0.252          0.252         2.777 (3.6%)
+intonly        26.512    25.446         0.304         52.262 (68.4%)
+=============  ========  =============  ============  ==============
+
+By kind at full load, the clock tree takes 15.317 mW (20.1%), flops
+15.120 mW, logic 38.805 mW, hold buffers 3.615 mW (4.7%) and port buffers
+2.992 mW.
+
 Sign-off reads +0.23 ps into ``u_tile_3/commit_reg[57]`` through the tile's
 slow view, where flat timing reads no path across a tile's pins below
 +8.55 ps: the view reads that path at least 8.3 ps pessimistic.
+
+Release
+-------
+
+``runs/signoff.csv`` of the sign-off above was committed (d7f54e6), the
+folder moved to that commit, and ``make release`` ran ``signoff run
+--release`` at each level on the same databases, with ``signoff/pending``
+empty:
+
+* ``SIGNOFF PASS rename_tile: 28 passed`` (the record's 16 figures within
+  their bounds). Control mutants 19 of 20: the draw set aside mutant 107,
+  which changes only idle pins, unused reads or scan mode, and mutant 109
+  (``|dst_owned`` stuck at 1 in ``tile_touched``, ``rtl/rename_tile.sv``)
+  survived the main bench.
+* ``SIGNOFF PASS rename_unit: 30 passed`` (17 figures within their bounds),
+  in about 37 minutes. Control mutants 18 of 20: mutants 97 (the integer
+  free list's ``list_enable`` term stuck at 1, ``rtl/rename_free_list.sv``)
+  and 99 (``u_tile_6.results_held`` stuck at 1) survived the main bench.
+
+The three survivors each hold a clock gate open, which the ports do not
+show. The clock gate probe benches, which sign-off does not count at a
+release, check those enables; they were not run against these mutants.
