@@ -318,21 +318,21 @@ hold, is compared with that of the block's own SDC in one session at its
 corner, and the file is not written if any differs by more than 0.01 ps.
 
 The arrivals of the top's reference registers are as follows, from the
-clean run's final database (flow commit 730865c), as the handed-off SDCs give
-them:
+release 1.0 run's final database (flow commit 3c28d78), as the handed-off
+SDCs give them:
 
 ============  ======  ===============  ================
 Clock         Corner  Latest (ps)      Earliest (ps)
 ============  ======  ===============  ================
-``clk``       SS      435.95           374.86
-``clk``       FF      278.73           239.24
-``clk``       TT      334.84           288.63
-``axi_clk``   SS      431.71           378.42
-``axi_clk``   FF      253.26           223.12
-``axi_clk``   TT      319.40           280.64
-``scan_clk``  SS      435.95           374.86
-``scan_clk``  FF      277.94           239.69
-``scan_clk``  TT      335.70           287.59
+``clk``       SS      456.93           392.27
+``clk``       FF      287.82           247.18
+``clk``       TT      348.57           299.41
+``axi_clk``   SS      460.68           404.17
+``axi_clk``   FF      270.52           238.51
+``axi_clk``   TT      341.10           300.03
+``scan_clk``  SS      457.85           391.48
+``scan_clk``  FF      287.84           246.95
+``scan_clk``  TT      348.89           299.04
 ============  ======  ===============  ================
 
 A ``dec_*`` input at SS, for example, has a maximum input delay of
