@@ -256,3 +256,13 @@ empty:
 The three survivors each hold a clock gate open, which the ports do not
 show. The clock gate probe benches, which sign-off does not count at a
 release, check those enables; they were not run against these mutants.
+
+Hand-off
+--------
+
+``make handoff`` at commit d7f54e6, on the same databases after the release:
+``28 views, 0 failed``, ``HANDOFF PASS``. Each top view read its arcs within
+1 ps of the design (3,744 arcs a view; worst clock-to-output -0.38 ps at SS
+and TT and -0.39 ps at FF, at ``dispatch_dst_tag[83]``). The handed-off SPEF
+of each level equals the SS, FF and TT files of the release sign-off apart
+from the date line (compared with ``cmp``).
