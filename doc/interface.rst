@@ -50,15 +50,20 @@ every group it already holds: ten tags of one class, one checkpoint and one
 dispatch queue entry, counted for the group in the D register and for the group
 that may be accepted in the current cycle. Because it comes from a flop, it is
 decided in the previous cycle. In particular it is low whenever, in that cycle,
-a class had fewer than 30 tags in its ready queue at the start of the cycle, the
-live checkpoint count at the end of the cycle, plus one, plus one more if
-``dec_ready`` was high in that cycle, was above the limit, or
-the dispatch queue at the end of the cycle could not take every group then
-between the D register and the queue plus the two newest. A group that leaves
-the queue in that cycle counts as gone, so the five entries of the queue
-(``QUEUE_DEPTH``) carry one group per cycle while ``dispatch_ready`` stays high.
-With a steady supply of free tags, checkpoint releases and ``dispatch_ready``,
-``dec_ready`` stays high and one group is accepted every cycle.
+for some slot, the column of a class's ready queue that serves that slot held
+fewer than three tags at the start of the cycle, the live checkpoint count at
+the end of the cycle, plus one, plus one more if ``dec_ready`` was high in that
+cycle, was above the limit, or the dispatch queue at the end of the cycle could
+not take every group then between the D register and the queue plus the two
+newest. A group that leaves the queue in that cycle counts as gone, so the five
+entries of the queue (``QUEUE_DEPTH``) carry one group per cycle while
+``dispatch_ready`` stays high. Slot k takes its tag from column k of its class's
+ready queue. A column holds four tags and gains at most one a cycle, from the
+class's 16 banks of 32 tags (tag bits [8:5]) in turn. While the bank in turn
+holds a free tag for every column that needs one, and checkpoint releases and
+``dispatch_ready`` keep up, ``dec_ready`` stays high and one group is accepted
+every cycle. With most tags of a class in use, or its free tags in a few banks,
+``dec_ready`` can be low for tags while some tags of the class are free.
 
 Dispatch port (east edge)
 -------------------------
