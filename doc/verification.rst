@@ -140,18 +140,62 @@ met only 48 cycles after the last group that took a tag, with at least 176
 tags of each class free. Cycles near a limit change or an AXI reset, and the
 flush cycle and the two after it, are skipped. Each run prints how many cycles
 it checked. In the workload and intonly runs that is none, since tags never
-settle under a steady stream, so this check does not cover them. A STATUS
-read must return a count that the bench's live checkpoints held at the end
-of a cycle from eight cycles before the read's acceptance to its response.
+settle under a steady stream, so this check does not cover them.
+
+A STATUS read must return the live count of the ``clk`` cycle that ends with
+its address handshake, which is the count the bench's model held at the end
+of the cycle before. The model restores the count at a flush in F and the
+design at the end of F+1, so a read accepted in F+1 must return the count
+from before the flush. On the RTL of commit cbc8365 the twelve runs make 421
+STATUS reads, and in 154 of them the count changed within the eight cycles
+before acceptance that an earlier window check accepted. No run places a read
+in F+1, so that branch of the expectation is not reached by the bench. A
+scratch bench that reads STATUS back to back put 66 reads there in the flush,
+retire and reset_core runs, and all returned the count from before the flush.
+Two scratch copies of the RTL were built as sign-off builds the bench, one
+that shows the count a cycle late (an extra flop in ``rename_axi_regs.sv``)
+and one that shows it a cycle early (``live_count`` taken from
+``live_next``). The exact check fails on both copies in the retire,
+reset_core, reset_axi, reset_both and axi runs, first in the retire run at
+edge 597 and at edge 689::
+
+   ERROR edge 597: STATUS 0x00001601, expected 0x00001600 for the read accepted at edge 595
+   ERROR edge 689: STATUS 0x00001602, expected 0x00001601 for the read accepted at edge 687
+
+The window check passed all twelve runs on both copies. The copies are not
+kept.
 
 On the RTL before the release was applied in its own cycle, the release
 cases failed on STATUS, on the restored tags, on ``dec_ready`` after each
 release at the limit and on the counter, and the ``reset_core`` and ``axi``
 runs failed the ready and STATUS checks; each new check was seen to fail
-there or on a broken copy of the bench. Four branches were never seen to
-fail: the wrong-ID branch of the one-live check, the check of no stall with
-N live, and the two-live and accepted-after-the-flush checks of the third
-case.
+there or on a broken copy of the bench. The four branches left over were
+made to fail in the retire run (seed 4) on scratch copies of commit cbc8365
+built with Verilator as sign-off builds the bench, next to a build of the unchanged RTL
+and bench that passes that run. With ``dec_ready`` cleared in the cycle after
+a flush in a copy of ``rename_unit.sv``, the group after the flush of edge
+114 in the third case is taken at edge 116, and the accepted-after-the-flush
+check fails at edge 120 as the run's only error.
+
+The other three branches read the bench's own model, which counts the groups
+it saw accepted and numbers their checkpoints itself, so an RTL bug can reach
+them only after the ID or ``dec_ready`` checks have failed. A copy of
+``rename_checkpoints.sv`` whose next ID skips one after a restore fails on the
+dispatched IDs from edge 59 and never prints the wrong-ID branch. One whose
+limit compare never stalls fails on ``dec_ready`` at edge 236 and stops at
+the error limit before the no-stall check. One that drops the second of two
+allocations in consecutive cycles fails on a dispatched ID at edge 119 while
+the two-live check passes, and it reaches the no-stall check at edge 428,
+after 13 other errors.
+
+These three branches were therefore made to fail on copies of the bench. With
+the group after the flush in the third case given no checkpoint and only the
+flush cycle's release kept, checkpoint 4 stays live where 5 is expected, and
+the wrong-ID branch fails first at edge 119. With releases left on in the
+case at the limit, three checkpoints are never live at a stall, and the
+no-stall check fails first at edge 432 and again in each later round. With a
+third writer ahead of the flush in the third case, the two-live check fails
+at edge 113 as the only error. The copies are not kept.
 
 The flush run begins with 22 flushes aimed at checkpoint rows that a tile
 may have left unwritten because they already held its map. In each, one group

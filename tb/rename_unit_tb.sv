@@ -517,6 +517,7 @@ module rename_unit_tb;
   bit     present_after_flush = 1'b0;        // directed groups start in the cycle after the next flush
   int     flush_done = 0;
   int     last_flush_edge = -100;
+  int     last_flush_live = 0;               // live checkpoints before the last restore
 
   // AXI MASTER
   axi_command_t  axi_write_q [$];
@@ -887,6 +888,7 @@ module rename_unit_tb;
     int position;
     int target_sequence;
     bit live;
+    last_flush_live = live_q.size();
     position = -1;
     if (!flush_committed && flush_checkpoint < NUM_CHECKPOINTS) position = live_position(int'(flush_checkpoint));
     live = position >= 0;
@@ -1336,9 +1338,12 @@ module rename_unit_tb;
         check = 2'd0;
         return '0;
       end
+      // The model restores the live count in F and the design at the end of F+1,
+      // so a read accepted in F+1 must see the count from before the flush.
       6'h05: begin
         check = 2'd2;
-        return 32'(NUM_CHECKPOINTS) << 8;
+        return (32'(NUM_CHECKPOINTS) << 8)
+               | 32'(last_flush_edge == edge_count - 1 ? last_flush_live : live_q.size());
       end
       default: return '0;
     endcase
@@ -1444,21 +1449,11 @@ module rename_unit_tb;
         if (s_axi_rresp !== r.resp) fail($sformatf("read %0d: rresp %0d, expected %0d", r.id, s_axi_rresp, r.resp));
         if (r.check == 2'd1 && s_axi_rdata !== r.data)
           fail($sformatf("read %0d: data 0x%08h, expected 0x%08h", r.id, s_axi_rdata, r.data));
-        // STATUS is sampled in the clk cycle that ends with the address
-        // handshake, which the bench does not place across the crossing, so
-        // a count that the model held at the end of a cycle around the read
-        // is accepted, and no other.
-        if (r.check == 2'd2 && !read_seen) begin
-          bit    held [32];
-          string counts;
-          held[live_q.size()] = 1'b1;
-          for (int e = r.accept_edge - 8; e < at_edge; e++) held[live_history[history_index(e)]] = 1'b1;
-          counts = "";
-          for (int n = 0; n < 32; n++)
-            if (held[n]) counts = {counts, $sformatf(" %0d", n)};
-          if ((s_axi_rdata & ~32'h1F) !== r.data || !held[s_axi_rdata[4:0]])
-            fail($sformatf("STATUS 0x%08h, expected 0x%08h with live counts of%s", s_axi_rdata, r.data, counts));
-        end
+        // STATUS must show the live count of the clk cycle that ends with the
+        // address handshake, which the model held when it accepted the read.
+        if (r.check == 2'd2 && !read_seen && s_axi_rdata !== r.data)
+          fail($sformatf("STATUS 0x%08h, expected 0x%08h for the read accepted at edge %0d", s_axi_rdata, r.data,
+                         r.accept_edge));
         read_seen = 1'b1;
         read_held_resp = s_axi_rresp;
         read_held_data = s_axi_rdata;
