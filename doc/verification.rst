@@ -615,8 +615,9 @@ Sign-off coverage                  Lines and branches of the RTL, all runs      
                                                                                    by the main bench alone too
 Sign-off mutants                   30 drawn over all modules and 20 in control     30 of 30 and 20 of 20 at each
                                    logic, at each level                            level; by the main bench alone
-                                                                                   30 of 30 and 18 of 20 control
-                                                                                   at each
+                                                                                   (``--release``) 30 of 30, and
+                                                                                   control 19 of 20 at the tile
+                                                                                   and 18 of 20 at the top
 Sign-off gate-level simulation     The twelve runs on the synthesized and final    all pass at both levels
                                    netlists, from three random start states and
                                    from all ones, without cell delays
@@ -635,6 +636,26 @@ Flat timing (own)                  Both final netlists and parasitics in one    
 Power ratios (own)                 The workload, idle and intonly runs on the      idle 3.6%, intonly 68.4%
                                    final netlists at TT                            (2.777 and 52.262 of 76.383 mW)
 =================================  ==============================================  =================================
+
+The three control mutants that the main bench missed at ``--release`` each
+hold a clock gate open, which no port shows: the tile's 109 (``|dst_owned``
+stuck at 1 in ``tile_touched``) and the top's 97 (the integer free list's
+``list_enable`` terms stuck at 1) and 99 (``u_tile_6.results_held`` stuck at
+1). The main bench cannot see them, because it drives and reads the ports
+alone. On commit cbc8365, which changes no RTL, bench, design or
+configuration file from the release commit, ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` drew the same mutants at each level
+and caught all 50 at each with the probe benches. Their failing lines were::
+
+   97   ERROR edge 1431: integer free list clock gate open in 1416 of 1416 quiet cycles
+   99   ERROR edge 1431: u_tile_6 root clock gate open in 1419 cycles of the idle run
+   109  ERROR edge 18: u_tile_4 input clock gate enable 1 in a cycle whose group holds no register of the tile
+
+Mutant 97 fell to the list gate bench's idle run, 99 to the root gate
+bench's idle run and 109 to the input gate bench's intonly run. In the same
+run the tile's mutant 107, which ``--release`` set aside as changing only
+idle pins, was caught by the root gate bench's retire run. Sign-off does not
+count the probe benches at a release, so the release figures stay as above.
 
 The integer-only ratio, which an earlier release run missed at 70.10%
 (``runs/release_run.rst``), is within its 70% budget. The other own checks

@@ -255,7 +255,10 @@ empty:
 
 The three survivors each hold a clock gate open, which the ports do not
 show. The clock gate probe benches, which sign-off does not count at a
-release, check those enables; they were not run against these mutants.
+release, check those enables. They were not run against these mutants here.
+Sign-off's mutant check on commit cbc8365, which changes no RTL or bench
+file from this run's, drew the same mutants and the probe benches caught all
+three (``doc/verification.rst``, What was run on the final databases).
 
 Hand-off
 --------
