@@ -148,22 +148,35 @@ of the cycle before. The model restores the count at a flush in F and the
 design at the end of F+1, so a read accepted in F+1 must return the count
 from before the flush. On the RTL of commit cbc8365 the twelve runs make 421
 STATUS reads, and in 154 of them the count changed within the eight cycles
-before acceptance that an earlier window check accepted. No run places a read
-in F+1, so that branch of the expectation is not reached by the bench. A
-scratch bench that reads STATUS back to back put 66 reads there in the flush,
-retire and reset_core runs, and all returned the count from before the flush.
-Two scratch copies of the RTL were built as sign-off builds the bench, one
-that shows the count a cycle late (an extra flop in ``rename_axi_regs.sv``)
-and one that shows it a cycle early (``live_count`` taken from
-``live_next``). The exact check fails on both copies in the retire,
-reset_core, reset_axi, reset_both and axi runs, first in the retire run at
-edge 597 and at edge 689::
+before acceptance that an earlier window check accepted.
 
-   ERROR edge 597: STATUS 0x00001601, expected 0x00001600 for the read accepted at edge 595
-   ERROR edge 689: STATUS 0x00001602, expected 0x00001601 for the read accepted at edge 687
+Among the release cases, the retire run (seed 4) flushes three times to the
+oldest of several live checkpoints, which takes the count from 2 to 1 and
+then twice from 3 to 1. One read is accepted in F (edge 167), one in F+1
+(edge 183, flush at edge 182) and one in F+2 (edge 201, flush at edge 199).
+The run fails if a read is accepted at another edge than the one it is
+placed for, or if a flush leaves the count unchanged. The step adds 188
+cycles to the retire run, so the later edges of that run quoted in this
+section come from the bench before it.
 
-The window check passed all twelve runs on both copies. The copies are not
-kept.
+Scratch copies of the RTL, built as sign-off builds the bench, show the
+check failing:
+
+* Copies of ``rename_checkpoints.sv`` that change the count at the end of F,
+  or that show the restored count on STATUS in F+1, fail the retire run
+  alone, at edge 185, where the read accepted at edge 183 returns 1 instead
+  of 3. The bench without the step passes all twelve runs on both.
+* On the bench before the step, a copy that shows the count a cycle late (an
+  extra flop in ``rename_axi_regs.sv``) and one that shows it a cycle early
+  (``live_count`` taken from ``live_next``) fail the retire, reset_core,
+  reset_axi, reset_both and axi runs, first in the retire run::
+
+     ERROR edge 597: STATUS 0x00001601, expected 0x00001600 for the read accepted at edge 595
+     ERROR edge 689: STATUS 0x00001602, expected 0x00001601 for the read accepted at edge 687
+
+  The earlier window check passed all twelve runs on both copies.
+
+The copies are not kept.
 
 On the RTL before the release was applied in its own cycle, the release
 cases failed on STATUS, on the restored tags, on ``dec_ready`` after each

@@ -3673,6 +3673,51 @@ module rename_unit_tb;
     drain(1000);
   endtask
 
+  // STATUS reads accepted in F, F+1 and F+2 of flushes to the oldest of
+  // several live checkpoints. The design changes the count at the end of
+  // F+1, so the read in F+1 must still show the count from before the flush.
+  task automatic status_around_flush();
+    string label;
+    int read_id;
+    int accept_edge;
+    int live_before;
+    be_retire_on = 1'b0;
+    be_release_on = 1'b0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 3; offset++) begin
+      label = $sformatf("STATUS read in F+%0d", offset);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 2; k++) directed_q.push_back(checkpoint_writer(k, REG_W'(11 + k)));
+      run_directed(100);
+      step(4);
+      live_before = live_q.size();
+
+      // Reads are accepted on odd edges only. One queued just after an even
+      // edge is accepted three edges later and one queued after an odd edge
+      // four later, and a flush is applied two edges after its request.
+      while (edge_count % 2 != (offset == 2 ? 1 : 0)) step(1);
+      read_id = axi_push(1'b0, 8'h14, '0, '0, 0, 0);
+      accept_edge = edge_count + (edge_count % 2 == 0 ? 3 : 4);
+      while (edge_count < accept_edge - offset - 2) step(1);
+      flush_oldest = 1'b1;
+      flush_now(FLUSH_CHECKPOINT);
+      flush_oldest = 1'b0;
+      axi_wait(read_id);
+
+      if (!axi_accept_edge.exists(read_id) || axi_accept_edge[read_id] != last_flush_edge + offset)
+        fail($sformatf("bench: %s: the read was accepted at edge %0d, the flush applied at edge %0d", label,
+                       axi_accept_edge.exists(read_id) ? axi_accept_edge[read_id] : -1, last_flush_edge));
+      if (last_flush_live != live_before || live_q.size() == live_before)
+        fail($sformatf("bench: %s: %0d live before the flush and %0d after it, expected a change from %0d", label,
+                       last_flush_live, live_q.size(), live_before));
+      $display("%s: read accepted at edge %0d, flush at edge %0d, %0d live before the restore and %0d after, STATUS showed %0d",
+               label, axi_accept_edge[read_id], last_flush_edge, live_before, live_q.size(), axi_data[read_id][4:0]);
+    end
+    be_retire_on = 1'b1;
+    be_release_on = 1'b1;
+    drain(1000);
+  endtask
+
   // Groups with a checkpoint and no destination wait on the port with the
   // limit reached. A release in a cycle with no allocation leaves room for
   // one, so dec_ready must be high in the next cycle and that cycle is no stall.
@@ -3813,6 +3858,7 @@ module rename_unit_tb;
     release_before_live();
     release_over_allocation();
     release_around_flush();
+    status_around_flush();
     release_at_limit(3, 6);
     random_releases();
     probe_map();
